@@ -1,0 +1,486 @@
+HOLLOW-MGB interface
+====================
+
+HOLLOW-MGB takes one parsed header per core clock cycle, finds its multicast group and sends one rewritten copy of the header to every member of the group on each of its eight egress ports. This note gives what is seen at the ports and registers. It is the reference for the testbench and the reference model.
+
+Conventions
+-----------
+
+* Header byte ``i`` (``i`` = 0 is the first byte on the wire) occupies bits ``[511-8i : 504-8i]`` of a header bus. Multi-byte fields are big-endian, as on the wire.
+* "Edge" means a rising edge of ``core_clk`` unless ``reg_clk`` is named. A transfer on a valid/ready port happens at an edge where both are high.
+* Reserved fields are written as zero and read as zero. Reserved input bits are ignored.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.2 GHz in functional mode, 100 MHz in scan shift
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1, 1
+     - core
+     - parser ingress handshake; ``in_ready`` comes from a register
+   * - ``in_header``
+     - in
+     - 512
+     - core
+     - header window
+   * - ``in_meta``
+     - in
+     - 64
+     - core
+     - metadata, see below
+   * - ``copyK_valid``, ``copyK_ready``
+     - out, in
+     - 1, 1
+     - core
+     - copy handshake of egress port K (K = 0 to 7)
+   * - ``copyK_header``
+     - out
+     - 512
+     - core
+     - rewritten header window
+   * - ``copyK_meta``
+     - out
+     - 64
+     - core
+     - copy metadata, see below
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1, 1
+     - reg
+     - four-phase request and acknowledge
+   * - ``reg_write``
+     - in
+     - 1
+     - reg
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg
+     - word address
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32, 32
+     - reg
+     - write and read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 178, 178
+     -
+     - scan chains: bits ``20K`` to ``20K+19`` belong to slice K, bits 160 to 177 to the top (bit 160 is the ``reg_clk`` chain)
+
+The scan outputs are driven low in the RTL. Chains are stitched in the layout.
+
+Ingress metadata
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - 1:0
+     - L2 kind
+     - 0: InfiniBand LRH, L3 header at byte 8. 1: Ethernet, L3 at byte 14. 2: Ethernet with one VLAN tag, L3 at byte 18. 3: Ethernet with two tags, L3 at byte 22.
+   * - 3:2
+     - L3 kind
+     - 0: IPv4. 1: IPv6. 2: GRH. 3: none (the header misses and is dropped).
+   * - 7:4
+     - ingress port
+     - carried to the copies
+   * - 23:8
+     - reserved
+     - replaced by the MLID in the copies
+   * - 43:24
+     - reserved
+     -
+   * - 47:44
+     - scope
+     - scope nibble for the IPoIB mapping
+   * - 63:48
+     - P_Key
+     - partition key for the IPoIB mapping
+
+Bits 7:0 are the window layout code. We write ``o`` for the L3 offset that the L2 kind gives (8, 14, 18 or 22).
+
+Lookup
+------
+
+Group identifier
+~~~~~~~~~~~~~~~~
+
+Each header gives a 128-bit multicast GID (MGID) from its L3 header, following the IPoIB mapping of RFC 4391, section 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L3 kind
+     - source in the window
+     - MGID
+   * - IPv4
+     - destination address ``G`` at bytes ``o+16`` to ``o+19``
+     - ``{8'hFF, 4'h1, scope, 16'h401B, P_Key, 48'h0, 4'h0, G[27:0]}``
+   * - IPv6
+     - destination address ``D`` at bytes ``o+24`` to ``o+39``
+     - ``{8'hFF, 4'h1, scope, 16'h601B, P_Key, D[79:0]}``
+   * - GRH
+     - DGID at bytes ``o+24`` to ``o+39``
+     - the DGID as it stands
+
+The set is the exclusive OR of the sixteen MGID bytes. Software computes the same function to place a key.
+
+Key table
+~~~~~~~~~
+
+The key table has 256 sets of four ways, 1,024 groups in all. Key RAM A holds ways 0 and 1 of each set and key RAM B ways 2 and 3, one row per set. The MLID RAM holds the four MLIDs of a set in one row.
+
+Way ``w`` hits when its key equals the MGID and the key's top byte is ``8'hFF``. A deleted way is written as zero, so it never hits. Where several ways hit, the lowest wins. The group index is ``{set, way}``, 10 bits.
+
+A header that misses, or whose L3 kind is 3, is dropped and counted in ``MISSES``. A header that hits is counted in ``HITS`` and is sent to all eight slices with its group index and MLID.
+
+Replication
+-----------
+
+Each egress port has its own slice with its own chain head, chain node and template RAMs. In slice K:
+
+#. The chain head of the group is field ``way`` of head row ``set``. If its valid flag is 0, the group has no member on port K and the header is dropped there (counted in ``EMPTY``).
+#. Otherwise the walk starts at the head's first node. Each node holds two member slots and a link. Member 0 is served before member 1, and each valid member gives one copy. A node with no valid member gives none.
+#. If the node's end flag is 1 the chain ends. Otherwise the walk continues at the node's next node. A chain can visit any number of nodes, up to the whole RAM. Software must not build a loop.
+#. Each copy is the header rewritten with the member's fields and template ``t`` of the member, and is offered on ``copyK``.
+
+Copies leave each port in ingress order of their headers, and within a header in chain order. Ports are independent of each other.
+
+Rewrite
+~~~~~~~
+
+The copy's window keeps the ingress layout. The fields below are replaced, and every other byte is copied unchanged. A field that lies partly or wholly at byte 64 or beyond is written only in the bytes below 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - bytes
+     - new value
+   * - L2 kind 0
+     - 2-3 (LRH DLID)
+     - member LID or VLAN field
+   * - L2 kinds 1 to 3
+     - 6-11 (source MAC)
+     - template source MAC
+   * - L2 kinds 2, 3
+     - 14-15 (outer tag TCI)
+     - ``{template VLAN[15:12], member LID or VLAN[11:0]}``
+   * - IPv4
+     - ``o+1`` (TOS)
+     - template traffic class
+   * - IPv4
+     - ``o+12`` to ``o+15`` (source address)
+     - template GID or IP bits 31:0
+   * - IPv4
+     - ``o+10``, ``o+11`` (header checksum)
+     - updated as below
+   * - IPv6, GRH
+     - traffic class (bits 3:0 of byte ``o`` and 7:4 of byte ``o+1``)
+     - template traffic class
+   * - IPv6, GRH
+     - ``o+8`` to ``o+23`` (source address or SGID)
+     - template GID or IP
+   * - GRH
+     - ``o+42``, ``o+43`` (BTH P_Key)
+     - template P_Key
+   * - GRH
+     - ``o+45`` to ``o+47`` (BTH destination QP)
+     - member destination QP
+   * - GRH
+     - ``o+52`` to ``o+55`` (DETH Q_Key)
+     - template Q_Key
+
+The IPv4 header checksum ``HC`` is updated by RFC 1624, equation 3, over the three 16-bit words that change: the word at ``o`` (version, IHL and TOS) and the two words of the source address. With ``m`` the old and ``m'`` the new words, ``HC' = ~(~HC + ~m0 + m0' + ~m6 + m6' + ~m7 + m7')``, where ``+`` is 16-bit one's complement addition (end-around carry) and ``~`` is the bitwise complement. The ICRC and FCS are recomputed downstream.
+
+Copy metadata
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:48
+     - member LID or VLAN
+   * - 47:24
+     - member destination QP
+   * - 23:8
+     - MLID of the group
+   * - 7:0
+     - window layout code and ingress port, from ``in_meta[7:0]``
+
+Handshakes, throughput and latency
+----------------------------------
+
+Both data ports follow the usual valid/ready rules. ``in_valid`` and the header must stay stable until taken. Once ``copyK_valid`` is high, the copy stays unchanged until it is taken.
+
+``in_ready`` is low while ``CTRL.ENABLE`` is 0 and while the core is in reset. Otherwise it falls only when some slice is out of header buffer space, for a table access that needs the lookup pipeline (see below), or when the ingress buffer is full. The block guarantees:
+
+* With every ``copyK_ready`` high and every group having at most one member on each port, the block takes a header at every edge (ingress rate 100%).
+* A slice that holds headers with members emits one copy at every edge while its ``copyK_ready`` is high, with no idle edge between the copies of consecutive headers (copy rate 100%). A group with N members on a port holds that port for exactly N edges, and a group with no member on a port costs that port nothing.
+* A header taken at edge 0 by an idle block is offered as a copy, on a port where the group has a member, after edge 10: ``copyK_valid`` is first high in the cycle that follows edge 10. The limit is 14.
+* Headers that cannot get buffer space are never dropped. ``in_ready`` stays low instead.
+
+Register port
+-------------
+
+The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``, and holds them all until it sees ``reg_ack`` high. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low. Every input is sampled on ``reg_clk``. An access takes a few ``reg_clk`` cycles. It is never starved by traffic.
+
+Addresses that the map below does not name read as zero and ignore writes. They are still acknowledged.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D474201
+     - block identifier
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: the ingress port takes headers. Other bits reserved.
+   * - 0x0002
+     - ``DRAIN``
+     - RW
+     - 0
+     - bits 7:0: a write launches a drain marker with this number (see below). A read returns the last number written.
+   * - 0x0008
+     - ``HEADERS``
+     - RW
+     - 0
+     - headers taken at the ingress port
+   * - 0x0009
+     - ``HITS``
+     - RW
+     - 0
+     - lookups that hit
+   * - 0x000A
+     - ``MISSES``
+     - RW
+     - 0
+     - headers dropped by a miss or an L3 kind of 3
+   * - 0x1000 + 8s + w
+     - key RAM A
+     - RW
+     - none
+     - word ``w`` of set ``s``: ways 0 (bits 127:0) and 1 (bits 255:128)
+   * - 0x1800 + 8s + w
+     - key RAM B
+     - RW
+     - none
+     - ways 2 (bits 127:0) and 3 (bits 255:128)
+   * - 0x2000 + 2s + w
+     - MLID RAM
+     - RW
+     - none
+     - MLID of way ``v`` in bits ``16v+15 : 16v``
+   * - 0x8000 + 0x1000K + a
+     - slice K
+     - RW
+     -
+     - slice register ``a``, below
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - local address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000 + 2s + w
+     - chain head RAM
+     - RW
+     - none
+     - head of way ``v`` of set ``s`` in bits ``16v+15 : 16v``
+   * - 0x400 + 4n + w
+     - chain node RAM
+     - RW
+     - none
+     - node ``n``
+   * - 0x800 + 8t + w
+     - template RAM
+     - RW
+     - none
+     - template ``t``, 0 to 63
+   * - 0xC00
+     - ``COPIES``
+     - RW
+     - 0
+     - copies taken at this slice's port
+   * - 0xC01
+     - ``HEADERS``
+     - RW
+     - 0
+     - headers whose group has a valid head on this port
+   * - 0xC02
+     - ``EMPTY``
+     - RW
+     - 0
+     - headers whose group has no member on this port
+   * - 0xC03
+     - ``DRAIN``
+     - RO
+     - 0
+     - number of the last drain marker that has passed this slice
+
+Word ``w`` of a RAM row holds row bits ``32w+31 : 32w``.
+
+Row formats
+~~~~~~~~~~~
+
+Chain head, 16 bits per way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15
+     - valid: the group has members on this port
+   * - 14:8
+     - reserved
+   * - 7:0
+     - first node
+
+Chain node, 128 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - member 0 LID or VLAN
+   * - 39:16
+     - member 0 destination QP
+   * - 45:40
+     - member 0 template
+   * - 47:46
+     - reserved
+   * - 55:48
+     - next node
+   * - 56
+     - end of chain
+   * - 62:57
+     - reserved
+   * - 63
+     - member 0 valid
+   * - 79:64
+     - member 1 LID or VLAN
+   * - 103:80
+     - member 1 destination QP
+   * - 109:104
+     - member 1 template
+   * - 126:110
+     - reserved
+   * - 127
+     - member 1 valid
+
+Template, 256 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 255:208
+     - source MAC
+   * - 207:192
+     - VLAN TCI (bits 15:12 are used)
+   * - 191:64
+     - GID or IP (an IPv4 address in bits 95:64)
+   * - 63:48
+     - P_Key
+   * - 47:16
+     - Q_Key
+   * - 15:8
+     - traffic class
+   * - 7:0
+     - reserved
+
+Table access
+~~~~~~~~~~~~
+
+A RAM row is written whole. A write of any word but the last goes to a staging register, one for the top's RAMs and one in each slice. A write of the last word (7 for keys and templates, 3 for nodes, 1 for heads and MLIDs) writes the row from the staging words and the new word. Staging is kept until it is written again, so a row can be rewritten by its last word alone. A read returns the word from a fresh read of the row. RAM contents are unknown at power-up and survive every reset. Software writes every row before it sets ``CTRL.ENABLE``.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* Table access against traffic: the access takes one RAM cycle, and the stages that read that RAM wait for it. Every lookup and every walk step reads a row either wholly before or wholly after a write to it. Which one, for a header already inside, is free.
+* A write to the key, MLID or chain head RAM, or a read of them, may cost the ingress port a few cycles. A chain head access stops the lookup pipeline from launching headers until it is done.
+* A header inside the block can read, after a table write, a row that software changed for another group. To reuse a group index, node or template safely, software removes the old entry, writes ``DRAIN`` with a new number and waits until every slice's ``DRAIN`` reads that number. A marker follows every header taken before the write was performed through the lookup and through every slice. When a slice shows its number, no header taken before it will read any table of that slice or of the top again.
+* Counter write against a count in the same cycle: the written value wins. A counter read returns the value from before or after a count in the same cycle, the order is free.
+* ``CTRL.ENABLE`` cleared: headers already taken still complete.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is synchronized, for assertion and for release, by two flops of its own clock. "Asserted" below starts at the second rising edge of that clock at which the pin is seen low, and ends at the second edge at which it is seen high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles, with ``core_clk`` running
+     - ``in_ready`` and every ``copyK_valid`` are low while asserted. Headers and copies inside the block are discarded. ``CTRL``, ``DRAIN`` and every counter, in the top and in the slices, return to zero. RAM contents and staging registers are kept. The register port is not disturbed: an access that has not been acknowledged waits, and is performed once the reset ends (again from the start if the reset cut it). An acknowledged access is never repeated.
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles, with ``core_clk`` running
+     - ``reg_ack`` is low while asserted, and the request is dropped. A request that the reset cut is performed at most once, with no acknowledge, and its read data is lost. Traffic and the core side are not disturbed.
+
+After either reset ends, the host may start a new access on the first ``reg_clk`` edge. After ``core_rst_n`` ends, software sets ``CTRL.ENABLE`` again before traffic resumes.
