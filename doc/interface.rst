@@ -135,7 +135,7 @@ Ingress metadata
      - P_Key
      - partition key for the IPoIB mapping
 
-Bits 7:0 are the window layout code. We write ``o`` for the L3 offset that the L2 kind gives (8, 14, 18 or 22).
+Bits 3:0 are the window layout code. We write ``o`` for the L3 offset that the L2 kind gives (8, 14, 18 or 22).
 
 Lookup
 ------
@@ -253,7 +253,7 @@ Handshakes, throughput and latency
 
 Both data ports follow the usual valid/ready rules. ``in_valid`` and the header must stay stable until taken. Once ``copyK_valid`` is high, the copy stays unchanged until it is taken.
 
-``in_ready`` is low while ``CTRL.ENABLE`` is 0 and while the core is in reset. Otherwise it falls only when some slice is out of header buffer space, for a table access that needs the lookup pipeline (see below), or when the ingress buffer is full. The block guarantees:
+``in_ready`` is low while ``CTRL.ENABLE`` is 0 and while the core is in reset. Otherwise it falls only when some slice is out of header buffer space, for a table access that needs the lookup pipeline (see below), for one cycle to insert a drain marker, or when the ingress buffer is full. With ``CTRL.ENABLE`` set and no register access in progress, the block guarantees:
 
 * With every ``copyK_ready`` high and every group having at most one member on each port, the block takes a header at every edge (ingress rate 100%).
 * A slice that holds headers with members emits one copy at every edge while its ``copyK_ready`` is high, with no idle edge between the copies of consecutive headers (copy rate 100%). A group with N members on a port holds that port for exactly N edges, and a group with no member on a port costs that port nothing.
@@ -322,7 +322,7 @@ Top registers
      - MLID RAM
      - RW
      - none
-     - MLID of way ``v`` in bits ``16v+15 : 16v``
+     - MLID of way ``v`` (0 to 3) in bits ``16v+15 : 16v``
    * - 0x8000 + 0x1000K + a
      - slice K
      - RW
@@ -344,7 +344,7 @@ Slice registers
      - chain head RAM
      - RW
      - none
-     - head of way ``v`` of set ``s`` in bits ``16v+15 : 16v``
+     - head of way ``v`` (0 to 3) of set ``s`` in bits ``16v+15 : 16v``
    * - 0x400 + 4n + w
      - chain node RAM
      - RW
