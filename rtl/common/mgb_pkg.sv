@@ -31,6 +31,16 @@ package mgb_pkg;
   localparam logic [1:0] L3_GRH = 2'd2;
   localparam logic [1:0] L3_NONE = 2'd3;
 
+  // L3 OFFSETS (bytes, by L2 kind)
+  localparam int L3_OFFSET_IB = 8;
+  localparam int L3_OFFSET_ETH = 14;
+  localparam int L3_OFFSET_ETH_TAG = 18;
+  localparam int L3_OFFSET_ETH_TAG2 = 22;
+
+  // REWRITE STAGES
+  localparam int REWRITE_L2_BYTES = 22;         // bytes below the largest L3 offset
+  localparam int REWRITE_WINDOW_BYTES = 56;     // bytes from the L3 header on, at the smallest offset
+
   // TOP REGISTERS (word addresses)
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CTRL = 16'h0001;

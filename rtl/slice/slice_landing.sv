@@ -1,0 +1,58 @@
+// Landing register that takes the broadcast bus at the spine edge of the slice.
+module slice_landing
+  import mgb_pkg::*;
+(
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic scan_en,
+  input  logic bcast_valid,
+  input  logic bcast_marker,
+  input  logic [GROUP_BITS-1:0] bcast_group,
+  input  logic [HEADER_BITS-1:0] bcast_header,
+  input  logic [BCAST_META_BITS-1:0] bcast_meta,
+  input  logic advance,                         // the head stage takes the entry
+  output logic landing_valid,
+  output logic landing_marker,
+  output logic [GROUP_BITS-1:0] landing_group,
+  output logic [HEADER_BITS-1:0] landing_header,
+  output logic [BCAST_META_BITS-1:0] landing_meta
+);
+
+  logic load;
+  logic gated_clk;
+
+  assign load = !landing_valid || advance;
+
+  // VALID
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      landing_valid <= 1'b0;
+    end else if (load) begin
+      landing_valid <= bcast_valid;
+    end
+  end
+
+  // DATA
+  // The gate enable leaves bcast_valid out, because the spine wire takes most of the cycle.
+  mgb_clock_gate u_gate (
+    .clk(core_clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    landing_marker <= bcast_marker;
+    landing_group <= bcast_group;
+    landing_header <= bcast_header;
+    landing_meta <= bcast_meta;
+  end
+
+  // OVERFLOW
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      landing_overflow: assert (!(bcast_valid && !load));
+    end
+  end
+
+endmodule
