@@ -98,9 +98,9 @@ Ports
      - scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 178, 178
+     - 210, 210
      -
-     - scan chains: bits ``20K`` to ``20K+19`` belong to slice K, bits 160 to 177 to the top (bit 160 is the ``reg_clk`` chain)
+     - scan chains: bits ``24K`` to ``24K+23`` belong to slice K, bits 192 to 209 to the top (bit 192 is the ``reg_clk`` chain)
 
 The scan outputs are driven low in the RTL. Chains are stitched in the layout.
 
@@ -292,7 +292,7 @@ Top registers
      - ``DRAIN``
      - RW
      - 0
-     - bits 7:0: a write launches a drain marker with this number (see below). A read returns the last number written.
+     - bits 7:0: a write launches a drain marker with this number (see below) and is acknowledged once the marker has entered the lookup pipeline. A read returns the last number written.
    * - 0x0008
      - ``HEADERS``
      - RW
@@ -481,6 +481,6 @@ Both resets are asynchronous inputs. Each is synchronized, for assertion and for
      - ``in_ready`` and every ``copyK_valid`` are low while asserted. Headers and copies inside the block are discarded. ``CTRL``, ``DRAIN`` and every counter, in the top and in the slices, return to zero. RAM contents and staging registers are kept. The register port is not disturbed: an access that has not been acknowledged waits, and is performed once the reset ends (again from the start if the reset cut it). An acknowledged access is never repeated.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, with ``core_clk`` running
-     - ``reg_ack`` is low while asserted, and the request is dropped. A request that the reset cut is performed at most once, with no acknowledge, and its read data is lost. Traffic and the core side are not disturbed.
+     - ``reg_ack`` is low while asserted, and the request is dropped. A request that the reset cut is performed at most once, with no acknowledge, and its read data is lost. A ``reg_req`` that is still high when the reset ends is taken as a new request. Traffic and the core side are not disturbed.
 
 After either reset ends, the host may start a new access on the first ``reg_clk`` edge. After ``core_rst_n`` ends, software sets ``CTRL.ENABLE`` again before traffic resumes.
