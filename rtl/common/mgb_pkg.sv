@@ -11,10 +11,10 @@ package mgb_pkg;
   localparam int NODE_BITS = 8;
   localparam int TEMPLATE_BITS = 6;
   localparam int SLICES = 8;
-  localparam int HDR_BUF_DEPTH = 2;             // header buffer entries per slice, 2 to 3
+  localparam int HDR_BUF_DEPTH = 3;             // header buffer entries per slice, 2 to 3
 
   // SCAN
-  localparam int SLICE_SCAN_CHAINS = 20;
+  localparam int SLICE_SCAN_CHAINS = 24;
   localparam int TOP_SCAN_CHAINS = 18;          // chain 0 is the reg_clk chain
   localparam int ALL_SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
