@@ -1,0 +1,14 @@
+source flow/load.tcl
+read_db $build/6_placed.odb
+
+# VIEWS drops the SDC's driving cells, which would be counted into every arc
+# of the views and hide hold at the level above.
+set ::env(VIEWS) 1
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

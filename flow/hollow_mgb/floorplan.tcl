@@ -1,0 +1,198 @@
+# BLOCKS
+set slices {}
+set keys {}
+set mlid ""
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    mgb_slice {lappend slices $inst}
+    fakeram7_256x256 {lappend keys $inst}
+    fakeram_256x64 {set mlid $inst}
+  }
+}
+if {[llength $slices] != 8 || [llength $keys] != 2 || $mlid eq ""} {
+  error "expected eight slices, two key RAMs and one MLID RAM"
+}
+set slices [lsort -command {apply {{a b} {
+  regexp {(\d+)$} [$a getName] -> number_a
+  regexp {(\d+)$} [$b getName] -> number_b
+  expr {$number_a - $number_b}
+}}} $slices]
+set keys [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $keys]
+lassign $keys key_a key_b
+
+set slice_width [width_of [lindex $slices 0]]
+set slice_height [height_of [lindex $slices 0]]
+
+# Pins of the slice on its spine (south) and outer (north) edges.
+set spine_pins {}
+set outer_pins {}
+set master [[lindex $slices 0] getMaster]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$mterm getBBox]
+  if {[$box yMin] == 0} {
+    lappend spine_pins [$mterm getName]
+  } elseif {[$box yMax] == [$master getHeight]} {
+    lappend outer_pins [$mterm getName]
+  }
+}
+
+# SPINE BAND
+# Every net on a slice's spine edge runs along the band, shared nets once,
+# and the clock trunk takes one more track. The band is as tall as keeps
+# them within the allowed share of the M4 and M6 tracks.
+set spine_nets {}
+foreach slice $slices {
+  foreach pin $spine_pins {
+    set net [[$slice findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set spine_nets [$net getName] 1
+    }
+  }
+}
+set tech [[ord::get_db] getTech]
+set tracks_per_um 0.0
+foreach layer {M4 M6} {
+  set tracks_per_um [expr {$tracks_per_um + double($dbu) / [[$tech findLayer $layer] getPitch]}]
+}
+set spine_wires [expr {[dict size $spine_nets] + 1}]
+set spine_height [expr {ceil($spine_wires / ($spine_share * $tracks_per_um) / $y_step) * $y_step}]
+puts [format "spine: %d wires, band %.2f um, %.0f%% of %d M4 and M6 tracks" $spine_wires $spine_height \
+  [expr {100.0 * $spine_wires / ($spine_height * $tracks_per_um)}] [expr {int($spine_height * $tracks_per_um)}]]
+
+# OUTLINE
+# West to east: ingress logic, the MLID RAM, the key RAMs, the compare and
+# launch register, four slice columns and the register port. South to north:
+# port strip, slices 4-7, spine band, slices 0-3, port strip.
+set mlid_x [snap $ingress_width $x_step]
+set keys_x [format %.3f [expr {$mlid_x + [width_of $mlid] + 2 * $macro_halo}]]
+set bay_width [expr {ceil(($keys_x + [width_of $key_a] + $macro_halo + $compare_width) / $x_step) * $x_step}]
+set slices_width [expr {4 * $slice_width + 3 * $channel}]
+set width [format %.3f [expr {$bay_width + $slices_width + $register_width}]]
+set south_row $port_strip
+set spine_bottom [expr {$south_row + $slice_height}]
+set north_row [expr {$spine_bottom + $spine_height}]
+set height [format %.3f [expr {$north_row + $slice_height + $port_strip}]]
+puts [format "die %.3f x %.3f um, bay %.3f um, channels %.3f um" $width $height $bay_width $channel]
+
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# SLICES
+# Slices 4-7 are mirrored about x, so both rows turn their spine edge to the band.
+foreach slice $slices {
+  regexp {(\d+)$} [$slice getName] -> number
+  set x [format %.3f [expr {$bay_width + ($number % 4) * ($slice_width + $channel)}]]
+  if {$number < 4} {
+    place_macro -macro_name [$slice getName] -location [list $x $north_row] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$slice getName] -location [list $x $south_row] -orientation MX -exact
+  }
+}
+
+# RAMS
+# Key A above the band and key B below it, mirrored so their pins face the
+# compare logic to the east. The MLID RAM stands west of key B with its pins
+# facing the hash logic, which gives it its address.
+set key_a_y [expr {ceil(($north_row + $macro_halo) / $ram_step) * $ram_step}]
+set key_b_y [expr {floor(($spine_bottom - $macro_halo - [height_of $key_b]) / $ram_step) * $ram_step}]
+set mlid_y [expr {floor(($spine_bottom - $macro_halo - [height_of $mlid]) / $ram_step) * $ram_step}]
+place_macro -macro_name [$key_a getName] -location [list $keys_x $key_a_y] -orientation MY -exact
+place_macro -macro_name [$key_b getName] -location [list $keys_x $key_b_y] -orientation MY -exact
+place_macro -macro_name [$mlid getName] -location [list $mlid_x $mlid_y] -orientation R0 -exact
+
+set margin [expr {round($macro_halo * $dbu)}]
+foreach inst [concat $slices $keys [list $mlid]] {
+  odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+# REGISTER PORT
+# The reg_clk side of the register port, its request synchronizer and the
+# reg_clk reset synchronizer are held at the east end, next to the register
+# pins.
+set region [odb::dbRegion_create $block register_port]
+odb::dbBox_create $region [expr {round(($width - $register_width) * $dbu)}] [expr {round($port_strip * $dbu)}] \
+  [expr {round(($width - $margin_x) * $dbu)}] [expr {round(($height - $port_strip) * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region register_port]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_reg_front.* $name] || [string match *.u_request_sync.* $name] || [string match *.u_reg_sync.* $name]} {
+    $group addInst $inst
+  }
+}
+
+# PINS
+# Nearest port to a slice pin, through at most two cells (port buffers and
+# the reset gating of the valid outputs).
+proc port_behind {net} {
+  set front [list $net]
+  set seen [list $net]
+  for {set depth 0} {$depth <= 2} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach port [$net getBTerms] {
+        return [$port getName]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          set other [$pin getNet]
+          if {$other ne "NULL" && [$other getSigType] eq "SIGNAL" && [lsearch -exact $seen $other] < 0} {
+            lappend next $other
+            lappend seen $other
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+# Copy and slice scan ports sit straight over (slices 0-3) or under (4-7)
+# their slice pins, on the same layer and track. A port that all slices
+# share (scan_en) is left for the east edge.
+set outer_port {}
+foreach slice $slices {
+  foreach pin $outer_pins {
+    set iterm [$slice findITerm $pin]
+    set port [port_behind [$iterm getNet]]
+    if {$port eq ""} {
+      error "[$slice getName]/$pin reaches no port"
+    }
+    dict lappend outer_port $port $iterm
+  }
+}
+dict for {port iterms} $outer_port {
+  if {[llength $iterms] > 1} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set layer [[$shape getTechLayer] getName]
+  set y [expr {[[$iterm getInst] getOrient] eq "MX" ? 0 : $height}]
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+# The clock enters over the channel between slices 1 and 2.
+set clock_x [expr {$bay_width + 2 * $slice_width + 1.5 * $channel}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $height] -force_to_die_boundary
+
+spread_pins [ports_of {in_* core_rst_n}] west $port_strip [expr {$height - $port_strip}] {M4 M6}
+
+set east_ports {}
+foreach port [ports_of {reg_* scan_*}] {
+  if {[llength [[$block findBTerm $port] getBPins]] == 0} {
+    lappend east_ports $port
+  }
+}
+spread_pins $east_ports east $port_strip [expr {$height - $port_strip}] {M4 M6}

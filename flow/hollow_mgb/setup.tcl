@@ -1,0 +1,22 @@
+set rams {fakeram7_256x256 fakeram_256x64}
+set blocks {mgb_slice}
+
+# FLOORPLAN
+set macro_halo 1.08                      ;# four rows, leaving the port strips ten
+set hold_room 5.0                        ;# half-density strip at each RAM's pins
+set channel 6.912                        ;# between slices, at most 8 um
+set port_strip 4.32                      ;# copy port buffers north and south of the slices
+set spine_share 0.75                     ;# of the M4 and M6 tracks over the spine band
+set ingress_width 12.096                 ;# west of the RAM columns
+set compare_width 15.552                 ;# key compare and launch register, east of the keys
+set register_width 8.64                  ;# register port at the east end
+
+# SCAN
+set scan_clocks {reg_clk core_clk}       ;# chain 0 is the reg_clk chain
+set reset_ports {core_rst_n reg_rst_n}
+set chain_limit 300
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55

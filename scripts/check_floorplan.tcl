@@ -1,0 +1,454 @@
+set level $::env(LEVEL)
+set stage 6_placed
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+set database build/$level/$stage.odb
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+}
+source flow/$level/setup.tcl
+read_db $database
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# TARGETS
+set utilization_target 0.56
+set utilization_tolerance 0.01
+set chain_limit_target 300
+set channel_limit 8.0
+set upright {R0 MY MX R180}
+
+proc package_value {name} {
+  set source [open rtl/common/mgb_pkg.sv]
+  set text [read $source]
+  close $source
+  if {![regexp "localparam int $name = (\\d+);" $text -> value]} {
+    error "$name is not in the package"
+  }
+  return $value
+}
+
+proc locked_top_layer {level} {
+  set source [open signoff/$level.limits.toml]
+  set text [read $source]
+  close $source
+  if {![regexp {\[routing\][^\[]*top_layer\s*=\s*"(\w+)"} $text -> layer]} {
+    error "no routing top_layer in signoff/$level.limits.toml"
+  }
+  return $layer
+}
+
+set passed 0
+set failed 0
+proc check {name ok {detail ""}} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name $detail"
+  } else {
+    incr failed
+    puts "FAIL $name $detail"
+  }
+}
+
+proc microns {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc side_of {port} {
+  global die
+  set box [[lindex [$port getBPins] 0] getBBox]
+  if {[$box yMax] >= [$die yMax]} {return north}
+  if {[$box yMin] <= [$die yMin]} {return south}
+  if {[$box xMin] <= [$die xMin]} {return west}
+  if {[$box xMax] >= [$die xMax]} {return east}
+  return inside
+}
+
+proc pin_centre {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_layer {port} {
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  return [[$box getTechLayer] getName]
+}
+
+proc layer_number {name} {
+  return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+if {$stage eq "1_floorplan"} {
+
+  # UTILIZATION
+  if {$level eq "mgb_slice"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] eq "CORE"} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set measured [expr {$area / $core_area}]
+    check utilization [expr {abs($measured - $utilization_target) <= $utilization_tolerance}] \
+      [format "%.1f%% (target %.0f%%)" [expr {100 * $measured}] [expr {100 * $utilization_target}]]
+    check "utilization setting" [expr {$utilization == $utilization_target}] $utilization
+  }
+  check "chain limit setting" [expr {$chain_limit <= $chain_limit_target}] $chain_limit
+
+  # MACROS
+  set grid [$tech getManufacturingGrid]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    check "orientation $name" [expr {[lsearch -exact $upright $orient] >= 0}] $orient
+    check "on grid $name" [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    check "inside die $name" [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin]
+                                    && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    check "fixed $name" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+    set halo [$inst getHalo]
+    set wanted [expr {round($macro_halo * $dbu)}]
+    check "halo $name" [expr {$halo ne "NULL" && [$halo xMin] >= $wanted && [$halo yMin] >= $wanted
+                               && [$halo xMax] >= $wanted && [$halo yMax] >= $wanted}]
+  }
+
+  # RAMS FACE THE LOGIC
+  # In front of a RAM's pin edge lies neither the die edge nor another block.
+  foreach inst $macros {
+    if {[lsearch -exact $rams [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pin [[$inst findITerm clk] getBBox]
+    set room [expr {round($hold_room * $dbu)}]
+    if {[$pin xMin] > ([$box xMin] + [$box xMax]) / 2} {
+      set front [list [$box xMax] [expr {[$box xMax] + $room}]]
+    } else {
+      set front [list [expr {[$box xMin] - $room}] [$box xMin]]
+    }
+    set blocked [expr {[lindex $front 0] < [$die xMin] || [lindex $front 1] > [$die xMax]}]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$other_box xMax] > [lindex $front 0] && [$other_box xMin] < [lindex $front 1]
+          && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+        set blocked 1
+      }
+    }
+    check "pins face the logic [$inst getName]" [expr {!$blocked}]
+    if {$level eq "mgb_slice"} {
+      check "side column [$inst getName]" [expr {[$box xMin] == [$core xMin] || [$box xMax] == [$core xMax]}]
+    }
+  }
+
+  # SLICES
+  if {$level eq "hollow_mgb"} {
+    set row {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne "mgb_slice"} {
+        continue
+      }
+      regexp {(\d+)$} [$inst getName] -> number
+      set wanted [expr {$number < 4 ? "R0" : "MX"}]
+      check "slice orientation [$inst getName]" [expr {[$inst getOrient] eq $wanted}] [$inst getOrient]
+      dict lappend row [expr {$number < 4}] [$inst getBBox]
+      set slice_box($number) [$inst getBBox]
+    }
+    dict for {north boxes} $row {
+      set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+      for {set index 1} {$index < [llength $boxes]} {incr index} {
+        set gap [expr {[[lindex $boxes $index] xMin] - [[lindex $boxes [expr {$index - 1}]] xMax]}]
+        check "channel [expr {$north ? "north" : "south"}] $index" \
+          [expr {$gap >= 0 && $gap <= $channel_limit * $dbu}] "[microns $gap] um"
+      }
+    }
+  }
+
+  # PINS
+  set vertical {}
+  set horizontal {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      if {[$layer getDirection] eq "VERTICAL"} {
+        lappend vertical [$layer getName]
+      } else {
+        lappend horizontal [$layer getName]
+      }
+    }
+  }
+  set top_layer [locked_top_layer $level]
+  set slice_chains [package_value SLICE_SCAN_CHAINS]
+  set slice_bits [expr {[package_value SLICES] * $slice_chains}]
+  set unplaced 0
+  set wrong_side {}
+  set wrong_layer {}
+  set buses {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$port getBPins]] == 0} {
+      incr unplaced
+      continue
+    }
+    set side [side_of $port]
+    lassign [pin_centre $port] x y
+    if {$level eq "mgb_slice"} {
+      set wanted [expr {[regexp {^(copy_|scan_)} $name] ? "north" : "south"}]
+    } elseif {[regexp {^copy(\d)_} $name -> number]
+              || ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit < $slice_bits
+                  && [set number [expr {$bit / $slice_chains}]] >= 0)} {
+      set wanted [expr {$number < 4 ? "north" : "south"}]
+      if {$x < [$slice_box($number) xMin] || $x > [$slice_box($number) xMax]} {
+        lappend wrong_side "$name (not over slice $number)"
+      }
+    } elseif {$name eq "core_clk"} {
+      set wanted north
+      if {$x < [$slice_box(1) xMax] || $x > [$slice_box(2) xMin]} {
+        lappend wrong_side "$name (not over the slice 1-2 channel)"
+      }
+    } elseif {[regexp {^(in_|core_rst_n)} $name]} {
+      set wanted west
+    } else {
+      set wanted east
+    }
+    if {$side ne $wanted} {
+      lappend wrong_side "$name ($side)"
+    }
+    set layer [pin_layer $port]
+    set allowed [expr {$side in {north south} ? $vertical : $horizontal}]
+    if {[lsearch -exact $allowed $layer] < 0 || [layer_number $layer] > [layer_number $top_layer]} {
+      lappend wrong_layer "$name ($layer)"
+    }
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+      dict lappend buses $bus [list $bit [expr {$side in {north south} ? $x : $y}]]
+    }
+  }
+  check "ports placed" [expr {$unplaced == 0}] "$unplaced unplaced"
+  check "pin sides" [expr {[llength $wrong_side] == 0}] [lrange $wrong_side 0 4]
+  check "pin layers" [expr {[llength $wrong_layer] == 0}] "[lrange $wrong_layer 0 4] (top layer $top_layer)"
+  set disordered {}
+  dict for {bus bits} $buses {
+    set positions [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+    if {$positions ne [lsort -integer $positions] && $positions ne [lsort -integer -decreasing $positions]} {
+      lappend disordered $bus
+    }
+  }
+  if {$level eq "hollow_mgb"} {
+    # scan_in and scan_out are split between the slices and the east edge
+    set disordered [lsearch -all -inline -not -regexp $disordered {^scan_(in|out)$}]
+  }
+  check "bus order" [expr {[llength $disordered] == 0}] [lrange $disordered 0 4]
+
+  # ROUTING LAYERS
+  set flow_top [lindex [split $signal_layers -] end]
+  check "signal layers" [expr {$flow_top eq $top_layer}] "flow $signal_layers, locked top $top_layer"
+}
+
+if {$stage eq "6_placed"} {
+
+  # PLACEMENT
+  set unplaced 0
+  set in_halo {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "UNPLACED" || [$inst getPlacementStatus] eq "NONE"} {
+      incr unplaced
+    }
+  }
+  foreach macro $macros {
+    set halo [$macro getHalo]
+    if {$halo eq "NULL"} {
+      continue
+    }
+    set box [$macro getBBox]
+    set x_low [expr {[$box xMin] - [$halo xMin]}]
+    set y_low [expr {[$box yMin] - [$halo yMin]}]
+    set x_high [expr {[$box xMax] + [$halo xMax]}]
+    set y_high [expr {[$box yMax] + [$halo yMax]}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMax] > $x_low && [$cell xMin] < $x_high && [$cell yMax] > $y_low && [$cell yMin] < $y_high} {
+        lappend in_halo [$inst getName]
+      }
+    }
+  }
+  check "all placed" [expr {$unplaced == 0}] "$unplaced unplaced"
+  check "halos clear" [expr {[llength $in_halo] == 0}] "[llength $in_halo] cells [lrange $in_halo 0 2]"
+
+  # SCAN
+  # ASAP7 buffers and inverters, clock inverters included.
+  proc is_buffer {inst} {
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+  }
+
+  proc is_inverter {inst} {
+    return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+  }
+
+  # Loads of a net through buffers and inverters, with the parity of the
+  # inverters passed.
+  proc loads_of {net {parity 0}} {
+    set loads {}
+    foreach port [$net getBTerms] {
+      lappend loads [list port $port $parity]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            set flip [is_inverter $inst]
+            lappend loads {*}[loads_of [$pin getNet] [expr {$parity ^ $flip}]]
+          }
+        }
+      } else {
+        lappend loads [list pin $iterm $parity]
+      }
+    }
+    return $loads
+  }
+
+  proc driver_through_buffers {net} {
+    while {$net ne "NULL"} {
+      foreach port [$net getBTerms] {
+        return [list port $port]
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+      if {[is_buffer $inst]} {
+        set net [[lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+      } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+      } else {
+        return [list pin $driver]
+      }
+    }
+    return ""
+  }
+
+  proc clock_of {inst} {
+    lassign [driver_through_buffers [[$inst findITerm CLK] getNet]] kind object
+    return [expr {$kind eq "port" ? [$object getName] : ""}]
+  }
+
+  set scan_flops {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend scan_flops $inst
+    } elseif {[string match ICG* $master]} {
+      lappend gates $inst
+    }
+  }
+
+  # Scan enable reaches every scan flop and clock gate.
+  set enabled {}
+  foreach load [loads_of [[$block findBTerm scan_en] getNet]] {
+    lassign $load kind object
+    if {$kind eq "pin" && [[$object getMTerm] getName] eq "SE"} {
+      dict set enabled [[$object getInst] getName] 1
+    }
+  }
+  set missing [lmap inst [concat $scan_flops $gates] {expr {[dict exists $enabled [$inst getName]] ? [continue] : [$inst getName]}}]
+  check "scan enable" [expr {[llength $missing] == 0}] "[llength $missing] SE pins off scan_en [lrange $missing 0 2]"
+
+  # Chains, traced from each scan input along SI pins.
+  set expected [expr {$level eq "mgb_slice" ? [package_value SLICE_SCAN_CHAINS] : [package_value TOP_SCAN_CHAINS]}]
+  set first_bit [expr {$level eq "mgb_slice" ? 0 : [package_value SLICES] * [package_value SLICE_SCAN_CHAINS]}]
+  set on_chain {}
+  set chains 0
+  for {set bit $first_bit} {$bit < $first_bit + $expected} {incr bit} {
+    set port [$block findBTerm "scan_in\[$bit\]"]
+    if {$port eq "NULL"} {
+      check "chain $bit" 0 "no scan_in\[$bit\]"
+      continue
+    }
+    set net [$port getNet]
+    set parity 0
+    set flops {}
+    set end ""
+    set end_parity 1
+    while {1} {
+      set next ""
+      foreach load [loads_of $net $parity] {
+        lassign $load kind object load_parity
+        if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+          set next [$object getInst]
+          set parity [expr {$load_parity ^ 1}]
+        } elseif {$kind eq "port" && [string match scan_out* [$object getName]]} {
+          set end [$object getName]
+          set end_parity $load_parity
+        }
+      }
+      if {$next eq "" || [dict exists $on_chain [$next getName]] || [llength $flops] > 2 * $chain_limit_target} {
+        break
+      }
+      lappend flops $next
+      dict set on_chain [$next getName] $bit
+      set net [[$next findITerm QN] getNet]
+    }
+    incr chains
+    set clocks [lsort -unique [lmap flop $flops {clock_of $flop}]]
+    set wanted_clock [expr {$level eq "hollow_mgb" && $bit == $first_bit ? "reg_clk" : "core_clk"}]
+    set last [lindex $flops end]
+    set feeder [expr {$last eq "" ? "" : [driver_through_buffers [[$last findITerm D] getNet]]}]
+    set first_stage [expr {[lindex $feeder 0] eq "pin" && [string match SDF* [[[[lindex $feeder 1] getInst] getMaster] getName]]
+                           && [clock_of [[lindex $feeder 1] getInst]] ne [clock_of $last]}]
+    check "chain $bit" [expr {[llength $flops] > 0 && [llength $flops] <= $chain_limit_target
+                              && $end eq "scan_out\[$bit\]" && $end_parity == 0
+                              && $clocks eq [list $wanted_clock] && !$first_stage}] \
+      "[llength $flops] flops, clock $clocks, ends at '$end', last flop a synchronizer first stage: $first_stage"
+  }
+  check "chain count" [expr {$chains == $expected}] "$chains of $expected"
+  set loose [lmap flop $scan_flops {expr {[dict exists $on_chain [$flop getName]] ? [continue] : [$flop getName]}}]
+  check "every scan flop on a chain" [expr {[llength $loose] == 0}] "[llength $loose] off [lrange $loose 0 2]"
+
+  # Reset synchronizers stay plain flops.
+  if {$level eq "hollow_mgb"} {
+    set scanned {}
+    foreach port {core_rst_n reg_rst_n} {
+      foreach load [loads_of [[$block findBTerm $port] getNet]] {
+        lassign $load kind object
+        if {$kind eq "pin" && [[$object getMTerm] getName] eq "D" && [string match SDF* [[[$object getInst] getMaster] getName]]} {
+          lappend scanned [[$object getInst] getName]
+        }
+      }
+    }
+    check "reset synchronizers off the chains" [expr {[llength $scanned] == 0}] $scanned
+  }
+}
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
