@@ -1,0 +1,61 @@
+# CLOCKS
+create_clock -name core_clk -period 833 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# MODE
+# Scan shift is held off. Capture runs at the functional clock and is timed in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The RAMs have a typical view only, so they carry twice the usual derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x256}]
+
+# DRIVERS AND LOADS
+# The timing views are written with VIEWS set, since a driving cell on the clock port would be
+# counted into every arc of the views.
+if {![info exists ::env(VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# Each budget is a share of the top's cycle, which is 808 ps once 25 ps of uncertainty is taken off.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# The broadcast bus runs about 430 um along the spine from the launch register. The top takes
+# 608 ps and the slice keeps 200 ps to its landing flops.
+set_input_delay {*}$core -max 608 [get_ports {bcast_valid bcast_marker bcast_group* bcast_header* bcast_meta*}]
+set_input_delay {*}$core -min 0 [get_ports {bcast_valid bcast_marker bcast_group* bcast_header* bcast_meta*}]
+
+# The space flag crosses the die to the stall logic in the same cycle. The slice keeps 150 ps
+# from its flop and the top takes 658 ps.
+set_output_delay {*}$core -max 658 [get_ports slice_space]
+set_output_delay {*}$core -min 0 [get_ports slice_space]
+
+# The reset comes from the last stage of the reset pipeline in the spine, with 404 ps each side.
+set_input_delay {*}$core -max 404 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+
+# The configuration bus is registered at both ends, with 404 ps each side.
+set_input_delay {*}$core -max 404 [get_ports {cfg_select cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$core -min 0 [get_ports {cfg_select cfg_write cfg_addr* cfg_wdata*}]
+set_output_delay {*}$core -max 404 [get_ports {cfg_done cfg_rdata*}]
+set_output_delay {*}$core -min 0 [get_ports {cfg_done cfg_rdata*}]
+
+# The copy port has the top's 333 ps and 50 ps more for the top's port buffer and 5 um strip.
+set_output_delay {*}$core -max 383 [get_ports {copy_valid copy_header* copy_meta*}]
+set_output_delay {*}$core -min 0 [get_ports {copy_valid copy_header* copy_meta*}]
+set_input_delay {*}$core -max 383 [get_ports copy_ready]
+set_input_delay {*}$core -min 0 [get_ports copy_ready]
+
+# scan ports, beside the copy port
+set_input_delay {*}$core -max 383 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 383 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,94 @@
+{
+  "top": "hollow_mgb",
+  "files": [
+    "rtl/common/mgb_pkg.sv",
+    "rtl/common/mgb_clock_gate.sv",
+    "rtl/common/mgb_sram_256x64.sv",
+    "rtl/common/mgb_sram_256x128.sv",
+    "rtl/common/mgb_sram_64x256.sv",
+    "rtl/common/mgb_sync.sv",
+    "rtl/common/mgb_sram_256x256.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hollow_mgb_tb",
+    "files": [
+      "tb/mgb_model.sv",
+      "tb/hollow_mgb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=line_rate"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mgb_model.sv",
+  "macros": [
+    {
+      "name": "fakeram7_256x256",
+      "model": [
+        "rtl/macro_models/fakeram7_256x256.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "rtl/macro_models/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "rtl/macro_models/fakeram_256x128.sv"
+      ]
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "rtl/macro_models/fakeram7_64x256.sv"
+      ]
+    },
+    {
+      "name": "mgb_slice"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hollow_mgb.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

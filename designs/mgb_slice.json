@@ -1,0 +1,80 @@
+{
+  "top": "mgb_slice",
+  "files": [
+    "rtl/common/mgb_pkg.sv",
+    "rtl/common/mgb_clock_gate.sv",
+    "rtl/common/mgb_sram_256x64.sv",
+    "rtl/common/mgb_sram_256x128.sv",
+    "rtl/common/mgb_sram_64x256.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hollow_mgb_tb",
+    "instance": "dut.u_slice0",
+    "files": [
+      "rtl/common/mgb_sync.sv",
+      "rtl/common/mgb_sram_256x256.sv",
+      "rtl/top/*.sv",
+      "tb/mgb_model.sv",
+      "tb/hollow_mgb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=line_rate"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mgb_model.sv",
+  "macros": [
+    {
+      "name": "fakeram7_256x256",
+      "model": [
+        "rtl/macro_models/fakeram7_256x256.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "rtl/macro_models/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "rtl/macro_models/fakeram_256x128.sv"
+      ]
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "rtl/macro_models/fakeram7_64x256.sv"
+      ]
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mgb_slice.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
