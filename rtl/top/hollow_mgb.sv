@@ -56,7 +56,8 @@ module hollow_mgb (
 );
 
   logic         core_reset_n;
-  logic         slice_reset_n;
+  logic         engine_reset_n;
+  logic [7:0]   slice_reset_n;
   logic         reg_reset_n;
 
   logic         advance;
@@ -127,9 +128,10 @@ module hollow_mgb (
     .core_rst_n    (core_rst_n),
     .reg_clk       (reg_clk),
     .reg_rst_n     (reg_rst_n),
-    .core_reset_n  (core_reset_n),
-    .slice_reset_n (slice_reset_n),
-    .reg_reset_n   (reg_reset_n)
+    .core_reset_n   (core_reset_n),
+    .engine_reset_n (engine_reset_n),
+    .slice_reset_n  (slice_reset_n),
+    .reg_reset_n    (reg_reset_n)
   );
 
   // LOOKUP STALL
@@ -244,7 +246,7 @@ module hollow_mgb (
   mgb_reg_engine u_reg_engine (
     .core_clk          (core_clk),
     .core_reset_n      (core_reset_n),
-    .slice_reset_n     (slice_reset_n),
+    .slice_reset_n     (engine_reset_n),
     .scan_en           (scan_en),
     .request           (request),
     .request_write     (request_write),
@@ -278,7 +280,7 @@ module hollow_mgb (
   // SLICES
   mgb_slice u_slice0 (
     .core_clk     (core_clk),
-    .core_rst_n   (slice_reset_n),
+    .core_rst_n   (slice_reset_n[0]),
     .bcast_valid  (bcast_valid),
     .bcast_marker (bcast_marker),
     .bcast_group  (bcast_group),
@@ -302,7 +304,7 @@ module hollow_mgb (
 
   mgb_slice u_slice1 (
     .core_clk     (core_clk),
-    .core_rst_n   (slice_reset_n),
+    .core_rst_n   (slice_reset_n[1]),
     .bcast_valid  (bcast_valid),
     .bcast_marker (bcast_marker),
     .bcast_group  (bcast_group),
@@ -326,7 +328,7 @@ module hollow_mgb (
 
   mgb_slice u_slice2 (
     .core_clk     (core_clk),
-    .core_rst_n   (slice_reset_n),
+    .core_rst_n   (slice_reset_n[2]),
     .bcast_valid  (bcast_valid),
     .bcast_marker (bcast_marker),
     .bcast_group  (bcast_group),
@@ -350,7 +352,7 @@ module hollow_mgb (
 
   mgb_slice u_slice3 (
     .core_clk     (core_clk),
-    .core_rst_n   (slice_reset_n),
+    .core_rst_n   (slice_reset_n[3]),
     .bcast_valid  (bcast_valid),
     .bcast_marker (bcast_marker),
     .bcast_group  (bcast_group),
@@ -374,7 +376,7 @@ module hollow_mgb (
 
   mgb_slice u_slice4 (
     .core_clk     (core_clk),
-    .core_rst_n   (slice_reset_n),
+    .core_rst_n   (slice_reset_n[4]),
     .bcast_valid  (bcast_valid),
     .bcast_marker (bcast_marker),
     .bcast_group  (bcast_group),
@@ -398,7 +400,7 @@ module hollow_mgb (
 
   mgb_slice u_slice5 (
     .core_clk     (core_clk),
-    .core_rst_n   (slice_reset_n),
+    .core_rst_n   (slice_reset_n[5]),
     .bcast_valid  (bcast_valid),
     .bcast_marker (bcast_marker),
     .bcast_group  (bcast_group),
@@ -422,7 +424,7 @@ module hollow_mgb (
 
   mgb_slice u_slice6 (
     .core_clk     (core_clk),
-    .core_rst_n   (slice_reset_n),
+    .core_rst_n   (slice_reset_n[6]),
     .bcast_valid  (bcast_valid),
     .bcast_marker (bcast_marker),
     .bcast_group  (bcast_group),
@@ -446,7 +448,7 @@ module hollow_mgb (
 
   mgb_slice u_slice7 (
     .core_clk     (core_clk),
-    .core_rst_n   (slice_reset_n),
+    .core_rst_n   (slice_reset_n[7]),
     .bcast_valid  (bcast_valid),
     .bcast_marker (bcast_marker),
     .bcast_group  (bcast_group),

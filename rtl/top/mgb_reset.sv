@@ -4,8 +4,9 @@ module mgb_reset (
   input  logic core_rst_n,
   input  logic reg_clk,
   input  logic reg_rst_n,
-  output logic core_reset_n,   // top control logic, port gates
-  output logic slice_reset_n,  // every slice, two edges after core_reset_n
+  output logic core_reset_n,         // top control logic, port gates
+  output logic engine_reset_n,       // register engine, in step with the slices
+  output logic [7:0] slice_reset_n,  // one flop per slice, two edges after core_reset_n
   output logic reg_reset_n
 );
 
@@ -25,9 +26,12 @@ module mgb_reset (
   );
 
   // SLICE RESET PIPELINE
+  // The last stage has one flop per slice so that each is placed beside its
+  // slice and the reset crosses the spine in a cycle of its own.
   always_ff @(posedge core_clk) begin
     pipeline_first <= core_reset_n;
-    slice_reset_n <= pipeline_first;
+    engine_reset_n <= pipeline_first;
+    slice_reset_n <= {8{pipeline_first}};
   end
 
 endmodule
