@@ -35,6 +35,7 @@ synth-top: build/hollow_mgb/synth.v
 
 # LAYOUT
 include flow/layout.mk
+include scripts/checks.mk
 
 SLICE_PLACED_NETLIST := build/mgb_slice/6_placed.v
 SLICE_PLACED_DEF := build/mgb_slice/6_placed.def

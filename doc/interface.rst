@@ -102,7 +102,7 @@ Ports
      -
      - scan chains: bits ``24K`` to ``24K+23`` belong to slice K, bits 192 to 209 to the top (bit 192 is the ``reg_clk`` chain)
 
-The scan outputs are driven low in the RTL. Chains are stitched in the layout.
+The scan outputs are driven low in the RTL. Chains are stitched in the layout, and each scan output then shows the last flop of its chain, which is undefined outside scan shift.
 
 Ingress metadata
 ----------------
