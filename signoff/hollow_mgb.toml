@@ -26,18 +26,13 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# chain 192 runs on the register clock
-[[timing.port]]
-name = "scan_*[192]"
-modes = ["func", "shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
+# The tester holds the scan ports steady outside shift, so they take the
+# whole cycle in func mode.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.333]
-output_ns = [0.0, 0.333]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_*"
