@@ -40,13 +40,26 @@
     "top": "hollow_mgb_tb",
     "files": [
       "tb/mgb_model.sv",
+      "tb/mgb_stimulus.sv",
       "tb/hollow_mgb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=line_rate"
-    ]
+      "+test=line_rate +seed=1",
+      "+test=latency +seed=1",
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=table_traffic +seed=1",
+      "+test=table_update +seed=1",
+      "+test=long_chain +seed=1",
+      "+test=mixed +seed=1",
+      "+test=reset_traffic +seed=1",
+      "+test=reset_min +seed=1",
+      "+test=reset_handshake +seed=1",
+      "+test=drain +seed=1"
+    ],
+    "seconds": 15
   },
   "spec": "doc/spec.rst",
   "model": "tb/mgb_model.sv",

@@ -118,3 +118,10 @@ names = [
   "in_meta[38]", "in_meta[39]", "in_meta[40]", "in_meta[41]", "in_meta[42]", "in_meta[43]",
 ]
 reason = "reserved metadata bits, which the interface specification says are ignored"
+
+# POWER
+# The power-virus run's traffic window, as the bench prints it.
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

@@ -1,0 +1,2306 @@
+`timescale 1ns / 1ps
+
+module hollow_mgb_tb;
+  import mgb_model::*;
+  import mgb_stimulus::*;
+
+  // RUN SELECTION
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  real reg_period_ns;
+  int errors;
+  longint cycle;
+  bit configured = 0;
+  bit trace_registers;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic reg_clk;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  // DUT PORTS
+  logic in_valid;
+  wire in_ready;
+  logic [511:0] in_header;
+  logic [63:0] in_meta;
+  wire copy_valid [PORTS];
+  logic copy_ready [PORTS];
+  wire [511:0] copy_header [PORTS];
+  wire [63:0] copy_meta [PORTS];
+  logic reg_req;
+  wire reg_ack;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire [31:0] reg_rdata;
+  logic scan_en;
+  logic [209:0] scan_in;
+  wire [209:0] scan_out;
+
+  hollow_mgb dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_header    (in_header),
+    .in_meta      (in_meta),
+    .copy0_valid  (copy_valid[0]),
+    .copy0_ready  (copy_ready[0]),
+    .copy0_header (copy_header[0]),
+    .copy0_meta   (copy_meta[0]),
+    .copy1_valid  (copy_valid[1]),
+    .copy1_ready  (copy_ready[1]),
+    .copy1_header (copy_header[1]),
+    .copy1_meta   (copy_meta[1]),
+    .copy2_valid  (copy_valid[2]),
+    .copy2_ready  (copy_ready[2]),
+    .copy2_header (copy_header[2]),
+    .copy2_meta   (copy_meta[2]),
+    .copy3_valid  (copy_valid[3]),
+    .copy3_ready  (copy_ready[3]),
+    .copy3_header (copy_header[3]),
+    .copy3_meta   (copy_meta[3]),
+    .copy4_valid  (copy_valid[4]),
+    .copy4_ready  (copy_ready[4]),
+    .copy4_header (copy_header[4]),
+    .copy4_meta   (copy_meta[4]),
+    .copy5_valid  (copy_valid[5]),
+    .copy5_ready  (copy_ready[5]),
+    .copy5_header (copy_header[5]),
+    .copy5_meta   (copy_meta[5]),
+    .copy6_valid  (copy_valid[6]),
+    .copy6_ready  (copy_ready[6]),
+    .copy6_header (copy_header[6]),
+    .copy6_meta   (copy_meta[6]),
+    .copy7_valid  (copy_valid[7]),
+    .copy7_ready  (copy_ready[7]),
+    .copy7_header (copy_header[7]),
+    .copy7_meta   (copy_meta[7]),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .reg_req      (reg_req),
+    .reg_ack      (reg_ack),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  mgb_reference model;
+
+  // RANDOM NUMBERS AND TABLES
+  mgb_random numbers;
+  mgb_tables tables;
+
+  function automatic bit [31:0] random32();
+    return numbers.random32();
+  endfunction
+
+  function automatic int random_below(int limit);
+    return numbers.below(limit);
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    return numbers.between(low, high);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return numbers.chance(percent);
+  endfunction
+
+  function automatic bit [127:0] random128();
+    return numbers.random128();
+  endfunction
+
+  // FAILURE REPORTING
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // CORE CLOCK
+  initial begin
+    int high_ps;
+    int low_ps;
+    core_clk = 0;
+    wait (configured);
+    high_ps = int'(period_ns * 1000.0) / 2;
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    forever begin
+      #(low_ps * 0.001);
+      core_clk = 1;
+      #(high_ps * 0.001);
+      core_clk = 0;
+    end
+  end
+
+  // REGISTER CLOCK
+  // The first edge comes at a random offset, so the two clocks drift against each other
+  // from a different phase in every run.
+  initial begin
+    int high_ps;
+    int low_ps;
+    int offset_ps;
+    reg_clk = 0;
+    wait (configured);
+    high_ps = int'(reg_period_ns * 1000.0) / 2;
+    low_ps = int'(reg_period_ns * 1000.0) - high_ps;
+    offset_ps = 1 + random_below(2 * high_ps - 2);
+    #(offset_ps * 0.001);
+    forever begin
+      reg_clk = 1;
+      #(high_ps * 0.001);
+      reg_clk = 0;
+      #(low_ps * 0.001);
+    end
+  end
+
+  // RESET TRACKING
+  // Mirrors the two-flop view of each reset pin that the specification defines. Nothing
+  // is judged before a reset has been seen, because the outputs are unknown until then.
+  logic [1:0] core_seen;
+  bit core_asserted;
+  bit core_checking;
+  int core_resets;
+  logic [1:0] reg_seen;
+  bit reg_asserted;
+  bit reg_checking;
+  int reg_resets;
+  int reg_low_edges;
+
+  // SCOREBOARD STATE
+  copy_t expected [PORTS][$];
+  stimulus_t ingress_queue [$];
+  bit presented;
+  int ingress_gap_percent;
+  int unsigned serial;
+  longint ingress_log [$];
+  bit log_ingress;
+  int taken_headers;
+
+  bit enable_low;
+  bit enable_pending;
+
+  // Copy port statistics
+  longint first_copy [PORTS];
+  longint last_copy [PORTS];
+  int port_copies [PORTS];
+  int idle_edges [PORTS];
+  int idle_run [PORTS];
+  int blocked_edges [PORTS];
+  int total_copies;
+
+  longint last_register_cycle;
+
+  // Latency
+  bit measure_latency;
+  int latency_serial [PORTS];
+  int latency_max;
+  int latency_min;
+  int latency_samples;
+
+  // Previous copy port values
+  bit previous_valid [PORTS];
+  bit previous_ready [PORTS];
+  logic [511:0] previous_header [PORTS];
+  logic [63:0] previous_meta [PORTS];
+  bit unexpected_reported [PORTS];
+
+  // COPY READY DRIVE
+  typedef enum int {
+    READY_HIGH,
+    READY_RANDOM,
+    READY_BURSTS
+  } ready_mode_t;
+
+  ready_mode_t ready_mode [PORTS];
+  int ready_percent [PORTS];
+  bit ready_hold_low [PORTS];
+  int ready_run [PORTS];
+  bit ready_state [PORTS];
+
+  function automatic void reset_port_statistics();
+    for (int k = 0; k < PORTS; k++) begin
+      first_copy[k] = -1;
+      last_copy[k] = -1;
+      port_copies[k] = 0;
+      idle_edges[k] = 0;
+      idle_run[k] = 0;
+      blocked_edges[k] = 0;
+    end
+  endfunction
+
+  function automatic int outstanding_copies();
+    int count;
+    count = 0;
+    for (int k = 0; k < PORTS; k++)
+      count += expected[k].size();
+    return count;
+  endfunction
+
+  function automatic string difference(bit [511:0] got, bit [511:0] want);
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (got[511 - 8 * i -: 8] != want[511 - 8 * i -: 8]) begin
+        if (shown < 6)
+          text = {text, $sformatf(" byte %0d %02h/%02h", i, got[511 - 8 * i -: 8],
+                                  want[511 - 8 * i -: 8])};
+        shown++;
+      end
+    end
+    if (shown > 6)
+      text = {text, $sformatf(" and %0d more", shown - 6)};
+    return text;
+  endfunction
+
+  // INGRESS TRANSFER
+  function automatic void take_ingress();
+    model.problem = "";
+    model.take_header(in_header, in_meta, serial, cycle);
+    if (model.problem != "")
+      fail({"bench tables incomplete: ", model.problem});
+    for (int k = 0; k < PORTS; k++)
+      for (int i = 0; i < model.predicted[k].size(); i++)
+        expected[k].push_back(model.predicted[k][i]);
+    if (log_ingress)
+      ingress_log.push_back(cycle);
+    taken_headers++;
+    serial++;
+  endfunction
+
+  // COPY PORT CHECK
+  // Once a header has started on a port, its further copies follow at every edge with
+  // ready high. A register access may hold the stages, and a node without members may
+  // cost an edge, so those are let through.
+  function automatic void check_port(int k);
+    copy_t want;
+    bit reset_near;
+    reset_near = !core_rst_n || core_asserted || core_seen != 2'b11;
+
+    if (copy_ready[k] && copy_valid[k] !== 1'b1 && expected[k].size() != 0 && expected[k][0].index != 0
+        && !expected[k][0].after_empty_node && !reset_near && cycle - last_register_cycle > 8)
+      fail($sformatf("port %0d idle inside the chain of header %0d before copy %0d of %0d", k,
+                     expected[k][0].serial, expected[k][0].index, expected[k][0].count));
+
+    if (copy_valid[k] === 1'b1) begin
+      if (expected[k].size() == 0) begin
+        if (!unexpected_reported[k])
+          fail($sformatf("copy offered on port %0d with none expected (meta %016h)", k, copy_meta[k]));
+        unexpected_reported[k] = 1;
+      end else if (measure_latency && expected[k][0].index == 0 && !expected[k][0].after_empty_node
+                   && expected[k][0].serial != latency_serial[k]) begin
+        int latency;
+        latency_serial[k] = expected[k][0].serial;
+        latency = int'(cycle - 1 - expected[k][0].taken_cycle);
+        latency_samples++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency < latency_min)
+          latency_min = latency;
+      end
+
+      if (copy_ready[k] && expected[k].size() != 0) begin
+        want = expected[k].pop_front();
+        if (copy_header[k] !== want.header)
+          fail($sformatf("port %0d header %0d copy %0d of %0d:%s", k, want.serial, want.index,
+                         want.count, difference(copy_header[k], want.header)));
+        if (copy_meta[k] !== want.meta)
+          fail($sformatf("port %0d header %0d copy %0d meta %016h, expected %016h", k,
+                         want.serial, want.index, copy_meta[k], want.meta));
+        model.count_copy(k);
+        total_copies++;
+        if (first_copy[k] < 0)
+          first_copy[k] = cycle;
+        else
+          idle_edges[k] += idle_run[k];
+        idle_run[k] = 0;
+        last_copy[k] = cycle;
+        port_copies[k]++;
+      end else if (!copy_ready[k]) begin
+        blocked_edges[k]++;
+      end
+    end else begin
+      unexpected_reported[k] = 0;
+      if (first_copy[k] >= 0)
+        idle_run[k]++;
+    end
+
+    if (previous_valid[k] && !previous_ready[k] && !reset_near) begin
+      if (copy_valid[k] !== 1'b1)
+        fail($sformatf("copy on port %0d withdrawn before it was taken", k));
+      else if (copy_header[k] !== previous_header[k] || copy_meta[k] !== previous_meta[k])
+        fail($sformatf("copy on port %0d changed while waiting for ready", k));
+    end
+    previous_valid[k] = (copy_valid[k] === 1'b1);
+    previous_ready[k] = copy_ready[k];
+    previous_header[k] = copy_header[k];
+    previous_meta[k] = copy_meta[k];
+  endfunction
+
+  // CORE MONITOR
+  always @(posedge core_clk) begin
+    if (reg_req === 1'b1 || reg_ack === 1'b1)
+      last_register_cycle = cycle;
+    if (core_checking) begin
+      if (core_asserted) begin
+        if (in_ready !== 1'b0)
+          fail("in_ready high while the core is in reset");
+        for (int k = 0; k < PORTS; k++)
+          if (copy_valid[k] !== 1'b0)
+            fail($sformatf("copy%0d_valid high while the core is in reset", k));
+      end else if (enable_low && in_ready === 1'b1) begin
+        fail("in_ready high while CTRL.ENABLE is 0");
+      end
+
+      if (in_valid && in_ready === 1'b1)
+        take_ingress();
+      for (int k = 0; k < PORTS; k++)
+        check_port(k);
+    end
+
+    core_seen = {core_seen[0], core_rst_n};
+    if (!core_seen[1] && !core_asserted) begin
+      core_asserted = 1;
+      core_checking = 1;
+      core_resets++;
+      for (int k = 0; k < PORTS; k++) begin
+        expected[k].delete();
+        previous_valid[k] = 0;
+      end
+      model.core_reset();
+      if (!enable_pending)
+        enable_low = 1;
+    end else if (core_seen[1] && core_asserted) begin
+      core_asserted = 0;
+    end
+    cycle++;
+  end
+
+  // INGRESS DRIVE
+  always @(posedge core_clk) begin
+    if (presented && in_ready === 1'b1)
+      presented = 0;
+    if (!presented) begin
+      if (ingress_queue.size() != 0 && !chance(ingress_gap_percent)) begin
+        stimulus_t item;
+        item = ingress_queue.pop_front();
+        in_valid <= 1'b1;
+        in_header <= item.header;
+        in_meta <= item.meta;
+        presented = 1;
+      end else begin
+        in_valid <= 1'b0;
+      end
+    end
+  end
+
+  // COPY READY DRIVE
+  always @(posedge core_clk) begin
+    for (int k = 0; k < PORTS; k++) begin
+      bit next;
+      case (ready_mode[k])
+        READY_RANDOM: next = chance(ready_percent[k]);
+        READY_BURSTS: begin
+          if (ready_run[k] <= 0) begin
+            ready_state[k] = chance(ready_percent[k]);
+            if (ready_state[k])
+              ready_run[k] = random_between(1, 24);
+            else if (chance(3))
+              ready_run[k] = random_between(100, 400);
+            else
+              ready_run[k] = random_between(1, 10);
+          end
+          ready_run[k]--;
+          next = ready_state[k];
+        end
+        default: next = 1'b1;
+      endcase
+      copy_ready[k] <= next && !ready_hold_low[k];
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  bit request_previous;
+  bit ack_previous;
+  bit request_acknowledged;
+  logic [31:0] rdata_previous;
+
+  always @(posedge reg_clk) begin
+    if (trace_registers && (reg_req !== request_previous || (reg_ack === 1'b1) != ack_previous || !reg_rst_n))
+      $display("register port at %0t: pin %0b asserted %0b req %0b ack %0b write %0b address %04h data %08h",
+               $realtime, reg_rst_n, reg_asserted, reg_req, reg_ack, reg_write, reg_addr,
+               reg_write ? reg_wdata : reg_rdata);
+    if (reg_checking) begin
+      if (reg_asserted && reg_ack !== 1'b0)
+        fail("reg_ack high while the register port is in reset");
+      if (reg_ack === 1'b1 && !ack_previous) begin
+        if (!reg_req)
+          fail("reg_ack rose with no request");
+        else if (request_acknowledged)
+          fail("second reg_ack for one request");
+        request_acknowledged = 1;
+      end
+      if (reg_ack === 1'b0 && ack_previous && reg_req && !reg_asserted)
+        fail("reg_ack fell while reg_req was high");
+      if (reg_ack === 1'b1 && ack_previous && !reg_write && reg_rdata !== rdata_previous)
+        fail("reg_rdata changed while reg_ack was high");
+      if (reg_req && !request_previous)
+        request_acknowledged = 0;
+    end
+    request_previous = reg_req;
+    ack_previous = (reg_ack === 1'b1);
+    rdata_previous = reg_rdata;
+
+    reg_low_edges = reg_rst_n ? 0 : reg_low_edges + 1;
+    reg_seen = {reg_seen[0], reg_rst_n};
+    if (!reg_seen[1] && !reg_asserted) begin
+      reg_asserted = 1;
+      reg_checking = 1;
+      reg_resets++;
+      request_acknowledged = 0;
+    end else if (reg_seen[1] && reg_asserted) begin
+      reg_asserted = 0;
+    end
+  end
+
+  // REGISTER HOST
+  realtime host_time;
+  int register_accesses;
+
+  typedef enum int {
+    ACCESS_DONE,
+    ACCESS_CUT
+  } access_result_t;
+
+  // The host changes its outputs a nanosecond after the edge at which it decides, so
+  // that no flop samples them at that same edge. The host itself is reset from the edge
+  // at which the block counts its reset as asserted, so it keeps the request up to then.
+  task automatic register_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                                 output logic [31:0] read_data, output access_result_t result);
+    int waited;
+    int low_edges;
+    bit raised_in_reset;
+    read_data = '0;
+    if ($realtime != host_time) begin
+      @(posedge reg_clk);
+      host_time = $realtime;
+    end
+    if (!reg_rst_n) begin
+      @(posedge reg_clk);
+      host_time = $realtime;
+      result = ACCESS_CUT;
+      return;
+    end
+    #1;
+    reg_addr = address;
+    reg_write = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    register_accesses++;
+    raised_in_reset = core_asserted;
+
+    waited = 0;
+    low_edges = 0;
+    forever begin
+      @(posedge reg_clk);
+      host_time = $realtime;
+      low_edges = reg_rst_n ? 0 : low_edges + 1;
+      if (low_edges >= 2) begin
+        #1;
+        reg_req = 1'b0;
+        result = ACCESS_CUT;
+        return;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no reg_ack for access to %04h", address));
+        #1;
+        reg_req = 1'b0;
+        result = ACCESS_CUT;
+        return;
+      end
+    end
+    if (raised_in_reset && core_asserted)
+      fail($sformatf("access to %04h acknowledged while the core is in reset", address));
+    read_data = reg_rdata;
+    #1;
+    reg_req = 1'b0;
+
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      host_time = $realtime;
+      low_edges = reg_rst_n ? 0 : low_edges + 1;
+      if (low_edges >= 2 || reg_ack !== 1'b1)
+        break;
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("reg_ack stuck high after access to %04h", address));
+        break;
+      end
+    end
+    result = ACCESS_DONE;
+  endtask
+
+  // A write cut by the register reset is performed at most once, so the words and rows it
+  // may have touched are marked unknown until they are read back.
+  task automatic forget_cut_write(bit [15:0] address);
+    ram_word_t location;
+    location = decode_ram(address);
+    if (location.kind == RAM_NONE)
+      return;
+    if (location.word < location.last_word)
+      model.forget_staging(location.slice, location.word);
+    else
+      model.set_ram_row(location, model.ram_row(location), 0);
+  endtask
+
+  // One process performs every access, so that each caller only queues a request and
+  // waits for its turn.
+  typedef enum int {
+    HOST_WRITE,
+    HOST_RAW_WRITE,
+    HOST_READ,
+    HOST_CHECK,
+    HOST_EXPECT
+  } host_kind_t;
+
+  typedef struct {
+    host_kind_t kind;
+    bit [15:0] address;
+    bit [31:0] data;
+  } host_request_t;
+
+  host_request_t host_queue [$];
+  int host_issued;
+  int host_served;
+  event host_finished;
+  logic [31:0] host_data;
+  access_result_t host_result;
+
+  task automatic serve(host_request_t request);
+    logic [31:0] data;
+    bit [31:0] want;
+    access_result_t result;
+    bit write;
+    write = (request.kind == HOST_WRITE || request.kind == HOST_RAW_WRITE);
+    if (request.kind == HOST_WRITE && request.address == ADDRESS_CTRL && request.data[0]) begin
+      enable_pending = 1;
+      enable_low = 0;
+    end
+    register_access(write, request.address, request.data, data, result);
+    host_data = data;
+    host_result = result;
+    case (request.kind)
+      HOST_WRITE: begin
+        if (request.address == ADDRESS_CTRL) begin
+          enable_pending = 0;
+          if (!request.data[0])
+            enable_low = 1;
+        end
+        if (result == ACCESS_DONE)
+          model.write_register(request.address, request.data);
+        else
+          forget_cut_write(request.address);
+      end
+      HOST_CHECK: begin
+        if (result == ACCESS_DONE && model.read_register(request.address, want) && data !== want)
+          fail($sformatf("register %04h read %08h, expected %08h", request.address, data, want));
+      end
+      HOST_EXPECT: begin
+        if (result == ACCESS_DONE && data !== request.data)
+          fail($sformatf("register %04h read %08h, expected %08h", request.address, data, request.data));
+      end
+      default: ;
+    endcase
+  endtask
+
+  initial begin
+    host_request_t request;
+    wait (configured);
+    forever begin
+      wait (host_queue.size() != 0);
+      request = host_queue.pop_front();
+      serve(request);
+      host_served++;
+      -> host_finished;
+    end
+  end
+
+  task automatic host(input host_kind_t kind, input bit [15:0] address, input bit [31:0] data);
+    int ticket;
+    host_request_t request;
+    request.kind = kind;
+    request.address = address;
+    request.data = data;
+    host_queue.push_back(request);
+    host_issued++;
+    ticket = host_issued;
+    while (host_served < ticket)
+      @(host_finished);
+  endtask
+
+  task automatic register_write(bit [15:0] address, bit [31:0] data);
+    host(HOST_WRITE, address, data);
+  endtask
+
+  task automatic register_read(input bit [15:0] address, output bit [31:0] data,
+                               output access_result_t result);
+    host(HOST_READ, address, '0);
+    data = host_data;
+    result = host_result;
+  endtask
+
+  // Checked against the model where known
+  task automatic register_check(bit [15:0] address);
+    host(HOST_CHECK, address, '0);
+  endtask
+
+  task automatic register_expect(bit [15:0] address, bit [31:0] want);
+    host(HOST_EXPECT, address, want);
+  endtask
+
+  // ROW WRITES
+  function automatic int row_words(ram_kind_t kind);
+    case (kind)
+      RAM_KEY_A, RAM_KEY_B, RAM_TEMPLATE: return 8;
+      RAM_NODE: return 4;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic bit [15:0] row_address(ram_kind_t kind, int slice, int row, int word);
+    case (kind)
+      RAM_KEY_A: return key_a_address(row, word);
+      RAM_KEY_B: return key_b_address(row, word);
+      RAM_MLID: return mlid_address(row, word);
+      RAM_HEAD: return head_address(slice, row, word);
+      RAM_NODE: return node_address(slice, row, word);
+      default: return template_address(slice, row, word);
+    endcase
+  endfunction
+
+  // Words that the staging register already holds are skipped unless the whole row is
+  // asked for.
+  task automatic perform_row_write(ram_kind_t kind, int slice, int row, bit [255:0] value, bit whole);
+    int words;
+    int level;
+    words = row_words(kind);
+    level = (kind == RAM_KEY_A || kind == RAM_KEY_B || kind == RAM_MLID) ? -1 : slice;
+    for (int w = 0; w < words - 1; w++)
+      if (whole || !model.staging_known(level, w) || model.staging_word(level, w) != value[32 * w +: 32])
+        register_write(row_address(kind, slice, row, w), value[32 * w +: 32]);
+    register_write(row_address(kind, slice, row, words - 1), value[32 * (words - 1) +: 32]);
+  endtask
+
+  // Only rows that differ from what the block is known to hold are written.
+  task automatic load_row(ram_kind_t kind, int slice, int row, bit [255:0] value);
+    ram_word_t location;
+    location.kind = kind;
+    location.slice = slice;
+    location.row = row;
+    location.word = 0;
+    location.last_word = row_words(kind) - 1;
+    if (model.ram_row_known(location) && model.ram_row(location) == value)
+      return;
+    perform_row_write(kind, slice, row, value, 0);
+  endtask
+
+  task automatic perform_load();
+    int first_access;
+    if (tables.problem != "")
+      fail({"bench tables: ", tables.problem});
+    first_access = register_accesses;
+    for (int s = 0; s < SETS; s++)
+      if (tables.set_used[s]) begin
+        load_row(RAM_KEY_B, -1, s, tables.want_key_b[s]);
+        load_row(RAM_KEY_A, -1, s, tables.want_key_a[s]);
+        load_row(RAM_MLID, -1, s, 256'(tables.want_mlid[s]));
+      end
+    for (int k = 0; k < PORTS; k++) begin
+      for (int s = 0; s < SETS; s++)
+        if (tables.set_used[s])
+          load_row(RAM_HEAD, k, s, 256'(tables.want_head[k][s]));
+      for (int n = 0; n < NODES; n++)
+        if (tables.node_used[k][n])
+          load_row(RAM_NODE, k, n, 256'(tables.want_node[k][n]));
+      for (int t = 0; t < TEMPLATES; t++)
+        if (tables.template_used[k][t])
+          load_row(RAM_TEMPLATE, k, t, tables.want_template[k][t]);
+    end
+    $display("tables loaded with %0d register accesses by cycle %0d", register_accesses - first_access, cycle);
+  endtask
+
+  // Row writes and table loads are also served by one process each.
+  typedef struct {
+    bit load;
+    ram_kind_t kind;
+    int slice;
+    int row;
+    bit [255:0] value;
+    bit whole;
+  } row_request_t;
+
+  row_request_t row_queue [$];
+  int row_issued;
+  int row_served;
+  event row_finished;
+
+  initial begin
+    row_request_t request;
+    wait (configured);
+    forever begin
+      wait (row_queue.size() != 0);
+      request = row_queue.pop_front();
+      if (request.load)
+        perform_load();
+      else
+        perform_row_write(request.kind, request.slice, request.row, request.value, request.whole);
+      row_served++;
+      -> row_finished;
+    end
+  end
+
+  task automatic row_service(row_request_t request);
+    int ticket;
+    row_queue.push_back(request);
+    row_issued++;
+    ticket = row_issued;
+    while (row_served < ticket)
+      @(row_finished);
+  endtask
+
+  task automatic write_row(ram_kind_t kind, int slice, int row, bit [255:0] value, bit whole);
+    row_request_t request;
+    request.load = 0;
+    request.kind = kind;
+    request.slice = slice;
+    request.row = row;
+    request.value = value;
+    request.whole = whole;
+    row_service(request);
+  endtask
+
+  task automatic load_tables();
+    row_request_t request;
+    request.load = 1;
+    request.kind = RAM_NONE;
+    request.slice = 0;
+    request.row = 0;
+    request.value = '0;
+    request.whole = 0;
+    row_service(request);
+  endtask
+
+  task automatic check_row(ram_kind_t kind, int slice, int row);
+    for (int w = 0; w < row_words(kind); w++)
+      register_check(row_address(kind, slice, row, w));
+  endtask
+
+  function automatic void send(stimulus_t item);
+    if (tables.problem != "") begin
+      fail({"bench tables: ", tables.problem});
+      tables.problem = "";
+    end
+    ingress_queue.push_back(item);
+  endfunction
+
+  function automatic void send_group(int group);
+    send(tables.make_header(group, -1));
+  endfunction
+
+  // BACKGROUND TRAFFIC
+  bit traffic_on;
+  int traffic_groups [$];
+  int traffic_miss_percent;
+
+  always @(posedge core_clk) begin
+    if (traffic_on && ingress_queue.size() < 4 && traffic_groups.size() != 0) begin
+      if (chance(traffic_miss_percent)) begin
+        int group;
+        group = traffic_groups[random_below(traffic_groups.size())];
+        case (random_below(3))
+          0: send(tables.make_none_header(tables.groups[group].set));
+          1: send(tables.make_miss_header(tables.groups[group].set, 2'(random_below(3))));
+          default: send(tables.make_near_miss_header(group));
+        endcase
+      end else begin
+        send_group(traffic_groups[random_below(traffic_groups.size())]);
+      end
+    end
+  end
+
+  // WAITS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic drain_traffic(int limit);
+    int waited;
+    waited = 0;
+    while (ingress_queue.size() != 0 || presented || outstanding_copies() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        string text;
+        text = "";
+        for (int k = 0; k < PORTS; k++)
+          text = {text, $sformatf(" %0d", expected[k].size())};
+        fail($sformatf("traffic did not drain: %0d headers waiting, copies outstanding per port:%s",
+                       ingress_queue.size() + int'(presented), text));
+        for (int k = 0; k < PORTS; k++)
+          expected[k].delete();
+        ingress_queue.delete();
+        break;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // Drain, then settle for stray copies
+  int idle_limit;
+  int idle_requests;
+  int idle_served;
+  event idle_finished;
+
+  initial begin
+    wait (configured);
+    forever begin
+      wait (idle_requests > idle_served);
+      drain_traffic(idle_limit);
+      idle_served++;
+      -> idle_finished;
+    end
+  end
+
+  task automatic wait_idle(int limit);
+    idle_limit = limit;
+    idle_requests++;
+    while (idle_served < idle_requests)
+      @(idle_finished);
+  endtask
+
+  task automatic wait_core_release();
+    int highs;
+    highs = 0;
+    while (highs < 2) begin
+      @(posedge core_clk);
+      highs = core_rst_n ? highs + 1 : 0;
+    end
+  endtask
+
+  task automatic wait_reg_release();
+    int highs;
+    highs = 0;
+    while (highs < 2) begin
+      @(posedge reg_clk);
+      host_time = $realtime;
+      highs = reg_rst_n ? highs + 1 : 0;
+    end
+  endtask
+
+  // RESET PULSES
+  // Pins change at a random point inside a cycle, away from the edges, so that exactly
+  // the given number of edges sees them low.
+  task automatic pulse_core_reset(int cycles);
+    int phase_ps;
+    @(posedge core_clk);
+    phase_ps = random_between(30, int'(period_ns * 1000.0) - 30);
+    #(phase_ps * 0.001);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(phase_ps * 0.001);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(int cycles);
+    int phase_ps;
+    @(posedge reg_clk);
+    phase_ps = random_between(100, int'(reg_period_ns * 1000.0) - 100);
+    #(phase_ps * 0.001);
+    reg_rst_n = 1'b0;
+    repeat (cycles) @(posedge reg_clk);
+    #(phase_ps * 0.001);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Both pins fall together, and each is released after its own number of cycles.
+  task automatic pulse_both_resets(int cycles);
+    int core_phase_ps;
+    int reg_phase_ps;
+    @(posedge core_clk);
+    core_phase_ps = random_between(30, int'(period_ns * 1000.0) - 30);
+    reg_phase_ps = random_between(100, int'(reg_period_ns * 1000.0) - 100);
+    #(core_phase_ps * 0.001);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_phase_ps * 0.001);
+    core_rst_n = 1'b1;
+    wait (reg_low_edges >= cycles);
+    #(reg_phase_ps * 0.001);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // RESET AGENTS
+  // Each pin has a process of its own, so that a run can start a pulse and carry on with
+  // its register accesses. A pulse may first wait for the next request and then for a
+  // number of cycles of its own clock.
+  typedef struct {
+    bit after_request;
+    bit both;
+    int delay;
+    int cycles;
+  } pulse_t;
+
+  pulse_t core_pulse;
+  pulse_t reg_pulse;
+  int core_pulses_asked;
+  int core_pulses_done;
+  int reg_pulses_asked;
+  int reg_pulses_done;
+  event pulse_finished;
+
+  initial begin
+    wait (configured);
+    forever begin
+      wait (core_pulses_asked > core_pulses_done);
+      if (core_pulse.after_request)
+        wait (reg_req === 1'b1);
+      repeat (core_pulse.delay) @(posedge core_clk);
+      if (core_pulse.both)
+        pulse_both_resets(core_pulse.cycles);
+      else
+        pulse_core_reset(core_pulse.cycles);
+      core_pulses_done++;
+      -> pulse_finished;
+    end
+  end
+
+  initial begin
+    wait (configured);
+    forever begin
+      wait (reg_pulses_asked > reg_pulses_done);
+      if (reg_pulse.after_request)
+        wait (reg_req === 1'b1);
+      repeat (reg_pulse.delay) @(posedge reg_clk);
+      pulse_reg_reset(reg_pulse.cycles);
+      reg_pulses_done++;
+      -> pulse_finished;
+    end
+  end
+
+  function automatic void start_core_reset(int delay, int cycles, bit after_request, bit both);
+    core_pulse.after_request = after_request;
+    core_pulse.both = both;
+    core_pulse.delay = delay;
+    core_pulse.cycles = cycles;
+    core_pulses_asked++;
+  endfunction
+
+  function automatic void start_reg_reset(int delay, int cycles, bit after_request);
+    reg_pulse.after_request = after_request;
+    reg_pulse.both = 0;
+    reg_pulse.delay = delay;
+    reg_pulse.cycles = cycles;
+    reg_pulses_asked++;
+  endfunction
+
+  function automatic bit pulses_running();
+    return core_pulses_done < core_pulses_asked || reg_pulses_done < reg_pulses_asked;
+  endfunction
+
+  task automatic wait_pulses();
+    while (pulses_running())
+      @(pulse_finished);
+  endtask
+
+  task automatic power_up();
+    wait_cycles(24);
+    #(period_ns * 0.41);
+    core_rst_n = 1'b1;
+    while (reg_low_edges < 12)
+      @(posedge core_clk);
+    #(reg_period_ns * 0.37);
+    reg_rst_n = 1'b1;
+    wait_core_release();
+    wait_reg_release();
+    if (!core_checking || !reg_checking)
+      fail("reset tracking did not start");
+  endtask
+
+  // COMMON CHECKS
+  task automatic check_counters();
+    register_check(ADDRESS_HEADERS);
+    register_check(ADDRESS_HITS);
+    register_check(ADDRESS_MISSES);
+    for (int k = 0; k < PORTS; k++) begin
+      register_check(slice_address(k, SLICE_COPIES));
+      register_check(slice_address(k, SLICE_HEADERS));
+      register_check(slice_address(k, SLICE_EMPTY));
+    end
+  endtask
+
+  task automatic enable_traffic();
+    register_write(ADDRESS_CTRL, 32'h1);
+  endtask
+
+  function automatic void all_ready(ready_mode_t mode, int percent);
+    for (int k = 0; k < PORTS; k++) begin
+      ready_mode[k] = mode;
+      ready_percent[k] = percent;
+      ready_hold_low[k] = 0;
+      ready_run[k] = 0;
+    end
+  endfunction
+
+  function automatic real port_rate(int k);
+    if (port_copies[k] == 0)
+      return 0.0;
+    return 100.0 * real'(port_copies[k]) / real'(last_copy[k] - first_copy[k] + 1);
+  endfunction
+
+  // Ingress rate inside a margin
+  function automatic real ingress_rate(int margin);
+    int first;
+    int last;
+    first = margin;
+    last = ingress_log.size() - 1 - margin;
+    if (last <= first)
+      return 0.0;
+    return 100.0 * real'(last - first) / real'(ingress_log[last] - ingress_log[first]);
+  endfunction
+
+  // Unbroken copy stream
+  function automatic void expect_continuous(int k, string what);
+    if (port_copies[k] == 0)
+      fail($sformatf("%s: no copies on port %0d", what, k));
+    else if (idle_edges[k] != 0 || blocked_edges[k] != 0)
+      fail($sformatf("%s: port %0d idle at %0d edges between copies (%0d copies in %0d edges)", what,
+                     k, idle_edges[k], port_copies[k], last_copy[k] - first_copy[k] + 1));
+  endfunction
+
+  // LINE RATE
+  task automatic test_line_rate();
+    int node_first [PORTS];
+    int node_second [PORTS];
+    int sets [4];
+    real rate;
+    tables.make_templates(2);
+    for (int s = 0; s < 4; s++)
+      sets[s] = tables.next_set();
+    for (int g = 0; g < 8; g++)
+      void'(tables.add_group(2'(g % 3), sets[g / 4], g % 4));
+    for (int k = 0; k < PORTS; k++) begin
+      member_t member;
+      node_first[k] = tables.take_node(k);
+      node_second[k] = tables.take_node(k);
+      member = tables.new_member(k);
+      member.template_index = 6'(tables.template_index[0]);
+      tables.set_node(k, node_first[k], member, tables.no_member(), 0, 1);
+      member = tables.new_member(k);
+      member.template_index = 6'(tables.template_index[1]);
+      tables.set_node(k, node_second[k], tables.no_member(), member, 0, 1);
+      for (int g = 0; g < 8; g++)
+        tables.set_head(k, g, 1, (g + k) % 2 ? node_second[k] : node_first[k]);
+    end
+    load_tables();
+    enable_traffic();
+
+    all_ready(READY_HIGH, 100);
+    reset_port_statistics();
+    log_ingress = 1;
+    for (int i = 0; i < 2000; i++)
+      send_group(random_below(8));
+    wait_idle(4000);
+    log_ingress = 0;
+
+    rate = ingress_rate(100);
+    $display("FIGURE ingress_rate_pct %0.2f", rate);
+    if (rate < 100.0)
+      fail($sformatf("ingress rate %0.2f%% with one member on every port", rate));
+    for (int k = 0; k < PORTS; k++)
+      expect_continuous(k, "line rate");
+    check_counters();
+  endtask
+
+  // LATENCY
+  // A node without members costs the walk an edge, so a first copy behind one is left out
+  // of the figure.
+  task automatic test_latency();
+    int sets [4];
+    tables.make_templates(2);
+    for (int s = 0; s < 4; s++)
+      sets[s] = tables.next_set();
+    for (int g = 0; g < 8; g++) begin
+      int group;
+      group = tables.add_group(2'(g % 3), sets[g / 4], g % 4);
+      for (int k = 0; k < PORTS; k++)
+        if (k == g % PORTS)
+          tables.build_chain(k, group, '{tables.new_member(k)});
+        else
+          tables.random_chain(k, group, 3, 20);
+    end
+    load_tables();
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+
+    measure_latency = 1;
+    for (int g = 0; g < 8; g++)
+      for (int l2 = 0; l2 < 4; l2++) begin
+        send(tables.make_header(g, l2));
+        wait_idle(200);
+      end
+    for (int i = 0; i < 4; i++) begin
+      send(tables.make_miss_header(sets[i % 2], 2'(i % 3)));
+      send(tables.make_none_header(sets[i % 2]));
+      send(tables.make_near_miss_header(random_below(8)));
+      wait_idle(200);
+    end
+    measure_latency = 0;
+
+    $display("latency: %0d first copies, %0d to %0d edges after their header", latency_samples, latency_min,
+             latency_max);
+    $display("FIGURE first_copy_cycles %0d", latency_max);
+    if (latency_samples == 0)
+      fail("no latency measured");
+    else if (latency_max != 10)
+      fail($sformatf("first copy after %0d edges, the specification gives 10 (limit 14)", latency_max));
+    check_counters();
+  endtask
+
+  // POWER WORKLOAD
+  // Every slice has one chain of eight full nodes, and each group enters it at one of
+  // four places, the same on every slice, so all slices stay equally busy. Members
+  // alternate between two templates.
+  task automatic test_workload();
+    int chain [PORTS][8];
+    int sets [4];
+    int planned;
+    real lowest;
+    longint start_cycle;
+    realtime start_time;
+    tables.make_templates(2);
+    for (int s = 0; s < 4; s++)
+      sets[s] = tables.next_set();
+    for (int g = 0; g < 8; g++)
+      void'(tables.add_group(2'(g % 3), sets[g / 4], g % 4));
+    for (int k = 0; k < PORTS; k++) begin
+      for (int i = 0; i < 8; i++)
+        chain[k][i] = tables.take_node(k);
+      for (int i = 0; i < 8; i++) begin
+        member_t first;
+        member_t second;
+        first = tables.new_member(k);
+        first.template_index = 6'(tables.template_index[0]);
+        second = tables.new_member(k);
+        second.template_index = 6'(tables.template_index[1]);
+        tables.set_node(k, chain[k][i], first, second, (i < 7) ? chain[k][i + 1] : 0, i == 7);
+      end
+      for (int g = 0; g < 8; g++)
+        tables.set_head(k, g, 1, chain[k][g % 4]);
+    end
+    load_tables();
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+
+    planned = 0;
+    while (planned < 18000) begin
+      int group;
+      stimulus_t item;
+      group = random_below(8);
+      item = tables.make_header(group, -1);
+      send(item);
+      planned += 16 - 2 * (group % 4);
+    end
+    reset_port_statistics();
+    start_cycle = cycle;
+    start_time = $realtime;
+    wait_idle(30000);
+
+    lowest = 100.0;
+    for (int k = 0; k < PORTS; k++) begin
+      if (port_rate(k) < lowest)
+        lowest = port_rate(k);
+      if (port_copies[k] == 0)
+        lowest = 0.0;
+    end
+    $display("workload: %0d copies per port over %0d cycles", port_copies[0], cycle - start_cycle);
+    $display("FIGURE copy_rate_pct %0.2f", lowest);
+    $display("FIGURE traffic_start_ns %0.1f", start_time);
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    if (cycle - start_cycle > 20000)
+      fail($sformatf("workload ran %0d cycles, over 20,000", cycle - start_cycle));
+    for (int k = 0; k < PORTS; k++)
+      expect_continuous(k, "workload");
+    check_counters();
+  endtask
+
+  // COPY BACK-PRESSURE
+  task automatic test_backpressure();
+    tables.make_templates(4);
+    tables.random_groups(3, 5, 15);
+    load_tables();
+    enable_traffic();
+
+    for (int k = 0; k < PORTS; k++) begin
+      ready_hold_low[k] = 0;
+      ready_run[k] = 0;
+      case (k % 4)
+        0: begin
+          ready_mode[k] = READY_RANDOM;
+          ready_percent[k] = 50;
+        end
+        1: begin
+          ready_mode[k] = READY_BURSTS;
+          ready_percent[k] = 60;
+        end
+        2: begin
+          ready_mode[k] = READY_BURSTS;
+          ready_percent[k] = 25;
+        end
+        default: begin
+          ready_mode[k] = READY_HIGH;
+          ready_percent[k] = 100;
+        end
+      endcase
+    end
+    ingress_gap_percent = 20;
+    traffic_groups.delete();
+    for (int g = 0; g < tables.groups.size(); g++)
+      traffic_groups.push_back(g);
+    traffic_miss_percent = 5;
+    traffic_on = 1;
+    wait_cycles(4000);
+
+    // Enable cleared under traffic
+    register_write(ADDRESS_CTRL, 32'h0);
+    wait_cycles(300);
+    enable_traffic();
+    ingress_gap_percent = 0;
+    wait_cycles(4000);
+
+    // One port held for a long stretch
+    ready_hold_low[5] = 1;
+    wait_cycles(1500);
+    ready_hold_low[5] = 0;
+    wait_cycles(1500);
+    traffic_on = 0;
+    all_ready(READY_RANDOM, 70);
+    wait_idle(20000);
+    ingress_gap_percent = 0;
+    check_counters();
+  endtask
+
+  // COUNTER WRITES UNDER TRAFFIC
+  // The written value wins over a count in the same cycle, and counts between the request
+  // and the acknowledge may land before or after the write. The final value may therefore
+  // exceed the model by up to the counts seen during the access.
+  task automatic write_counter_in_traffic(input bit [15:0] address, input bit [31:0] value,
+                                          output bit [31:0] slack);
+    bit [31:0] count_then;
+    bit [31:0] count_now;
+    void'(model.read_register(address, count_then));
+    host(HOST_RAW_WRITE, address, value);
+    void'(model.read_register(address, count_now));
+    slack = count_now - count_then;
+    model.write_register(address, value);
+  endtask
+
+  task automatic check_counter_window(bit [15:0] address, bit [31:0] slack);
+    bit [31:0] data;
+    bit [31:0] want;
+    access_result_t result;
+    void'(model.read_register(address, want));
+    register_read(address, data, result);
+    if (data - want > slack)
+      fail($sformatf("counter %04h read %08h after a write under traffic, expected %08h to %08h", address,
+                     data, want, want + slack));
+    model.write_register(address, data);
+  endtask
+
+  // TABLE ACCESS UNDER TRAFFIC
+  // Traffic runs on its own rows. The register side reads every RAM kind, rewrites used
+  // rows with their own contents and writes rows that traffic never reads.
+  task automatic test_table_traffic();
+    int spare_sets [$];
+    int spare_nodes [PORTS][$];
+    int spare_templates [2];
+    int operations;
+    int sets [4];
+    bit [31:0] headers_slack;
+    bit [31:0] copies_slack;
+    int counted_port;
+
+    tables.make_templates(4);
+    for (int s = 0; s < 4; s++)
+      sets[s] = tables.next_set();
+    // One group has ten members on every port, so that headers wait in the slices.
+    for (int g = 0; g < 8; g++) begin
+      int group;
+      group = tables.add_group(2'(g % 3), sets[g / 4], g % 4);
+      for (int k = 0; k < PORTS; k++)
+        if (g == 7)
+          tables.build_chain(k, group, '{tables.new_member(k), tables.new_member(k), tables.new_member(k),
+                                         tables.new_member(k), tables.new_member(k), tables.new_member(k),
+                                         tables.new_member(k), tables.new_member(k), tables.new_member(k),
+                                         tables.new_member(k)});
+        else
+          tables.random_chain(k, group, 3, 0);
+    end
+    spare_sets.push_back(sets[2]);
+    spare_sets.push_back(sets[3]);
+    foreach (spare_sets[i])
+      tables.set_used[spare_sets[i]] = 1;
+    for (int k = 0; k < PORTS; k++)
+      for (int i = 0; i < 2; i++)
+        spare_nodes[k].push_back(tables.take_node(k));
+    spare_templates[0] = tables.spare_template();
+    spare_templates[1] = 63 - spare_templates[0];
+    if (tables.template_used[0][spare_templates[1]])
+      spare_templates[1] = spare_templates[0];
+    load_tables();
+    enable_traffic();
+
+    all_ready(READY_HIGH, 100);
+    traffic_groups.delete();
+    for (int g = 0; g < tables.groups.size(); g++)
+      traffic_groups.push_back(g);
+    traffic_miss_percent = 0;
+    traffic_on = 1;
+    wait_cycles(200);
+
+    counted_port = random_below(PORTS);
+    for (operations = 0; operations < 120; operations++) begin
+      int slice;
+      int choice;
+      slice = random_below(PORTS);
+      choice = random_below(16);
+      // Chain head accesses stop the lookup, so they come three times as often.
+      if (choice == 12 || choice == 14)
+        choice = 3;
+      else if (choice == 13 || choice == 15)
+        choice = 7;
+      case (choice)
+        0: register_check(key_a_address(sets[random_below(2)], random_below(8)));
+        1: register_check(key_b_address(sets[random_below(2)], random_below(8)));
+        2: register_check(mlid_address(sets[random_below(2)], random_below(2)));
+        3: register_check(head_address(slice, sets[random_below(2)], random_below(2)));
+        4: begin
+          int node;
+          node = random_below(NODES);
+          if (tables.node_used[slice][node])
+            register_check(node_address(slice, node, random_below(4)));
+          else
+            register_check(template_address(slice, tables.template_index[random_below(4)], random_below(8)));
+        end
+        5: register_check(template_address(slice, tables.template_index[random_below(4)], random_below(8)));
+        6: begin
+          int set;
+          bit [255:0] row;
+          set = spare_sets[random_below(2)];
+          row = {random128(), random128()};
+          row[127:120] = 8'hFF;
+          case (random_below(3))
+            0: write_row(RAM_KEY_A, -1, set, row, 1);
+            1: write_row(RAM_KEY_B, -1, set, row, 1);
+            default: write_row(RAM_MLID, -1, set, 256'(row[63:0]), 1);
+          endcase
+          register_check(key_a_address(set, random_below(8)));
+          register_check(key_b_address(set, random_below(8)));
+          register_check(mlid_address(set, random_below(2)));
+        end
+        7: begin
+          int set;
+          set = spare_sets[random_below(2)];
+          write_row(RAM_HEAD, slice, set, clear_reserved_row(RAM_HEAD, 256'({random32(), random32()})), 1);
+          check_row(RAM_HEAD, slice, set);
+        end
+        8: begin
+          int node;
+          node = spare_nodes[slice][random_below(2)];
+          write_row(RAM_NODE, slice, node, clear_reserved_row(RAM_NODE, 256'(random128())), 1);
+          register_check(node_address(slice, node, random_below(4)));
+        end
+        9: begin
+          int index;
+          index = spare_templates[random_below(2)];
+          write_row(RAM_TEMPLATE, slice, index, tables.random_template(), 1);
+          register_check(template_address(slice, index, random_below(8)));
+        end
+        10: begin
+          int set;
+          set = sets[random_below(2)];
+          case (random_below(5))
+            0: write_row(RAM_KEY_A, -1, set, tables.want_key_a[set], 1);
+            1: write_row(RAM_KEY_B, -1, set, tables.want_key_b[set], 1);
+            2: write_row(RAM_MLID, -1, set, 256'(tables.want_mlid[set]), 1);
+            3: write_row(RAM_HEAD, slice, set, 256'(tables.want_head[slice][set]), 1);
+            default: begin
+              int index;
+              index = tables.template_index[random_below(4)];
+              write_row(RAM_TEMPLATE, slice, index, tables.want_template[slice][index], 1);
+            end
+          endcase
+        end
+        default: begin
+          bit [31:0] data;
+          access_result_t result;
+          bit [31:0] low;
+          low = model.headers;
+          register_read(ADDRESS_HEADERS, data, result);
+          if (data < low || data > model.headers)
+            fail($sformatf("HEADERS read %0d under traffic, outside %0d to %0d", data, low, model.headers));
+          low = model.slice_copies[slice];
+          register_read(slice_address(slice, SLICE_COPIES), data, result);
+          if (data < low || data > model.slice_copies[slice])
+            fail($sformatf("slice %0d COPIES read %0d under traffic, outside %0d to %0d", slice, data, low,
+                           model.slice_copies[slice]));
+        end
+      endcase
+    end
+
+    // Counter writes under traffic
+    write_counter_in_traffic(ADDRESS_HEADERS, 32'hFFFF_FF00 + random32() % 256, headers_slack);
+    write_counter_in_traffic(slice_address(counted_port, SLICE_COPIES), random32(), copies_slack);
+    wait_cycles(500);
+    traffic_on = 0;
+    wait_idle(4000);
+    check_counter_window(ADDRESS_HEADERS, headers_slack);
+    check_counter_window(slice_address(counted_port, SLICE_COPIES), copies_slack);
+    $display("table traffic: %0d register operations under %0d headers", operations, taken_headers);
+    check_counters();
+  endtask
+
+  // TABLE UPDATES
+  task automatic check_register_map();
+    bit [15:0] unnamed [$];
+    register_expect(ADDRESS_ID, BLOCK_ID);
+    register_write(ADDRESS_ID, 32'h1234_5678);
+    register_expect(ADDRESS_ID, BLOCK_ID);
+    register_expect(ADDRESS_CTRL, 0);
+    register_write(ADDRESS_CTRL, 32'hFFFF_FFFE);
+    register_expect(ADDRESS_CTRL, 0);
+    register_write(ADDRESS_DRAIN, 32'h0000_00A5);
+    register_expect(ADDRESS_DRAIN, 32'h0000_00A5);
+
+    unnamed = '{16'h0003, 16'h0007, 16'h000B, 16'h0FFF, 16'h2200, 16'h7FFF,
+                slice_address(1, 12'h200), slice_address(2, 12'hA00), slice_address(3, 12'hC04),
+                slice_address(7, 12'hFFF)};
+    foreach (unnamed[i]) begin
+      register_write(unnamed[i], random32());
+      register_expect(unnamed[i], 0);
+    end
+    register_write(slice_address(4, SLICE_DRAIN), 32'h0000_005A);
+    register_expect(slice_address(4, SLICE_DRAIN), 32'h0000_00A5);
+
+    // Counters start just below their wrap, so that the traffic carries through every byte
+    register_write(ADDRESS_HEADERS, 32'hFFFF_FFFF - random_below(8));
+    register_write(ADDRESS_HITS, 32'hFFFF_FFFF - random_below(8));
+    register_write(ADDRESS_MISSES, 32'hFFFF_FFFF - random_below(4));
+    for (int k = 0; k < PORTS; k++) begin
+      register_write(slice_address(k, SLICE_COPIES), 32'hFFFF_FFFF - random_below(8));
+      register_write(slice_address(k, SLICE_HEADERS), 32'hFFFF_FFFF - random_below(8));
+      register_write(slice_address(k, SLICE_EMPTY), 32'hFFFF_FFFF - random_below(4));
+    end
+    check_counters();
+  endtask
+
+  // The staging register is shared by the top's RAMs and by the RAMs of one slice, and a
+  // read returns the RAM row, never the staging words.
+  task automatic check_staging(int spare_set, int spare_node);
+    bit [255:0] row;
+    int spare;
+    row = {random128(), random128()};
+    write_row(RAM_KEY_A, -1, spare_set, row, 1);
+    check_row(RAM_KEY_A, -1, spare_set);
+    register_write(key_a_address(spare_set, 7), random32());
+    check_row(RAM_KEY_A, -1, spare_set);
+    register_write(key_b_address(spare_set, 0), random32());
+    register_check(key_b_address(spare_set, 0));
+    register_write(mlid_address(spare_set, 1), random32());
+    check_row(RAM_MLID, -1, spare_set);
+
+    spare = tables.spare_template();
+    write_row(RAM_TEMPLATE, 6, spare, tables.random_template(), 1);
+    register_write(node_address(6, spare_node, 0), random32());
+    register_write(node_address(6, spare_node, 1), clear_reserved(RAM_NODE, 1, random32()));
+    register_check(template_address(6, spare, 0));
+    register_write(head_address(6, spare_set, 1), clear_reserved(RAM_HEAD, 1, random32()));
+    check_row(RAM_HEAD, 6, spare_set);
+    register_write(node_address(6, spare_node, 3), clear_reserved(RAM_NODE, 3, random32()));
+    check_row(RAM_NODE, 6, spare_node);
+  endtask
+
+  task automatic test_table_update();
+    int sets [4];
+    int spare_set;
+    int relinked;
+    int deleted_head;
+    int deleted_key;
+    int replaced;
+    int duplicate_low;
+    int duplicate_high;
+    int without_prefix;
+    int old_group;
+    group_t changed;
+    member_t slots [$];
+
+    check_register_map();
+
+    tables.make_templates(4);
+    for (int s = 0; s < 4; s++)
+      sets[s] = tables.next_set();
+    spare_set = sets[3];
+    tables.set_used[spare_set] = 1;
+    relinked = 3;
+    tables.claim_node(5, 8'h05);
+    tables.claim_node(5, 8'h0A);
+    tables.claim_node(5, 8'h0F);
+    for (int g = 0; g < 8; g++) begin
+      int group;
+      group = tables.add_group(2'(g % 3), sets[g / 4], g % 4);
+      for (int k = 0; k < PORTS; k++)
+        if (k != 5 || group != relinked)
+          tables.random_chain(k, group, 3, 10);
+    end
+    tables.set_node(5, 8'h05, tables.new_member(5), tables.new_member(5), 8'h0F, 0);
+    tables.set_node(5, 8'h0F, tables.new_member(5), tables.no_member(), 0, 1);
+    tables.set_node(5, 8'h0A, tables.no_member(), tables.new_member(5), 0, 1);
+    tables.set_head(5, relinked, 1, 8'h05);
+
+    // Two ways of one set hold the same key, and the lower way wins.
+    duplicate_low = tables.add_group(2'd2, sets[2], 1);
+    duplicate_high = tables.add_group(2'd2, sets[2], 3);
+    tables.groups[duplicate_high].mgid = tables.groups[duplicate_low].mgid;
+    tables.place_key(sets[2], 3, tables.groups[duplicate_low].mgid, tables.groups[duplicate_high].mlid);
+    without_prefix = tables.add_group(2'd2, sets[2], 0);
+    tables.groups[without_prefix].mgid[127:120] = 8'hFE;
+    tables.groups[without_prefix].mgid[7:0] = 8'h00;
+    tables.groups[without_prefix].mgid[7:0] = set_hash(tables.groups[without_prefix].mgid) ^ 8'(sets[2]);
+    tables.place_key(sets[2], 0, tables.groups[without_prefix].mgid, tables.groups[without_prefix].mlid);
+    for (int k = 0; k < PORTS; k++) begin
+      tables.build_chain(k, duplicate_low, '{tables.new_member(k)});
+      tables.build_chain(k, duplicate_high, '{tables.new_member(k), tables.new_member(k)});
+      tables.build_chain(k, without_prefix, '{tables.new_member(k)});
+    end
+    load_tables();
+    check_staging(spare_set, tables.take_node(6));
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+
+    for (int i = 0; i < 150; i++)
+      send_group(random_below(tables.groups.size()));
+    wait_idle(4000);
+
+    // Delete, relink, replace
+    deleted_head = 1;
+    tables.set_head(2, deleted_head, 0, 0);
+    deleted_key = 2;
+    changed = tables.groups[deleted_key];
+    tables.place_key(changed.set, changed.way, '0, changed.mlid);
+    tables.set_node(5, 8'h05, node_member(tables.want_node[5][8'h05], 0), node_member(tables.want_node[5][8'h05], 1),
+                    8'h0A, 0);
+    replaced = 4;
+    tables.groups.push_back(tables.groups[replaced]);
+    old_group = tables.groups.size() - 1;
+    changed = tables.groups[replaced];
+    changed.mgid = tables.make_mgid(changed.l3_kind, changed.set);
+    tables.groups[replaced] = changed;
+    tables.place_key(changed.set, changed.way, changed.mgid, 16'(random32()));
+    tables.place_key(sets[2], 1, '0, tables.groups[duplicate_low].mlid);
+    tables.want_template[1][tables.template_index[2]] = tables.random_template();
+    // A node with no member, one with the first only and one with the second only
+    slots.delete();
+    slots.push_back(tables.new_member(0));
+    slots.push_back(tables.new_member(0));
+    slots.push_back(tables.no_member());
+    slots.push_back(tables.no_member());
+    slots.push_back(tables.new_member(0));
+    slots.push_back(tables.no_member());
+    slots.push_back(tables.no_member());
+    slots.push_back(tables.new_member(0));
+    tables.build_chain(0, 5, slots);
+    load_tables();
+    check_row(RAM_NODE, 5, 8'h05);
+    check_row(RAM_HEAD, 2, tables.groups[deleted_head].set);
+    check_row(RAM_KEY_A, -1, sets[2]);
+
+    for (int i = 0; i < 200; i++)
+      send_group(random_below(tables.groups.size()));
+    send_group(old_group);
+    send_group(deleted_key);
+    send_group(duplicate_low);
+    wait_idle(4000);
+    check_counters();
+  endtask
+
+  // LONG CHAINS
+  // One slice holds a single chain through all 256 nodes in a random order. Groups enter
+  // it at four places, giving chains of about 500 and 300 members and of exactly 129 and
+  // 127.
+  task automatic test_long_chain();
+    int slice;
+    int order [$];
+    int entry [4];
+    int counts [4];
+    int set;
+    bit [31:0] low_words;
+    tables.make_templates(2);
+    slice = random_below(PORTS);
+    set = tables.next_set();
+    for (int g = 0; g < 4; g++)
+      void'(tables.add_group(2'(g % 3), set, g));
+    for (int n = 0; n < NODES; n++) begin
+      order.push_back(tables.free_nodes[slice][n]);
+      tables.node_used[slice][tables.free_nodes[slice][n]] = 1;
+    end
+    tables.free_nodes[slice].delete();
+
+    // Words 0 and 2 are the same in every node, so each node costs two writes.
+    low_words = random32();
+    for (int i = 0; i < NODES; i++) begin
+      member_t first;
+      member_t second;
+      first.valid = !(i == 40 || i == 90 || i == 192);
+      first.lid = low_words[15:0];
+      first.qp = {8'(i), low_words[31:16]};
+      first.template_index = 6'(tables.template_index[i % 2]);
+      second.valid = !(i == 41 || i == 120);
+      second.lid = low_words[31:16];
+      second.qp = {8'(255 - i), low_words[15:0]};
+      second.template_index = 6'(tables.template_index[(i + 1) % 2]);
+      tables.set_node(slice, order[i], first, second, (i < NODES - 1) ? order[i + 1] : 0, i == NODES - 1);
+    end
+    entry = '{0, 100, 191, 192};
+    for (int g = 0; g < 4; g++) begin
+      tables.set_head(slice, g, 1, order[entry[g]]);
+      counts[g] = 0;
+      for (int i = entry[g]; i < NODES; i++) begin
+        counts[g] += node_member(tables.want_node[slice][order[i]], 0).valid;
+        counts[g] += node_member(tables.want_node[slice][order[i]], 1).valid;
+      end
+    end
+    $display("long chains on slice %0d: %0d, %0d, %0d and %0d members", slice, counts[0], counts[1],
+             counts[2], counts[3]);
+    for (int k = 0; k < PORTS; k++)
+      if (k != slice)
+        for (int g = 0; g < 4; g++)
+          if (g == 0)
+            tables.build_chain(k, g, '{tables.new_member(k)});
+          else
+            tables.set_head(k, g, tables.want_head[k][set][15], tables.want_head[k][set][7:0]);
+    load_tables();
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+
+    reset_port_statistics();
+    send_group(0);
+    send_group(1);
+    send_group(2);
+    send_group(3);
+    send_group(0);
+    send_group(3);
+    wait_idle(6000);
+    expect_continuous(slice, "long chains");
+
+    // Again under back-pressure on the long port
+    ready_mode[slice] = READY_BURSTS;
+    ready_percent[slice] = 50;
+    send_group(2);
+    send_group(1);
+    send_group(3);
+    wait_idle(20000);
+    check_counters();
+  endtask
+
+  // MIXED GROUP SIZES
+  task automatic test_mixed();
+    int single [PORTS];
+    int pair [PORTS];
+    int rotating [8];
+    int pattern [3];
+    int backlog;
+    int backlog_slice;
+    int pattern_slice;
+    int sets [4];
+    int chain [20];
+    real rate;
+    real bound;
+
+    tables.make_templates(2);
+    for (int s = 0; s < 4; s++)
+      sets[s] = tables.next_set();
+    for (int g = 0; g < 8; g++)
+      rotating[g] = tables.add_group(2'(g % 3), sets[g / 4], g % 4);
+    for (int i = 0; i < 3; i++)
+      pattern[i] = tables.add_group(2'(i), sets[2], i);
+    backlog = tables.add_group(2'd1, sets[2], 3);
+    pattern_slice = random_below(PORTS);
+    backlog_slice = random_below(PORTS);
+
+    for (int k = 0; k < PORTS; k++) begin
+      single[k] = tables.take_node(k);
+      pair[k] = tables.take_node(k);
+      tables.set_node(k, single[k], tables.new_member(k), tables.no_member(), 0, 1);
+      tables.set_node(k, pair[k], tables.new_member(k), tables.new_member(k), 0, 1);
+      for (int g = 0; g < 8; g++)
+        tables.set_head(k, rotating[g], 1, g == k ? pair[k] : single[k]);
+      for (int i = 0; i < 3; i++)
+        if (k != pattern_slice)
+          tables.set_head(k, pattern[i], 1, single[k]);
+      if (k != backlog_slice)
+        tables.set_head(k, backlog, 1, single[k]);
+    end
+    tables.set_head(pattern_slice, pattern[0], 1, pair[pattern_slice]);
+    tables.set_head(pattern_slice, pattern[1], 1, single[pattern_slice]);
+    tables.set_head(pattern_slice, pattern[2], 0, 0);
+    for (int i = 0; i < 20; i++)
+      chain[i] = tables.take_node(backlog_slice);
+    for (int i = 0; i < 20; i++)
+      tables.set_node(backlog_slice, chain[i], tables.new_member(backlog_slice), tables.new_member(backlog_slice),
+               (i < 19) ? chain[i + 1] : 0, i == 19);
+    tables.set_head(backlog_slice, backlog, 1, chain[0]);
+    load_tables();
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+
+    // Two members rotating across the ports
+    reset_port_statistics();
+    log_ingress = 1;
+    ingress_log.delete();
+    for (int round = 0; round < 90; round++)
+      for (int g = 0; g < 8; g++)
+        send_group(rotating[g]);
+    wait_idle(4000);
+    log_ingress = 0;
+    rate = ingress_rate(40);
+    bound = 100.0 * 8.0 / 9.0;
+    $display("mixed: rotating pairs take %0.2f headers per 100 cycles against a bound of %0.2f", rate, bound);
+
+    // Two, one and no members on one slice
+    reset_port_statistics();
+    log_ingress = 1;
+    ingress_log.delete();
+    for (int round = 0; round < 200; round++)
+      for (int i = 0; i < 3; i++)
+        send_group(pattern[i]);
+    wait_idle(4000);
+    log_ingress = 0;
+    rate = ingress_rate(30);
+    $display("mixed: 2, 1, 0 members on slice %0d take %0.2f headers per 100 cycles", pattern_slice, rate);
+    if (rate < 100.0)
+      fail($sformatf("2, 1, 0 members on slice %0d: ingress rate %0.2f%%", pattern_slice, rate));
+    for (int k = 0; k < PORTS; k++)
+      expect_continuous(k, "2, 1, 0 members");
+
+    // Backlog, then single members
+    reset_port_statistics();
+    send_group(backlog);
+    send_group(backlog);
+    for (int i = 0; i < 250; i++)
+      send_group(pattern[1]);
+    wait_idle(4000);
+    expect_continuous(backlog_slice, "backlog then single members");
+    check_counters();
+  endtask
+
+  // RESET HELPERS
+  function automatic void start_random_traffic();
+    traffic_groups.delete();
+    for (int g = 0; g < tables.groups.size(); g++)
+      traffic_groups.push_back(g);
+    traffic_miss_percent = 5;
+    traffic_on = 1;
+    ingress_gap_percent = 10;
+    all_ready(READY_BURSTS, 70);
+  endfunction
+
+  task automatic check_after_core_reset();
+    register_expect(ADDRESS_CTRL, 0);
+    register_expect(ADDRESS_DRAIN, 0);
+    register_expect(ADDRESS_HEADERS, 0);
+    register_expect(ADDRESS_HITS, 0);
+    register_expect(ADDRESS_MISSES, 0);
+    for (int k = 0; k < PORTS; k++) begin
+      register_expect(slice_address(k, SLICE_COPIES), 0);
+      register_expect(slice_address(k, SLICE_HEADERS), 0);
+      register_expect(slice_address(k, SLICE_EMPTY), 0);
+      register_expect(slice_address(k, SLICE_DRAIN), 0);
+    end
+  endtask
+
+  // A read of a row cut by the register reset shows the old or the new row.
+  task automatic resolve_row(ram_kind_t kind, int slice, int row, bit [255:0] old_row, bit [255:0] new_row);
+    bit [255:0] seen;
+    bit [31:0] data;
+    access_result_t result;
+    ram_word_t location;
+    for (int w = 0; w < row_words(kind); w++) begin
+      register_read(row_address(kind, slice, row, w), data, result);
+      seen[32 * w +: 32] = data;
+    end
+    location.kind = kind;
+    location.slice = slice;
+    location.row = row;
+    location.word = 0;
+    location.last_word = row_words(kind) - 1;
+    if (seen != old_row && seen != new_row)
+      fail($sformatf("row %0d of RAM kind %0d is neither its old nor its new value after a cut write",
+                     row, kind));
+    model.set_ram_row(location, seen, 1);
+  endtask
+
+  // RESETS IN TRAFFIC
+  task automatic test_reset_traffic();
+    int spare_set;
+    int spare_node;
+    int spare;
+    int slice;
+    bit [255:0] old_row;
+    bit [255:0] new_row;
+    bit [31:0] data;
+    access_result_t result;
+
+    tables.make_templates(2);
+    tables.random_groups(1, 3, 10);
+    spare_set = tables.next_set();
+    slice = random_below(PORTS);
+    spare_node = tables.take_node(slice);
+    load_tables();
+    enable_traffic();
+    start_random_traffic();
+    wait_cycles(1500);
+
+    // Staging words left before the core reset
+    write_row(RAM_KEY_A, -1, spare_set, {random128(), random128()}, 1);
+    write_row(RAM_NODE, slice, spare_node, clear_reserved_row(RAM_NODE, 256'(random128())), 1);
+    for (int w = 0; w < 7; w++)
+      register_write(key_a_address(spare_set, w), random32());
+    for (int w = 0; w < 3; w++)
+      register_write(node_address(slice, spare_node, w), clear_reserved(RAM_NODE, w, random32()));
+
+    // Core reset alone, with a read raised while it is asserted
+    start_core_reset(0, random_between(60, 90), 0, 0);
+    while (!core_asserted)
+      @(posedge core_clk);
+    register_check(key_a_address(tables.groups[0].set, random_below(8)));
+    wait_pulses();
+    traffic_on = 0;
+    ingress_queue.delete();
+    wait_core_release();
+    check_after_core_reset();
+    register_write(key_a_address(spare_set, 7), random32());
+    check_row(RAM_KEY_A, -1, spare_set);
+    register_write(node_address(slice, spare_node, 3), clear_reserved(RAM_NODE, 3, random32()));
+    check_row(RAM_NODE, slice, spare_node);
+    if (in_ready !== 1'b0)
+      fail("in_ready high after the core reset before CTRL.ENABLE is set");
+
+    // Tables survive, so traffic resumes without loading
+    enable_traffic();
+    start_random_traffic();
+    wait_cycles(2000);
+
+    // Register reset alone, cutting a write to a template that traffic does not use
+    old_row = tables.random_template();
+    spare = tables.spare_template();
+    write_row(RAM_TEMPLATE, slice, spare, old_row, 1);
+    new_row = old_row;
+    new_row[255:224] = random32();
+    start_reg_reset(random_between(0, 6), random_between(8, 20), 1);
+    register_write(template_address(slice, spare, 7), new_row[255:224]);
+    wait_pulses();
+    wait_reg_release();
+    resolve_row(RAM_TEMPLATE, slice, spare, old_row, new_row);
+    register_expect(ADDRESS_CTRL, 1);
+    wait_cycles(2000);
+
+    // Core reset in the middle of traffic, first access right after it ends
+    start_core_reset(0, random_between(8, 30), 0, 0);
+    while (!core_asserted)
+      @(posedge core_clk);
+    traffic_on = 0;
+    ingress_queue.delete();
+    wait_pulses();
+    wait_core_release();
+    register_read(ADDRESS_HEADERS, data, result);
+    if (result != ACCESS_DONE || data != 0)
+      fail($sformatf("HEADERS read %08h right after the core reset", data));
+    enable_traffic();
+    start_random_traffic();
+    wait_cycles(1500);
+    traffic_on = 0;
+    all_ready(READY_HIGH, 100);
+    ingress_gap_percent = 0;
+    wait_idle(6000);
+    check_counters();
+  endtask
+
+  // RESETS AT MINIMUM LENGTH
+  task automatic test_reset_min();
+    tables.make_templates(2);
+    tables.random_groups(1, 3, 10);
+    load_tables();
+
+    for (int round = 0; round < 9; round++) begin
+      int kind;
+      int delay;
+      kind = round % 3;
+      enable_traffic();
+      start_random_traffic();
+      delay = random_between(300, 1500);
+      if (kind == 1)
+        start_reg_reset(delay / 12, 8, 0);
+      else
+        start_core_reset(delay, 8, 0, kind == 2);
+
+      // Reads keep the register port busy, so the resets land inside transfers.
+      while (pulses_running()) begin
+        int set;
+        set = tables.groups[0].set;
+        register_check(key_a_address(set, random_below(8)));
+        register_check(head_address(random_below(PORTS), set, random_below(2)));
+      end
+      if (kind != 1) begin
+        traffic_on = 0;
+        ingress_queue.delete();
+        wait_core_release();
+      end
+      if (kind != 0)
+        wait_reg_release();
+      $display("reset round %0d (%s) ends at cycle %0d", round,
+               kind == 0 ? "core" : kind == 1 ? "register" : "both", cycle);
+      if (kind == 1) begin
+        register_expect(ADDRESS_CTRL, 1);
+      end else begin
+        register_expect(ADDRESS_CTRL, 0);
+        register_expect(ADDRESS_HEADERS, 0);
+      end
+      wait_cycles(200);
+    end
+    enable_traffic();
+    start_random_traffic();
+    wait_cycles(1000);
+    traffic_on = 0;
+    all_ready(READY_HIGH, 100);
+    ingress_gap_percent = 0;
+    wait_idle(6000);
+    check_counters();
+  endtask
+
+  // RESETS ACROSS THE HANDSHAKE
+  // A minimum-length reset is asserted at every core cycle, then at every register cycle,
+  // of one register transfer.
+  task automatic test_reset_handshake();
+    int set;
+    int slice;
+    bit [255:0] old_row;
+    bit [255:0] new_row;
+
+    tables.make_templates(2);
+    tables.random_groups(1, 2, 0);
+    for (int k = 0; k < PORTS; k++)
+      tables.set_node(k, tables.take_node(k), tables.new_member(k), tables.new_member(k), 0, 1);
+    load_tables();
+    set = tables.groups[0].set;
+
+    for (int offset = 0; offset < 150; offset++) begin
+      bit write;
+      bit [15:0] address;
+      bit [31:0] data;
+      write = (offset % 3) == 2;
+      slice = random_below(PORTS);
+      case (offset % 4)
+        0: address = key_a_address(set, random_below(7));
+        1: begin
+          int node;
+          node = random_below(NODES);
+          while (!tables.node_used[slice][node])
+            node = (node + 1) % NODES;
+          address = node_address(slice, node, random_below(3));
+        end
+        2: address = template_address(slice, tables.template_index[random_below(2)], random_below(7));
+        default: address = mlid_address(set, 0);
+      endcase
+      start_core_reset(offset, 8, 1, 0);
+      if (write) begin
+        ram_word_t location;
+        location = decode_ram(address);
+        data = clear_reserved(location.kind, location.word, random32());
+        register_write(address, data);
+      end else begin
+        register_check(address);
+      end
+      wait_pulses();
+      wait_core_release();
+      // Writes to staging words only, so the tables themselves stay as loaded.
+      if (write)
+        register_check(address);
+    end
+    $display("core reset swept across 150 cycles of a transfer by cycle %0d", cycle);
+
+    for (int offset = 0; offset < 14; offset++) begin
+      access_result_t result;
+      bit [31:0] data;
+      slice = random_below(PORTS);
+      old_row = model.template_row[slice][tables.template_index[0]];
+      write_row(RAM_TEMPLATE, slice, tables.template_index[0], old_row, 0);
+      new_row = old_row;
+      new_row[255:224] = random32();
+      start_reg_reset(offset, 8, 1);
+      if (offset % 2 == 0)
+        register_write(template_address(slice, tables.template_index[0], 7), new_row[255:224]);
+      else
+        register_read(key_a_address(set, offset % 8), data, result);
+      wait_pulses();
+      wait_reg_release();
+      // First access on the first edge after the reset ends
+      register_check(template_address(slice, tables.template_index[0], 0));
+      if (offset % 2 == 0)
+        resolve_row(RAM_TEMPLATE, slice, tables.template_index[0], old_row, new_row);
+    end
+    $display("register reset swept across 14 cycles of a transfer by cycle %0d", cycle);
+
+    for (int round = 0; round < 6; round++) begin
+      start_core_reset(random_between(0, 120), 8, 1, 1);
+      register_check(key_b_address(set, round));
+      wait_pulses();
+      wait_reg_release();
+      register_check(key_b_address(set, round + 1));
+    end
+
+    // Traffic still works from the kept tables
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+    for (int i = 0; i < 100; i++)
+      send_group(random_below(tables.groups.size()));
+    wait_idle(3000);
+    check_counters();
+  endtask
+
+  // DRAIN MARKER
+  task automatic test_drain();
+    int held;
+    int long_group;
+    int short_group;
+    int chain [15];
+    bit [7:0] number;
+    bit [31:0] data;
+    access_result_t result;
+
+    tables.make_templates(2);
+    held = random_below(PORTS);
+    long_group = tables.add_group(2'd0, tables.next_set(), 0);
+    short_group = tables.add_group(2'd2, tables.groups[long_group].set, 1);
+    for (int w = 2; w < 4; w++)
+      void'(tables.add_group(2'(w % 3), tables.groups[long_group].set, w));
+    for (int i = 0; i < 15; i++)
+      chain[i] = tables.take_node(held);
+    for (int i = 0; i < 15; i++)
+      tables.set_node(held, chain[i], tables.new_member(held), tables.new_member(held), (i < 14) ? chain[i + 1] : 0,
+                      i == 14);
+    tables.set_head(held, long_group, 1, chain[0]);
+    for (int k = 0; k < PORTS; k++) begin
+      if (k != held)
+        tables.build_chain(k, long_group, '{tables.new_member(k)});
+      tables.build_chain(k, short_group, '{tables.new_member(k)});
+    end
+    load_tables();
+    for (int k = 0; k < PORTS; k++)
+      register_expect(slice_address(k, SLICE_DRAIN), 0);
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+
+    ready_hold_low[held] = 1;
+    send_group(long_group);
+    send_group(long_group);
+    send_group(short_group);
+    wait_cycles(60);
+    number = 8'(random_between(1, 254));
+    register_write(ADDRESS_DRAIN, {24'd0, number});
+    register_expect(ADDRESS_DRAIN, {24'd0, number});
+    for (int i = 0; i < 6; i++) begin
+      register_read(slice_address(held, SLICE_DRAIN), data, result);
+      if (data[7:0] == number)
+        fail($sformatf("slice %0d shows drain marker %02h while its walk is held", held, number));
+      else if (data != 0)
+        fail($sformatf("slice %0d DRAIN read %08h while held, expected 0", held, data));
+    end
+    ready_hold_low[held] = 0;
+    wait_idle(2000);
+    for (int k = 0; k < PORTS; k++)
+      register_expect(slice_address(k, SLICE_DRAIN), {24'd0, number});
+
+    // A marker under running traffic reaches every slice
+    traffic_groups = '{long_group, short_group};
+    traffic_miss_percent = 10;
+    traffic_on = 1;
+    wait_cycles(500);
+    number = ~number;
+    register_write(ADDRESS_DRAIN, {24'd0, number});
+    for (int k = 0; k < PORTS; k++) begin
+      int polls;
+      polls = 0;
+      do begin
+        register_read(slice_address(k, SLICE_DRAIN), data, result);
+        polls++;
+      end while (data[7:0] != number && polls < 20);
+      if (data != {24'd0, number})
+        fail($sformatf("slice %0d DRAIN read %08h under traffic, expected %02h", k, data, number));
+    end
+    traffic_on = 0;
+    wait_idle(3000);
+    check_counters();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    string text;
+    wait (configured);
+    limit_us = 500.0;
+    if ($value$plusargs("watchdog_us=%s", text))
+      limit_us = text.atoreal();
+    #(limit_us * 1000.0);
+    $display("ERROR watchdog: run %s still going after %0.0f us, at cycle %0d", test_name, limit_us, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // RUN
+  initial begin
+    string text;
+    test_name = "line_rate";
+    seed = 1;
+    period_ns = 0.833;
+    reg_period_ns = 10.0;
+    errors = 0;
+    cycle = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_registers = $test$plusargs("trace_registers");
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    if ($value$plusargs("reg_period_ns=%s", text))
+      reg_period_ns = text.atoreal();
+    numbers = new(seed);
+    tables = new(numbers);
+
+    model = new();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_header = '0;
+    in_meta = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_seen = 2'b11;
+    core_asserted = 0;
+    core_checking = 0;
+    core_resets = 0;
+    last_register_cycle = 0;
+    reg_seen = 2'b11;
+    reg_asserted = 0;
+    reg_checking = 0;
+    reg_resets = 0;
+    reg_low_edges = 0;
+    core_pulses_asked = 0;
+    core_pulses_done = 0;
+    reg_pulses_asked = 0;
+    reg_pulses_done = 0;
+    presented = 0;
+    ingress_gap_percent = 0;
+    serial = 0;
+    log_ingress = 0;
+    taken_headers = 0;
+    enable_low = 1;
+    enable_pending = 0;
+    total_copies = 0;
+    measure_latency = 0;
+    latency_max = 0;
+    latency_min = 1000;
+    latency_samples = 0;
+    request_previous = 0;
+    ack_previous = 0;
+    request_acknowledged = 0;
+    rdata_previous = '0;
+    host_time = -1.0;
+    register_accesses = 0;
+    host_issued = 0;
+    host_served = 0;
+    idle_limit = 0;
+    idle_requests = 0;
+    idle_served = 0;
+    row_issued = 0;
+    row_served = 0;
+    traffic_on = 0;
+    traffic_miss_percent = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      copy_ready[k] = 1'b1;
+      ready_mode[k] = READY_HIGH;
+      ready_percent[k] = 100;
+      ready_hold_low[k] = 0;
+      ready_run[k] = 0;
+      ready_state[k] = 1;
+      latency_serial[k] = -1;
+      previous_valid[k] = 0;
+      previous_ready[k] = 0;
+      previous_header[k] = '0;
+      previous_meta[k] = '0;
+      unexpected_reported[k] = 0;
+    end
+    reset_port_statistics();
+    configured = 1;
+
+    $display("run %s, seed %0d, core clock %0.3f ns, register clock %0.3f ns", test_name, seed, period_ns,
+             reg_period_ns);
+    power_up();
+    register_expect(ADDRESS_ID, BLOCK_ID);
+
+    case (test_name)
+      "line_rate": test_line_rate();
+      "latency": test_latency();
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "table_traffic": test_table_traffic();
+      "table_update": test_table_update();
+      "long_chain": test_long_chain();
+      "mixed": test_mixed();
+      "reset_traffic": test_reset_traffic();
+      "reset_min": test_reset_min();
+      "reset_handshake": test_reset_handshake();
+      "drain": test_drain();
+      default: fail({"unknown run ", test_name});
+    endcase
+
+    if (outstanding_copies() != 0)
+      fail($sformatf("%0d copies never arrived", outstanding_copies()));
+    $display("run %s: %0d headers, %0d copies, %0d register accesses, %0d core and %0d register resets, %0d cycles",
+             test_name, taken_headers, total_copies, register_accesses, core_resets, reg_resets, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule
