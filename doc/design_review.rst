@@ -24,12 +24,12 @@ First review
      - The kit's SRAM models OR a write into the old row and start as X, and the 64x256 has none. Deleting a group leaves it valid and relinking node 0x05 to 0x0A reads 0x0F.
      - high
      - The project's own models for all four sizes (a write replaces the row, a read returns the old row, X while ``ce_in`` is low), named as the macros' models in sign-off. Software writes every row first. A deleted key is written as zero and cannot hit.
-     - ``tables``, the four-state reset check, gate-level runs
+     - ``table_update``, the four-state reset check, gate-level runs
    * - DR-3
      - A register write to node row 200 during a one-cycle stall. The walk follows the register's row and sends a group's copies to another group's members. In the top a single stall gives a false miss or a wrong group.
      - high
      - The stage that reads the RAM output, and every stage before it, holds for two edges while the held address is read again. The walk keeps its node address in a register. A chain head access is made in an edge when the landing register is empty, and the top stops launching until it is done.
-     - ``registers`` (reads and writes to every RAM under full traffic, every copy checked)
+     - ``table_traffic`` (reads and writes to every RAM under full traffic, every copy checked)
    * - DR-4
      - With a spine register at the centre, the feed east and the broadcast back west share the west half of the band, about 1,350 wires against about 1,094 derated M4 and M6 tracks.
      - high
@@ -39,22 +39,22 @@ First review
      - After a two-member group a flag that counts "none leaving" falls for two cycles, the top loses a slot and the walk idles one cycle.
      - medium
      - The flag counts the departure already known for the next edge. Places (landing, head stage and buffer) are at least 2 plus the registers in the flag loop. The fallback is a depth of 3 together with one flag register.
-     - ``mixed`` (headers per cycle against the N-cycles bound), overflow assertions in every slice buffer
+     - ``mixed`` (headers per cycle against the N-cycles bound), overflow assertions in every slice buffer. With two-member groups rotating over the ports the run measures 82.2% against the 8/9 (88.9%) bound, which stays open.
    * - DR-6
      - A group with 200 members on one port cannot be counted in a 7-bit member count, so the walk emits 127 or 72 copies.
      - medium
      - Each node carries an end-of-chain flag, and the head holds only a valid flag and the first node.
-     - ``chains`` (more than 127 members, and a chain through all 256 nodes)
+     - ``long_chain`` (507, 310, 129 and 127 members on one port, and a chain through all 256 nodes)
    * - DR-7
      - ``reg_rst_n`` low for 20 cycles with the master holding ``reg_req``: the core still sees the request and writes while the port is in reset. After a core reset alone a missed done lets the core repeat an access.
      - medium
      - The request, address, write flag and data are taken into ``reg_clk`` flops, and the register port reset clears the registered request. Only that request crosses. Staging and read data are not cleared by the core reset.
-     - ``reset_reg``, ``reset_core``, ``reset_min``
+     - ``reset_traffic``, ``reset_handshake``, ``reset_min``
    * - DR-8
      - ``core_rst_n`` falls while slice 3 offers a copy with ``copy3_ready`` high, and copies are still delivered for several edges.
      - medium
      - Every handshake output is gated in the top by its domain's synchronized reset.
-     - ``reset_core`` (every port checked in every cycle of the reset)
+     - ``reset_traffic`` (every port checked in every cycle of the reset)
    * - DR-9
      - With the slice rows at the die edge, a buffer for ``copy1_header[255]`` can be neither placed nor reached, since the slice blocks M1 to M6 and M7 is vertical.
      - medium
@@ -82,12 +82,12 @@ Second review
      - A core reset of about six cycles during a register handshake clears done while the request is still high. The core repeats the access, and ``reg_ack`` goes one acknowledge out of step, so a later read returns old data.
      - high
      - Neither done nor the core's request synchronizer is cleared by the core reset. Done rises only while the synchronized request is high and falls only when it is low. An access that a core reset cuts is redone from the start after the reset.
-     - ``reset_min`` (core reset swept across every cycle of the handshake, each request acknowledged exactly once)
+     - ``reset_handshake`` (core reset swept across every cycle of the handshake, each request acknowledged exactly once)
    * - R2-2
      - ``core_rst_n`` falls 20 ps before an edge during a key row write. Control flops that follow an asynchronously asserted reset change inside the macro's setup window, and the port gates change at a neighbour's clock edge.
      - high
      - Both resets are synchronized for assertion and release. The synchronized reset drives the top's logic, the reset pipeline to the slices and the port gates. The two cycles are counted in the minimum reset length.
-     - ``reset_core``, ``reset_min``, timing of the reset paths as ordinary synchronous paths
+     - ``reset_traffic``, ``reset_min``, timing of the reset paths as ordinary synchronous paths
    * - R2-3
      - One slice receives groups with 2, 1 and 0 members in turn. The empty group occupies the head stage for a cycle, so three headers take four cycles and ingress falls to 75%.
      - medium

@@ -178,7 +178,7 @@ Replication
 Each egress port has its own slice with its own chain head, chain node and template RAMs. In slice K:
 
 #. The chain head of the group is field ``way`` of head row ``set``. If its valid flag is 0, the group has no member on port K and the header is dropped there (counted in ``EMPTY``).
-#. Otherwise the walk starts at the head's first node. Each node holds two member slots and a link. Member 0 is served before member 1, and each valid member gives one copy. A node with no valid member gives none.
+#. Otherwise the walk starts at the head's first node. Each node holds two member slots and a link. Member 0 is served before member 1, and each valid member gives one copy. A node with no valid member gives none but still takes the port for one edge, so software keeps members packed.
 #. If the node's end flag is 1 the chain ends. Otherwise the walk continues at the node's next node. A chain can visit any number of nodes, up to the whole RAM. Software must not build a loop.
 #. Each copy is the header rewritten with the member's fields and template ``t`` of the member, and is offered on ``copyK``.
 
@@ -256,7 +256,7 @@ Both data ports follow the usual valid/ready rules. ``in_valid`` and the header 
 ``in_ready`` is low while ``CTRL.ENABLE`` is 0 and while the core is in reset. Otherwise it falls only when some slice is out of header buffer space, for a table access that needs the lookup pipeline (see below), for one cycle to insert a drain marker, or when the ingress buffer is full. With ``CTRL.ENABLE`` set and no register access in progress, the block guarantees:
 
 * With every ``copyK_ready`` high and every group having at most one member on each port, the block takes a header at every edge (ingress rate 100%).
-* A slice that holds headers with members emits one copy at every edge while its ``copyK_ready`` is high, with no idle edge between the copies of consecutive headers (copy rate 100%). A group with N members on a port holds that port for exactly N edges, and a group with no member on a port costs that port nothing.
+* A slice that holds headers with members emits one copy at every edge while its ``copyK_ready`` is high, with no idle edge between the copies of consecutive headers (copy rate 100%). A group with N members on a port holds that port for exactly N edges when its chain has no node without a valid member, and a group with no member on a port costs that port nothing.
 * A header taken at edge 0 by an idle block is offered as a copy, on a port where the group has a member, after edge 10: ``copyK_valid`` is first high in the cycle that follows edge 10. The limit is 14.
 * Headers that cannot get buffer space are never dropped. ``in_ready`` stays low instead.
 
