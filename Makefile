@@ -58,10 +58,10 @@ cells-slice: $(SLICE_PLACED_NETLIST)
 # SIGN-OFF
 .PHONY: bench-slice bench-top early-slice early-top signoff
 bench-slice:
-	signoff run signoff/mgb_slice.toml --only lock,design,bench -j 4 --out build/signoff/mgb_slice.bench
+	signoff run signoff/mgb_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mgb_slice.bench
 
 bench-top:
-	signoff run signoff/hollow_mgb.toml --only lock,design,bench -j 4 --out build/signoff/hollow_mgb.bench
+	signoff run signoff/hollow_mgb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/hollow_mgb.bench
 
 early-slice: $(SLICE_PLACED_DEF)
 	signoff run signoff/mgb_slice.toml --early $(SLICE_PLACED_DEF) -j 4
