@@ -1,12 +1,13 @@
 source flow/load.tcl
-read_db $build/6_placed.odb
+read_db $build/final.odb
 
 # VIEWS drops the SDC's driving cells, which would be counted into every arc
 # of the views and hide hold at the level above.
 set ::env(VIEWS) 1
+set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/9_route.spef
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 if {$corner eq "slow"} {

@@ -19,6 +19,32 @@ define layout_step
 	  || { tail -20 build/$1/reports/$3.log; exit 1; }
 endef
 
+# GDS
+# The routed DEF merged with the kit's cells, and at the top with the slice's
+# own GDS. The fakerams have no layout and stay empty cells.
+PYTHON ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+RAMS_mgb_slice := fakeram_256x64 fakeram_256x128 fakeram7_64x256
+RAMS_hollow_mgb := fakeram7_256x256 fakeram_256x64
+LEFS_mgb_slice := $(foreach ram,$(RAMS_mgb_slice),$(PLATFORM_DIR)/lef/$(ram).lef)
+LEFS_hollow_mgb := $(foreach ram,$(RAMS_hollow_mgb),$(PLATFORM_DIR)/lef/$(ram).lef) build/mgb_slice/mgb_slice.lef
+GDS_mgb_slice := $(CELL_GDS)
+GDS_hollow_mgb := build/mgb_slice/final.gds $(CELL_GDS)
+
+# Arguments: level, DEF, GDS.
+define stream_step
+	@echo "layout $1: GDS"
+	@$(PYTHON) flow/stream.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEFS_$1) --gds $(GDS_$1) \
+	  --empty 'fakeram.*' --top $1 --def $2 --out $3 > $(basename $3).stream.log 2>&1 \
+	  || { tail -20 $(basename $3).stream.log; exit 1; }
+endef
+
+ECO_SPEF_DIR_mgb_slice ?= build/signoff/mgb_slice/parasitics
+ECO_SPEF_DIR_hollow_mgb ?= build/signoff/hollow_mgb/parasitics
+
 define layout_rules
 build/$1/1_floorplan.odb: $$(NETLIST_$1) $$(FUNC_SDC_$1) flow/load.tcl flow/floorplan.tcl flow/$1/setup.tcl flow/$1/floorplan.tcl
 	$$(call layout_step,$1,flow/floorplan.tcl,1_floorplan)
@@ -38,29 +64,61 @@ build/$1/5_stitch.odb build/$1/scan_chains.csv &: build/$1/4_global.odb flow/sca
 build/$1/6_placed.odb build/$1/6_placed.def build/$1/6_placed.v &: build/$1/5_stitch.odb flow/detail_place.tcl
 	$$(call layout_step,$1,flow/detail_place.tcl,6_placed)
 
+build/$1/7_clock.odb: build/$1/6_placed.odb flow/clock_tree.tcl $$(wildcard flow/$1/trunk.tcl)
+	$$(call layout_step,$1,flow/clock_tree.tcl,7_clock)
+
+build/$1/8_global_route.odb: build/$1/7_clock.odb flow/global_route.tcl
+	$$(call layout_step,$1,flow/global_route.tcl,8_global_route)
+
+build/$1/9_route.odb build/$1/9_route.spef &: build/$1/8_global_route.odb flow/detail_route.tcl
+	$$(call layout_step,$1,flow/detail_route.tcl,9_route)
+
+build/$1/final.odb build/$1/final.def build/$1/final.v &: build/$1/9_route.odb flow/finish.tcl
+	$$(call layout_step,$1,flow/finish.tcl,10_final)
+
+build/$1/final.gds: build/$1/final.def flow/stream.py
+	$$(call stream_step,$1,build/$1/final.def,$$@)
+
+# A round of hand edits (eco/LEVEL.tcl, if there is one) and timing repair on
+# the routed database, with sign-off's parasitics where a run has left them.
+build/$1/eco/final.odb build/$1/eco/final.def build/$1/eco/final.v &: build/$1/final.odb flow/eco.tcl $$(wildcard eco/$1.tcl)
+	$$(call layout_step,$1,flow/eco.tcl,eco,ECO_EDITS=eco/$1.tcl ECO_SPEF_DIR=$$(ECO_SPEF_DIR_$1))
+
+build/$1/eco/final.gds: build/$1/eco/final.def flow/stream.py
+	$$(call stream_step,$1,build/$1/eco/final.def,$$@)
+
 build/$1/reports/check_floorplan.ok: build/$1/1_floorplan.odb build/$1/6_placed.odb scripts/check_floorplan.tcl
 	$$(call layout_step,$1,scripts/check_floorplan.tcl,check_floorplan_start,STAGE=1_floorplan)
 	$$(call layout_step,$1,scripts/check_floorplan.tcl,check_floorplan_placed,STAGE=6_placed)
 	@touch $$@
 
-.PHONY: layout-$1
+.PHONY: layout-$1 route-$1 eco-$1 picture-$1
 layout-$1: build/$1/6_placed.odb build/$1/reports/check_floorplan.ok
+route-$1: build/$1/final.def build/$1/final.gds
+eco-$1: build/$1/eco/final.def build/$1/eco/final.gds
+
+picture-$1: build/$1/final.def flow/picture.tcl
+	@mkdir -p doc/images
+	LEVEL=$1 PICTURE=doc/images/$1.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > build/$1/reports/picture.log 2>&1 || { tail -20 build/$1/reports/picture.log; exit 1; }
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
-# The top places the slice by its abstract.
+# The top places the slice by its abstract and merges its GDS.
 build/hollow_mgb/1_floorplan.odb: $(SLICE_VIEWS)
+build/hollow_mgb/final.gds: build/mgb_slice/final.gds
 
 # SLICE ABSTRACT
 # Each corner's view is written in a session of its own, so no view takes
 # another corner's delays.
-build/mgb_slice/mgb_slice.lef build/mgb_slice/mgb_slice_slow.lib &: build/mgb_slice/6_placed.odb flow/abstract.tcl
+build/mgb_slice/mgb_slice.lef build/mgb_slice/mgb_slice_slow.lib &: build/mgb_slice/final.odb build/mgb_slice/9_route.spef flow/abstract.tcl
 	$(call layout_step,mgb_slice,flow/abstract.tcl,abstract_slow,CORNER=slow)
 
-build/mgb_slice/mgb_slice_%.lib: build/mgb_slice/6_placed.odb flow/abstract.tcl
+build/mgb_slice/mgb_slice_%.lib: build/mgb_slice/final.odb build/mgb_slice/9_route.spef flow/abstract.tcl
 	$(call layout_step,mgb_slice,flow/abstract.tcl,abstract_$*,CORNER=$*)
 
-.PHONY: layout layout-check
+.PHONY: layout layout-check route
 layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
+route: $(foreach level,$(LAYOUT_LEVELS),route-$(level))
 layout-check: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/reports/check_floorplan.ok)

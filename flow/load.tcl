@@ -8,26 +8,33 @@ set_thread_count 4
 source flow/$level/setup.tcl
 
 # LIBRARIES
-set corner slow
+# From the clock tree on, a stage sets corners to {slow fast} before it
+# sources this file, and times both. A timing view takes the one corner in
+# CORNER.
 if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+  set corners [list $::env(CORNER)]
+} elseif {![info exists corners]} {
+  set corners slow
 }
-set process [dict get {slow SS typical TT fast FF} $corner]
+define_corners {*}$corners
 
-foreach vt {LVT RVT SLVT} {
-  foreach name [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-                    OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
-                    SEQ_${vt}_${process}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
+foreach corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach name [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                      OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+                      SEQ_${vt}_${process}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
+    }
   }
-}
 
-# The RAMs have a typical view only, read at every corner.
-foreach ram $rams {
-  read_liberty $platform/lib/NLDM/$ram.lib
-}
-foreach block $blocks {
-  read_liberty build/$block/${block}_$corner.lib
+  # The RAMs have a typical view only, read at every corner.
+  foreach ram $rams {
+    read_liberty -corner $corner $platform/lib/NLDM/$ram.lib
+  }
+  foreach block $blocks {
+    read_liberty -corner $corner build/$block/${block}_$corner.lib
+  }
 }
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR*}]
@@ -39,4 +46,134 @@ proc open_stage {name} {
   read_sdc $::env(FUNC_SDC)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# CLOCK ARRIVALS
+# Latency at each flop's clock pin, midway between early and late, as
+# sign-off reads skew. RAMs and clock gates are left out.
+proc flop_arrivals {clock corner} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [get_property [get_lib_cells -of_objects $inst] is_clock_gate]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+      dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+  }
+  return $arrivals
+}
+
+proc report_flop_skew {} {
+  global corners
+  foreach clock [lmap each [all_clocks] {get_name $each}] {
+    foreach corner $corners {
+      set times [dict values [flop_arrivals $clock $corner]]
+      if {[llength $times] == 0} {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts [format "flop arrival %s %s: %.1f to %.1f ps, mean %.1f, skew %.1f over %d flops" \
+        $clock $corner $low $high $mean [expr {$high - $low}] [llength $times]]
+    }
+  }
+}
+
+# STAGE REPORTS
+proc worst_path {side corner} {
+  return [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+}
+
+proc write_stage_reports {name} {
+  global build corners
+  set reports $build/reports/$name
+
+  set table [open $reports.paths.txt w]
+  puts $table [format "%-9s %-6s %-44s %s" slack cells startpoint endpoint]
+  foreach path [find_timing_paths -path_delay max -scenes [lindex $corners 0] -group_path_count 40 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set stages 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        incr stages
+      }
+    }
+    puts $table [format "%-9.1f %-6d %-44s %s" [get_property $path slack] $stages \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $table
+
+  report_checks -path_delay max -scenes [lindex $corners 0] -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports.setup.rpt
+  report_checks -path_delay min -scenes [lindex $corners end] -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
+
+  set cells [get_cells *]
+  set slvt [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *]]
+  set summary [open $reports.summary.txt w]
+  foreach corner $corners {
+    foreach {side word} {max setup min hold} {
+      set path [worst_path $side $corner]
+      set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      puts $summary "${word}_wns_${corner}_ps $slack"
+    }
+  }
+  puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+  puts $summary "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"
+  puts $summary "cells [llength $cells]"
+  puts $summary "slvt_pct [format %.1f [expr {100.0 * $slvt / [llength $cells]}]]"
+  close $summary
+
+  set source [open $reports.summary.txt]
+  puts [read $source]
+  close $source
+  report_design_area
+}
+
+# PARASITICS
+# One SPEF read for each corner, since a file read once for all of them left
+# fast-corner hold a few ps off sign-off.
+proc extract_for_timing {name} {
+  global build corners platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+# PORT BUFFERS
+# Setup repair may take out the buffer behind a port to gain a few ps, and
+# sign-off wants one at every port, so the missing ones come back.
+proc restore_port_buffers {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set restored 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0
+        || ([llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_buffer
+    incr restored
+  }
+  puts "port buffers restored: $restored"
 }

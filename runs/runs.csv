@@ -1,10 +1,18 @@
-run,level,netlist,floorplan,outline_um,utilization_pct,spine_um,setup_wns_ps,setup_tns_ps,hold_wns_ps,cells,slvt_pct,flow_s,record
-slice-1,mgb_slice,scratch stub (12200 cells),first,101.952 x 99.360,55.7,,-24.8,-143.3,17.5,15126,2.0,15,
-slice-2,mgb_slice,synthesis of 20-chain RTL,core equal to die,105.408 x 103.680,55.7,,46.5,0.0,18.8,18020,1.0,15,slice_grid.rst
-slice-3,mgb_slice,synthesis of 20-chain RTL,core margin and final grid,107.136 x 103.680,55.9,,47.0,0.0,19.2,18061,1.3,8,slice_grid.rst
-slice-4,mgb_slice,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,31.5,0.0,16.7,19123,0.8,8,
-top-1,hollow_mgb,synthesis of 20-chain RTL,chains in vertical strips,535.680 x 250.560,,34.56,-89.0,-535.7,20.4,35583,5.4,18,top_scan_ports.rst
-top-2,hollow_mgb,synthesis of 20-chain RTL,chains in strips toward the port edge,535.680 x 250.560,,34.56,-67.9,-489.7,20.4,35583,5.6,7,top_scan_ports.rst
-top-3,hollow_mgb,synthesis of 20-chain RTL,core margin and register port fence,539.136 x 250.560,,34.56,-92.1,-1185.6,21.7,35762,5.1,15,top_scan_ports.rst
-top-4,hollow_mgb,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,-4503.6,-16716.2,5.5,36182,13.6,13,top_scan_ports.rst
-top-5,hollow_mgb,synthesis of 24-chain RTL with own scan ports out of func timing,core margin and register port fence,539.136 x 259.200,,34.56,-4486.6,-8954.1,6.4,35997,9.5,13,top_scan_ports.rst
+run,level,stage,netlist,floorplan,outline_um,utilization_pct,spine_um,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,slvt_pct,flow_s,record
+slice-1,mgb_slice,placed,scratch stub (12200 cells),first,101.952 x 99.360,55.7,,-24.8,-143.3,17.5,,,,15126,2.0,15,
+slice-2,mgb_slice,placed,synthesis of 20-chain RTL,core equal to die,105.408 x 103.680,55.7,,46.5,0.0,18.8,,,,18020,1.0,15,slice_grid.rst
+slice-3,mgb_slice,placed,synthesis of 20-chain RTL,core margin and final grid,107.136 x 103.680,55.9,,47.0,0.0,19.2,,,,18061,1.3,8,slice_grid.rst
+slice-4,mgb_slice,placed,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,31.5,0.0,16.7,,,,19123,0.8,8,
+top-1,hollow_mgb,placed,synthesis of 20-chain RTL,chains in vertical strips,535.680 x 250.560,,34.56,-89.0,-535.7,20.4,,,,35583,5.4,18,top_scan_ports.rst
+top-2,hollow_mgb,placed,synthesis of 20-chain RTL,chains in strips toward the port edge,535.680 x 250.560,,34.56,-67.9,-489.7,20.4,,,,35583,5.6,7,top_scan_ports.rst
+top-3,hollow_mgb,placed,synthesis of 20-chain RTL,core margin and register port fence,539.136 x 250.560,,34.56,-92.1,-1185.6,21.7,,,,35762,5.1,15,top_scan_ports.rst
+top-4,hollow_mgb,placed,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,-4503.6,-16716.2,5.5,,,,36182,13.6,13,top_scan_ports.rst
+top-5,hollow_mgb,placed,synthesis of 24-chain RTL with own scan ports out of func timing,core margin and register port fence,539.136 x 259.200,,34.56,-4486.6,-8954.1,6.4,,,,35997,9.5,13,top_scan_ports.rst
+slice-5,mgb_slice,clock tree,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,-3.4,-3.4,6.9,,,7218,,0.8,9,slice_clock_tree.rst
+slice-6,mgb_slice,clock tree,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,15.7,0.0,6.4,,,7186,,0.8,10,slice_clock_tree.rst
+slice-7,mgb_slice,routed,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,22.5,0.0,6.0,0,0,7293,22244,0.4,34,slice_clock_tree.rst
+slice-8,mgb_slice,routed,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,19.5,0.0,8.8,0,0,7365,23211,0.5,40,slice_clock_tree.rst
+top-6,hollow_mgb,clock tree,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,-76.7,-434.4,-25.2,,,103084,43274,10.4,20,top_clock_trunk.rst
+top-7,hollow_mgb,clock tree,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,26.3,0.0,5.0,,,102643,39694,10.3,13,top_clock_trunk.rst
+top-8,hollow_mgb,routed,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,55.5,0.0,6.0,14,0,,47641,7.3,63,top_clock_trunk.rst
+top-9,hollow_mgb,routed,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,63.1,0.0,3.6,12,0,103381,44573,7.5,75,top_clock_trunk.rst

@@ -20,3 +20,22 @@ set chain_limit 300
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
+
+# CLOCK TREE
+# LVT as in the slice, so both levels' trees scale alike between corners.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set block_clock_pin core_clk
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4f_ASAP7_75t_L
+set trunk_tolerance 8                    ;# ps between slice and top registers
+
+# ROUTING
+set route_adjustment 0.25
+
+# FILL
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each Vt, to match its neighbours
+
+# REPAIR
+set setup_margin 10
+set hold_margin 10                       ;# routing takes up to 7 ps of hold

@@ -15,3 +15,17 @@ set chain_limit 300
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+
+# ROUTING
+set route_adjustment 0.25
+
+# FILL
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each Vt, to match its neighbours
+
+# REPAIR
+set setup_margin 10
+set hold_margin 10                       ;# sign-off read hold 4 ps below the flow
