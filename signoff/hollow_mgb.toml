@@ -122,6 +122,6 @@ reason = "reserved metadata bits, which the interface specification says are ign
 # POWER
 # The power-virus run's traffic window, as the bench prints it.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"

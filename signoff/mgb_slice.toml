@@ -90,6 +90,6 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 # POWER
 # The power-virus run's traffic window, as the bench prints it.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"

@@ -131,9 +131,20 @@ module slice_buffer
     end
   end
 
+  // CHECKS ARMING
+  // The checks start after three cycles of reset, since a random start state
+  // breaks them before the first reset and the reset itself can start low.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n && reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+  end
+
   // OVERFLOW AND ORDER
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_cycles == 2'd3) begin
       buffer_overflow: assert (!(push && buffer_full && !pop));
       places_overflow: assert (held <= 3'(PLACES));
       space_rule: assert (space_next == (slice_space ? (held <= 3'(PLACES - 2)) : (held <= 3'(PLACES - 1))));

@@ -48,9 +48,20 @@ module slice_landing
     landing_meta <= bcast_meta;
   end
 
+  // CHECKS ARMING
+  // The checks start after three cycles of reset, since a random start state
+  // breaks them before the first reset and the reset itself can start low.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n && reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+  end
+
   // OVERFLOW
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_cycles == 2'd3) begin
       landing_overflow: assert (!(bcast_valid && !load));
     end
   end

@@ -104,7 +104,18 @@ module mgb_ingress (
     head_meta <= skid_valid ? skid_meta : entry_meta;
   end
 
+  // CHECKS ARMING
+  // The checks start after three cycles of reset, since a random start state
+  // breaks them before the first reset and the reset itself can start low.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n && reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+  end
+
   // CHECKS
-  skid_never_overrun: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1) !(arrive & skid_valid));
+  skid_never_overrun: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || reset_cycles != 2'd3) !(arrive & skid_valid));
 
 endmodule

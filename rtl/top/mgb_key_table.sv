@@ -174,7 +174,18 @@ module mgb_key_table
     endcase
   end
 
+  // CHECKS ARMING
+  // The checks start after three cycles of reset, since a random start state
+  // breaks them before the first reset and the reset itself can start low.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n && reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+  end
+
   // CHECKS
-  access_during_hold: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1) !(table_access & advance));
+  access_during_hold: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || reset_cycles != 2'd3) !(table_access & advance));
 
 endmodule

@@ -379,8 +379,19 @@ module mgb_reg_engine
     response_rdata <= merged_rdata;
   end
 
+  // CHECKS ARMING
+  // The checks start after three cycles of reset, since a random start state
+  // breaks them before the first reset and the reset itself can start low.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n && reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+  end
+
   // CHECKS
-  single_command: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1) (cfg_select & (cfg_select - 8'd1)) == 8'd0);
-  answer_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1) !response_done | (state == SLICE));
+  single_command: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || reset_cycles != 2'd3) (cfg_select & (cfg_select - 8'd1)) == 8'd0);
+  answer_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || reset_cycles != 2'd3) !response_done | (state == SLICE));
 
 endmodule
