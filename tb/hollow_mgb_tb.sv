@@ -219,7 +219,8 @@ module hollow_mgb_tb;
   typedef enum int {
     READY_HIGH,
     READY_RANDOM,
-    READY_BURSTS
+    READY_BURSTS,
+    READY_PULSE
   } ready_mode_t;
 
   ready_mode_t ready_mode [PORTS];
@@ -227,6 +228,7 @@ module hollow_mgb_tb;
   bit ready_hold_low [PORTS];
   int ready_run [PORTS];
   bit ready_state [PORTS];
+  int ready_period [PORTS];
 
   function automatic void reset_port_statistics();
     for (int k = 0; k < PORTS; k++) begin
@@ -424,6 +426,10 @@ module hollow_mgb_tb;
           end
           ready_run[k]--;
           next = ready_state[k];
+        end
+        READY_PULSE: begin
+          next = ready_run[k] <= 0;
+          ready_run[k] = next ? ready_period[k] - 1 : ready_run[k] - 1;
         end
         default: next = 1'b1;
       endcase
@@ -810,6 +816,14 @@ module hollow_mgb_tb;
     for (int w = 0; w < row_words(kind); w++)
       register_check(row_address(kind, slice, row, w));
   endtask
+
+  // Members of a group on one port
+  function automatic int member_count(int slice, int group);
+    member_t members [$];
+    bit after_empty [$];
+    model.chain_members(slice, {8'(tables.groups[group].set), 2'(tables.groups[group].way)}, members, after_empty);
+    return members.size();
+  endfunction
 
   function automatic void send(stimulus_t item);
     if (tables.problem != "") begin
@@ -1482,6 +1496,37 @@ module hollow_mgb_tb;
     wait_idle(4000);
     check_counter_window(ADDRESS_HEADERS, headers_slack);
     check_counter_window(slice_address(counted_port, SLICE_COPIES), copies_slack);
+
+    // Chain head accesses into a full slice
+    // Ready pulses once in five cycles and slips a cycle after every access, so that the walk
+    // takes an entry at each phase of the access while every place of the slice is full. The
+    // accessed row has no valid head, so a header that reads it in place of its own is lost.
+    for (int k = 0; k < PORTS; k++) begin
+      int group;
+      int spare;
+      group = 7;
+      for (int g = 0; g < 7; g++)
+        if (member_count(k, g) > 0 && member_count(k, g) < member_count(k, group))
+          group = g;
+      spare = spare_sets[random_below(2)];
+      write_row(RAM_HEAD, k, spare, '0, 1);
+      ready_mode[k] = READY_PULSE;
+      ready_period[k] = 5;
+      traffic_groups = '{group};
+      traffic_on = 1;
+      wait_cycles(100);
+      for (int i = 0; i < 24; i++) begin
+        if (i % 3 == 2)
+          register_write(head_address(k, spare, 1), '0);
+        else
+          register_check(head_address(k, spare, i % 2));
+        ready_run[k]++;
+      end
+      traffic_on = 0;
+      ready_mode[k] = READY_HIGH;
+      wait_idle(4000);
+    end
+
     $display("table traffic: %0d register operations under %0d headers", operations, taken_headers);
     check_counters();
   endtask
@@ -2261,6 +2306,7 @@ module hollow_mgb_tb;
       ready_hold_low[k] = 0;
       ready_run[k] = 0;
       ready_state[k] = 1;
+      ready_period[k] = 1;
       latency_serial[k] = -1;
       previous_valid[k] = 0;
       previous_ready[k] = 0;
