@@ -66,7 +66,7 @@ bench-top:
 early-slice: $(SLICE_PLACED_DEF)
 	signoff run signoff/mgb_slice.toml --early $(SLICE_PLACED_DEF) -j 4
 
-# The slice's views from its placed layout let the top's constraints be
+# The slice's views from its routed layout let the top's constraints be
 # judged on the paths into and out of every slice.
 early-top: build/hollow_mgb/synth.v $(SLICE_VIEWS)
 	signoff run signoff/hollow_mgb.toml --early build/hollow_mgb/synth.v -j 4
@@ -74,9 +74,14 @@ early-top: build/hollow_mgb/synth.v $(SLICE_VIEWS)
 # The slice signs off first, since the top checks that its GDS passed.
 SIGNOFF_INPUTS := $(foreach level,mgb_slice hollow_mgb,build/$(level)/synth.v build/$(level)/final.def build/$(level)/final.gds)
 
+# The own checks run after both levels, whatever the verdicts, and any
+# failure fails the target.
 signoff: $(SIGNOFF_INPUTS)
-	signoff run signoff/mgb_slice.toml -j 4
-	signoff run signoff/hollow_mgb.toml -j 4
+	status=0; \
+	signoff run signoff/mgb_slice.toml -j 4 || status=1; \
+	signoff run signoff/hollow_mgb.toml -j 4 || status=1; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	exit $$status
 
 # CI
 .PHONY: test

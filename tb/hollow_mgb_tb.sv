@@ -1179,6 +1179,20 @@ module hollow_mgb_tb;
         send(tables.make_header(g, l2));
         wait_idle(200);
       end
+
+    // Ready low on every port
+    // Ready rises only long after the first copy is due, and the copy must still be
+    // offered after edge 10.
+    for (int g = 0; g < 8; g++) begin
+      for (int k = 0; k < PORTS; k++)
+        ready_hold_low[k] = 1;
+      send(tables.make_header(g, -1));
+      wait_cycles(40);
+      for (int k = 0; k < PORTS; k++)
+        ready_hold_low[k] = 0;
+      wait_idle(200);
+    end
+
     for (int i = 0; i < 4; i++) begin
       send(tables.make_miss_header(sets[i % 2], 2'(i % 3)));
       send(tables.make_none_header(sets[i % 2]));
@@ -1602,6 +1616,9 @@ module hollow_mgb_tb;
     int duplicate_high;
     int without_prefix;
     int old_group;
+    int neighbour_group;
+    int neighbours [$];
+    int slice;
     group_t changed;
     member_t slots [$];
 
@@ -1643,6 +1660,20 @@ module hollow_mgb_tb;
       tables.build_chain(k, duplicate_high, '{tables.new_member(k), tables.new_member(k)});
       tables.build_chain(k, without_prefix, '{tables.new_member(k)});
     end
+
+    // A template and its neighbour in each address bit, all in one chain
+    neighbour_group = tables.add_group(2'd2, sets[2], 2);
+    tables.make_neighbour_templates(tables.template_index[0], neighbours);
+    for (int k = 0; k < PORTS; k++) begin
+      slots.delete();
+      slots.push_back(tables.new_member(k));
+      slots[0].template_index = 6'(tables.template_index[0]);
+      foreach (neighbours[i]) begin
+        slots.push_back(tables.new_member(k));
+        slots[i + 1].template_index = 6'(neighbours[i]);
+      end
+      tables.build_chain(k, neighbour_group, slots);
+    end
     load_tables();
     check_staging(spare_set, tables.take_node(6));
     enable_traffic();
@@ -1650,7 +1681,15 @@ module hollow_mgb_tb;
 
     for (int i = 0; i < 150; i++)
       send_group(random_below(tables.groups.size()));
+    for (int l2 = 0; l2 < 4; l2++)
+      send(tables.make_header(neighbour_group, l2));
     wait_idle(4000);
+
+    // Neighbour rows read back
+    slice = random_below(PORTS);
+    check_row(RAM_TEMPLATE, slice, tables.template_index[0]);
+    foreach (neighbours[i])
+      check_row(RAM_TEMPLATE, slice, neighbours[i]);
 
     // Delete, relink, replace
     deleted_head = 1;

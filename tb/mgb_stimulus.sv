@@ -145,6 +145,22 @@ package mgb_stimulus;
       end
     endfunction
 
+    // Rows one address bit away from a template, written on every slice. A stuck address
+    // bit then folds two written rows into one.
+    function void make_neighbour_templates(int index, ref int neighbours [$]);
+      neighbours.delete();
+      for (int bit_index = 0; bit_index < $clog2(TEMPLATES); bit_index++) begin
+        int neighbour;
+        neighbour = index ^ (1 << bit_index);
+        neighbours.push_back(neighbour);
+        if (!template_used[0][neighbour])
+          for (int k = 0; k < PORTS; k++) begin
+            want_template[k][neighbour] = random_template();
+            template_used[k][neighbour] = 1;
+          end
+      end
+    endfunction
+
     // A template that traffic never uses
     function int spare_template();
       int index;
