@@ -53,16 +53,13 @@ set reg_scan_in [get_ports {scan_in[192]}]
 set reg_scan_out [get_ports {scan_out[192]}]
 set core_scan_in [delete_from_list $core_scan_in $reg_scan_in]
 set core_scan_out [delete_from_list $core_scan_out $reg_scan_out]
-# The tester holds the scan ports steady in this mode and data moves on them
-# only in shift mode, so they get the whole cycle here. The top's own chains
-# leave on the east edge, about 450 um from the bay's flops.
-set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -max 333 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 333 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$reg -max 0 $reg_scan_in
+set_input_delay {*}$reg -max 5000 $reg_scan_in
 set_input_delay {*}$reg -min 0 $reg_scan_in
-set_output_delay {*}$reg -max 0 $reg_scan_out
+set_output_delay {*}$reg -max 5000 $reg_scan_out
 set_output_delay {*}$reg -min 0 $reg_scan_out
 
 # CLOCK CROSSINGS

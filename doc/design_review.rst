@@ -103,3 +103,21 @@ Second review
      - medium
      - The flag is computed from the places free after the coming edge, the arrival included. It needs two free places while it is high and one while it is low, since the launch register is then empty.
      - ``mixed`` (backlog then one-member groups, copy valid with no gap)
+
+Found in layout
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - The plan put the top's own scan ports on the east edge, about 450 um from the bay that holds the top's flops. With the 333 ps budget of the copy ports the placed top missed setup by 303 ps on those ports.
+     - medium
+     - The top's ``core_clk`` chains leave on the west edge beside the bay. The ``reg_clk`` chain and ``scan_en`` stay on the east edge beside the register interface.
+     - the floorplan check (pin sides), placed and routed timing of the top

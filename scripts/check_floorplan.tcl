@@ -222,7 +222,8 @@ if {$stage eq "1_floorplan"} {
       if {$x < [$slice_box(1) xMax] || $x > [$slice_box(2) xMin]} {
         lappend wrong_side "$name (not over the slice 1-2 channel)"
       }
-    } elseif {[regexp {^(in_|core_rst_n)} $name]} {
+    } elseif {[regexp {^(in_|core_rst_n)} $name]
+              || ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit > $slice_bits)} {
       set wanted west
     } else {
       set wanted east
@@ -250,7 +251,7 @@ if {$stage eq "1_floorplan"} {
     }
   }
   if {$level eq "hollow_mgb"} {
-    # scan_in and scan_out are split between the slices and the east edge
+    # scan_in and scan_out are split between the slices and the east and west edges
     set disordered [lsearch -all -inline -not -regexp $disordered {^scan_(in|out)$}]
   }
   check "bus order" [expr {[llength $disordered] == 0}] [lrange $disordered 0 4]

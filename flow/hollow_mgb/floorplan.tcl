@@ -187,12 +187,29 @@ dict for {port iterms} $outer_port {
 set clock_x [expr {$bay_width + 2 * $slice_width + 1.5 * $channel}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x $height] -force_to_die_boundary
 
-spread_pins [ports_of {in_* core_rst_n}] west $port_strip [expr {$height - $port_strip}] {M4 M6}
-
+# The top's own core_clk chains leave on the west edge beside the bay that
+# holds their flops. The lowest of the top's chains runs on reg_clk and
+# leaves on the east edge beside the register interface, with scan_en.
+set top_scan_ports {}
 set east_ports {}
 foreach port [ports_of {reg_* scan_*}] {
-  if {[llength [[$block findBTerm $port] getBPins]] == 0} {
+  if {[llength [[$block findBTerm $port] getBPins]] > 0} {
+    continue
+  }
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} $port -> direction bit]} {
+    dict lappend top_scan_ports $bit $port
+  } else {
     lappend east_ports $port
   }
 }
+set register_chain [lindex [lsort -integer [dict keys $top_scan_ports]] 0]
+set west_ports [ports_of {in_* core_rst_n}]
+dict for {bit ports} $top_scan_ports {
+  if {$bit == $register_chain} {
+    lappend east_ports {*}$ports
+  } else {
+    lappend west_ports {*}$ports
+  }
+}
+spread_pins $west_ports west $port_strip [expr {$height - $port_strip}] {M4 M6}
 spread_pins $east_ports east $port_strip [expr {$height - $port_strip}] {M4 M6}
