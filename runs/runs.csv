@@ -16,3 +16,8 @@ top-6,hollow_mgb,clock tree,synthesis of 24-chain RTL,core margin and register p
 top-7,hollow_mgb,clock tree,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,26.3,0.0,5.0,,,102643,39694,10.3,13,top_clock_trunk.rst
 top-8,hollow_mgb,routed,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,55.5,0.0,6.0,14,0,,47641,7.3,63,top_clock_trunk.rst
 top-9,hollow_mgb,routed,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,63.1,0.0,3.6,12,0,103381,44573,7.5,75,top_clock_trunk.rst
+ir-1,mgb_slice,power and IR fed by the first top mesh,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,,,,,,,,,,ir_drop.rst
+ir-2,hollow_mgb,power and IR on the first mesh,synthesis of 24-chain RTL,core margin and register port fence,539.136 x 259.200,,34.56,,,,,,,,,,ir_drop.rst
+top-10,hollow_mgb,routed,synthesis of 24-chain RTL,scan ports west and 6.25 um bump mesh,539.136 x 259.200,,34.56,57.7,0.0,11.7,31,0,103449,45114,8.0,74,ir_drop.rst
+ir-3,mgb_slice,power and IR fed by the top-10 mesh,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,,,,,,,,,,ir_drop.rst
+ir-4,hollow_mgb,power and IR on the top-10 mesh,synthesis of 24-chain RTL,scan ports west and 6.25 um bump mesh,539.136 x 259.200,,34.56,,,,,,,,,,ir_drop.rst

@@ -1,14 +1,37 @@
 # CELL GRID
-# An M8 and an M9 pair runs under every bump row and column (bumps every 50 um
-# from 25 um, VDD and VSS alternating) and once more between them, one strap
-# of each net either side of the bump line, so every bump finds its own net.
-# The M9 straps are the supply pins that the bumps land on. M5 to M7 feed the top's own cells in the bay, the spine
-# band, the channels and the port strips, and stop at the slices.
-set core [[ord::get_db_block] getCoreArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set first_strap [expr {25.0 - 1.0 - 0.8}]       ;# centre of the first strap of a pair
-set m9_offset [expr {$first_strap - double([$core xMin]) / $dbu}]
-set m8_offset [expr {$first_strap - double([$core yMin]) / $dbu}]
+# M8 and M9 carry VDD and VSS straps in turn, 3.125 um apart, so a bump pad
+# lands on two or three straps of its own net wherever it sits on the 50 um
+# bump grid (VDD and VSS alternating from 25 um). Both layers carry power only,
+# so the dense mesh costs no signal tracks. The M9 straps are the supply pins
+# that the bumps land on. M5 to M7 feed the top's own cells in the bay, the
+# spine band, the channels and the port strips, and stop at the slices.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set mesh_width 1.6
+set mesh_pitch 6.25                             ;# a VDD and a VSS strap
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set wide_spacing 1.0                            ;# M8 and M9 beside straps wider than 1 um
+
+# A pair straddles every bump column.
+set m9_first [expr {25.0 - $mesh_pitch / 4 - 3 * $mesh_pitch}]
+set m9_offset [expr {$m9_first - double([$core xMin]) / $dbu}]
+
+# M8 stops short of the port strips. There the M7 straps are too short to
+# meet a mesh pair, and the generator joins them by narrower M8 of its own.
+set strip_low [expr {double([$core yMax]) / $dbu}]
+set strip_high [expr {double([$core yMin]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $blocks [[$inst getMaster] getName]] >= 0} {
+    set box [$inst getBBox]
+    set strip_low [expr {min($strip_low, double([$box yMin]) / $dbu - $macro_halo)}]
+    set strip_high [expr {max($strip_high, double([$box yMax]) / $dbu + $macro_halo)}]
+  }
+}
+set m8_first [expr {$strip_low + $wide_spacing + $mesh_width / 2}]
+set m8_last [expr {$strip_high - $wide_spacing - $mesh_width / 2 - $mesh_pitch / 2}]
+set m8_pairs [expr {int(floor(($m8_last - $m8_first) / $mesh_pitch)) + 1}]
+set m8_offset [expr {$m8_first - double([$core yMin]) / $dbu}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -16,8 +39,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 25.0 -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset \
+  -number_of_straps $m8_pairs
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,7 +56,11 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells $blocks -orient
 add_pdn_connect -grid slices -layers {M7 M8}
 
 # RAM GRID
+# The RAMs draw their current through M6, so it is four times as dense over
+# them as in the core.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells $rams -orient {R0 MY} -halo 0
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,201 @@
+Power-virus IR drop
+===================
+
+The static drop is judged by sign-off on the routed layouts at the typical corner (0.7 V), with the
+activity of the bench run ``test=workload,seed=1`` over its traffic window and the macro power of
+the specification. The limits are 0.8% at the slice and 1.6% at the top. We ran
+``signoff run signoff/LEVEL.toml --only power,ir`` at each level, the slice first, since the top
+counts each slice with the power of the slice's own run. The slice run also had ``lvs``, which
+records the slice GDS that the top looks for.
+
+Feeds
+-----
+
+The top is fed at the bumps, 55 of them on the 50 um grid from (25, 25) um with VDD at the first
+and the nets alternating along rows and columns. ``scripts/bumps.py`` writes the ``sources`` lists
+from the die size and that plan, with each pad taken as 16 um square and given as five points along
+every M9 strap of its net that runs under it. It reads the top's DEF and fails when a point lies on
+no strap of its net or a bump finds none.
+
+The slice is fed where the top drops vias from its M8 straps onto the slice's M7 pins. The same
+script writes those points from the top's DEF (``--instance``). The two rows of slices lie under
+the M8 straps at different heights, and u_slice4's feed gave the higher drop in a scratch run of
+the same analysis (0.603% against 0.595%), so it stands for all eight. Fed over its whole M7 pins,
+as sign-off does without sources, the slice read only 0.542%.
+
+First runs
+----------
+
+Both levels failed (runs ir-1 and ir-2). The slice drew 27.11 mW and read::
+
+   fail drop/VDD: 0.82143 % (at most 0.8), 5.75 mV at clkbuf_leaf_11__06721_ (63.288, 103.95)
+
+The top drew 248.2 mW with its eight slices and read::
+
+   fail drop/VDD: 4.6449 % (at most 1.6), 32.5 mV at u_slice5 (249.56, 58.32)
+   fail drop/VSS: 4.511 % (at most 1.6), 31.6 mV at u_slice5 (248.536, 58.32)
+
+Worst ten spots of the slice, from ``scripts/ir_spots.py``::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     63.288  103.950  M1       5.750    0.821  clkbuf_leaf_11__06721_              M5 x 65.724 (2.4 um)
+   VDD     32.562  102.870  M1       5.401    0.772  clkbuf_leaf_3__06721_               M5 x 33.324 (0.7 um)
+   VDD     56.727  107.190  M1       5.365    0.766  output1904                          M5 x 54.924 (1.7 um)
+   VSS     41.580   98.280  M1       5.247    0.750  clkbuf_0__06721_                    M5 x 43.932 (2.3 um)
+   VDD     46.224   72.090  M1       5.234    0.748  clkbuf_0__06723_                    M5 x 44.124 (2.0 um)
+   VDD     90.079   83.952  M1       5.231    0.747  u_template.u_ram.u_macro            M5 x 89.266 (0.8 um)
+   VDD     25.974  101.790  M1       5.213    0.745  clkbuf_leaf_2__06721_               M5 x 27.924 (1.9 um)
+   VDD     41.580   98.010  M1       5.210    0.744  clkbuf_0__06721_                    M5 x 44.124 (2.5 um)
+   VDD     20.790   94.770  M1       5.120    0.731  clkbuf_ram2408                      M5 x 22.524 (1.7 um)
+   VSS     98.344   22.944  M1       5.058    0.723  u_head.u_ram.u_macro                M5 x 99.124 (0.7 um)
+
+Worst ten spots of the top::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD    249.560   58.320  M1      32.514    4.645  u_slice5                            M9 x 251.800 (1.4 um)
+   VDD    363.608   58.320  M1      32.385    4.626  u_slice6                            M8 y 51.800 (5.7 um)
+   VSS    248.536   58.320  M1      31.577    4.511  u_slice5                            M9 x 248.200 (0.0 um)
+   VSS    134.488   58.320  M1      31.388    4.484  u_slice4                            M8 y 48.200 (9.3 um)
+   VSS    362.584   58.320  M1      31.326    4.475  u_slice6                            M8 y 48.200 (9.3 um)
+   VDD    135.512   58.320  M1      31.135    4.448  u_slice4                            M8 y 51.800 (5.7 um)
+   VDD    477.656   58.320  M1      30.136    4.305  u_slice7                            M9 x 476.800 (0.1 um)
+   VSS    476.632   58.320  M1      29.954    4.279  u_slice7                            M9 x 473.200 (2.6 um)
+   VDD     20.456   90.288  M1      29.861    4.266  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
+   VSS    362.584  200.880  M1      28.241    4.034  u_slice2                            M8 y 198.200 (1.9 um)
+
+Cause
+-----
+
+* The top's mesh had one M8 and one M9 pair every 25 um, so each bump reached a single 1.6 um strap
+  of its net. Each bump carries about 13 mA, and M8 and M9 have 0.4 ohm a square in sign-off, so
+  the spread from the bumps took most of the 32 mV. Every slice read 3.3 to 4.6%, which no local
+  strap could mend.
+* The analysis takes a slice's current at the middle of each of its M7 pins, so a slice reads as one
+  spot at its centre. With the first mesh the nearest M8 crossing lay up to 10 um from that point,
+  and each pin carries about 3 mA along it.
+* The MLID RAM (29.9 mV) drew its current through the core's M6, one pair every 21.6 um.
+* In the slice, the outer 20 um of the south row lay beyond the last M8 crossing and were fed along
+  the M7 pins from one side. The remaining spots are the BUFx12f clock buffers, about 30 uW each,
+  2 um along the rails from the nearest M5 via stack.
+
+Fix
+---
+
+* The top's M8 and M9 now carry VDD and VSS straps of 1.6 um in turn, 3.125 um apart, so a 16 um
+  pad lands on three straps of its net, and the middle of a slice's pin is at most 3.1 um from an
+  M8 crossing of its net. Both layers carry power only, so no signal track is lost. M8 stops 1 um
+  short of the port strips, where the grid generator joins the short M7 straps with narrower M8 of
+  its own.
+* The RAM grid of the top has M6 at 5.4 um over the three RAMs, with vias up to M7.
+* The slice grid is unchanged. Fed every 6.25 um by the new mesh, its worst spot dropped from 5.75
+  to 3.97 mV without a change of its own.
+
+Scratch runs of the same analysis on the routed database, with the grid rebuilt in place, chose
+these steps. The mesh alone gave 1.80% at the top, with the MLID RAM at 12.6 mV. The final grid
+with 8 um pads in place of 16 um gave 1.62% in such a run.
+
+The top was rebuilt from its grid stage on (run top-10). The slice was not rebuilt.
+
+After
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - net
+     - before (mV)
+     - before (%)
+     - after (mV)
+     - after (%)
+     - limit (%)
+   * - slice
+     - VDD
+     - 5.75
+     - 0.821
+     - 3.97
+     - 0.567
+     - 0.8
+   * - slice
+     - VSS
+     - 5.25
+     - 0.750
+     - 3.68
+     - 0.526
+     - 0.8
+   * - top
+     - VDD
+     - 32.51
+     - 4.645
+     - 8.39
+     - 1.199
+     - 1.6
+   * - top
+     - VSS
+     - 31.58
+     - 4.511
+     - 8.59
+     - 1.227
+     - 1.6
+
+Runs ir-3 and ir-4 passed. Power was 27.11 mW for the slice (19.64 mW of it in the RAMs) and
+248.1 mW for the top. The two levels add to 1.79% at virus power, against 2.4%.
+
+Worst ten spots of the slice::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     46.224   72.090  M1       3.970    0.567  clkbuf_0__06723_                    M5 x 44.124 (2.0 um)
+   VSS     41.580   98.280  M1       3.682    0.526  clkbuf_0__06721_                    M5 x 43.932 (2.3 um)
+   VSS     46.224   71.820  M1       3.412    0.487  clkbuf_0__06723_                    M5 x 43.932 (2.2 um)
+   VSS     52.056   79.380  M1       3.403    0.486  clkbuf_leaf_8__06723_               M5 x 54.732 (2.6 um)
+   VSS     98.344   22.944  M1       3.252    0.465  u_head.u_ram.u_macro                M5 x 99.124 (0.7 um)
+   VDD     52.056   79.110  M1       3.197    0.457  clkbuf_leaf_8__06723_               M5 x 49.524 (2.5 um)
+   VDD     20.790   94.770  M1       3.060    0.437  clkbuf_ram2408                      M5 x 22.524 (1.7 um)
+   VSS     47.736   46.440  M1       3.058    0.437  clkbuf_leaf_4__06708_               M5 x 49.332 (1.5 um)
+   VSS     20.115   94.500  M1       3.020    0.431  u_out.copy_header[78]$_DFF_P_       M5 x 22.332 (2.2 um)
+   VDD     29.376   71.550  M1       3.019    0.431  clkbuf_leaf_0__06723_               M5 x 27.924 (1.4 um)
+
+Worst ten spots of the top. All are slices, and the top's own worst is the MLID RAM at 7.19 mV
+(1.03%)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VSS    248.536  200.880  M1       8.587    1.227  u_slice1                            M9 x 248.438 (0.0 um)
+   VSS    362.584  200.880  M1       8.561    1.223  u_slice2                            M9 x 360.938 (0.8 um)
+   VDD    249.560  200.880  M1       8.394    1.199  u_slice1                            M8 y 201.915 (0.2 um)
+   VSS    476.632  200.880  M1       8.380    1.197  u_slice3                            M8 y 198.790 (1.3 um)
+   VDD    363.608  200.880  M1       8.324    1.189  u_slice2                            M9 x 364.063 (0.0 um)
+   VSS    134.488  200.880  M1       8.268    1.181  u_slice0                            M9 x 135.938 (0.6 um)
+   VSS    248.536   58.320  M1       8.240    1.177  u_slice5                            M9 x 248.438 (0.0 um)
+   VDD    477.656  200.880  M1       8.071    1.153  u_slice3                            M8 y 201.915 (0.2 um)
+   VSS    134.488   58.320  M1       8.056    1.151  u_slice4                            M9 x 135.938 (0.6 um)
+   VSS    362.584   58.320  M1       8.008    1.144  u_slice6                            M9 x 360.938 (0.8 um)
+
+The rebuilt top met timing in the flow at 57.7 ps of setup at SS and 11.7 ps of hold at FF
+(52.7 and 3.3 ps before), and routed with no violation. Sign-off's ``slack`` and ``electrical``
+passed on it in both modes, with 55.5 ps of setup and 11.1 ps of hold. Global routing ended with
+31 overflowing tracks against 18, along the spine band and in the bay beside it.
+
+The grid generator reports rail rows beside each of the three RAMs with no via up over stretches
+of up to 60 um. These rows were the same before, and the worst cell on them reads 3.15 mV.
+
+Worst-spot script
+-----------------
+
+``scripts/ir_spots.py`` reads ``ir/NET.voltage.csv`` of a sign-off output folder for each supply
+net and prints the ten worst spots, where a spot hides the points within 5 um of it. We gave it a
+copy of the slice's VDD file cut after its fifth column. It stopped with an exit code of 1::
+
+   FAIL: build/ir/bad/ir/VDD.voltage.csv has no column Voltage
+
+A missing file stops it the same way.
+
+Not checked
+-----------
+
+* The pad size (16 um) is ours, since the package plan gives none. With 8 um pads the top read
+  1.62% in a scratch run, over its limit.
+* The macro power is the specification's estimate on top of Liberty, and glitch power is left out,
+  so all figures are estimates.
+* DRC, LVS and antennas of the rebuilt top were not run with the new mesh, only the router's own
+  check.
+* The slice's clock buffers were not spread. At 3.97 mV they are within the limit.
