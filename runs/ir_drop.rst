@@ -20,7 +20,7 @@ no strap of its net or a bump finds none.
 The slice is fed where the top drops vias from its M8 straps onto the slice's M7 pins. The same
 script writes those points from the top's DEF (``--instance``). The two rows of slices lie under
 the M8 straps at different heights, and u_slice4's feed gave the higher drop in a scratch run of
-the same analysis (0.603% against 0.595%), so it stands for all eight. Fed over its whole M7 pins,
+the same analysis (0.610% against 0.598%), so it stands for all eight. Fed over its whole M7 pins,
 as sign-off does without sources, the slice read only 0.542%.
 
 First runs
@@ -30,7 +30,8 @@ Both levels failed (runs ir-1 and ir-2). The slice drew 27.11 mW and read::
 
    fail drop/VDD: 0.82143 % (at most 0.8), 5.75 mV at clkbuf_leaf_11__06721_ (63.288, 103.95)
 
-The top drew 248.2 mW with its eight slices and read::
+The top was analysed on top-9, the layout from before its scan ports moved west, which has the
+same grid. It drew 248.2 mW with its eight slices and read::
 
    fail drop/VDD: 4.6449 % (at most 1.6), 32.5 mV at u_slice5 (249.56, 58.32)
    fail drop/VSS: 4.511 % (at most 1.6), 31.6 mV at u_slice5 (248.536, 58.32)
@@ -83,21 +84,27 @@ Fix
 
 * The top's M8 and M9 now carry VDD and VSS straps of 1.6 um in turn, 3.125 um apart, so a 16 um
   pad lands on three straps of its net, and the middle of a slice's pin is at most 3.1 um from an
-  M8 crossing of its net. Both layers carry power only, so no signal track is lost. M8 stops 1 um
-  short of the port strips, where the grid generator joins the short M7 straps with narrower M8 of
-  its own.
+  M8 crossing of its net. Both layers carry power only, so no signal track is lost.
+* M8 stops 2 um short of the port strips, where the grid generator joins the short M7 straps with
+  narrower M8 of its own. In the first rebuild (top-10) it stopped 1 um short, and the generator
+  then drew those two straps on the south side 0.4 um wide and 80 nm apart, which the deck marks
+  (M8.S.6, M8.S.8). With 2 um they are 0.8 um wide and 0.56 um apart, as before the change.
 * The RAM grid of the top has M6 at 5.4 um over the three RAMs, with vias up to M7.
 * The slice grid is unchanged. Fed every 6.25 um by the new mesh, its worst spot dropped from 5.75
-  to 3.97 mV without a change of its own.
+  to 4.02 mV without a change of its own.
 
 Scratch runs of the same analysis on the routed database, with the grid rebuilt in place, chose
-these steps. The mesh alone gave 1.80% at the top, with the MLID RAM at 12.6 mV. The final grid
+these steps. The mesh alone gave 1.80% at the top, with the MLID RAM at 12.6 mV. The top-10 grid
 with 8 um pads in place of 16 um gave 1.62% in such a run.
 
-The top was rebuilt from its grid stage on (run top-10). The slice was not rebuilt.
+The top was rebuilt from its grid stage on, first as top-10 and then as top-11. The slice was not
+rebuilt.
 
 After
 -----
+
+The figures are those of top-11 (runs ir-5 and ir-6). Top-10 read 0.567% and 0.526% at the slice
+and 1.199% and 1.227% at the top (runs ir-3 and ir-4).
 
 .. list-table::
    :header-rows: 1
@@ -113,70 +120,72 @@ After
      - VDD
      - 5.75
      - 0.821
-     - 3.97
-     - 0.567
+     - 4.02
+     - 0.574
      - 0.8
    * - slice
      - VSS
      - 5.25
      - 0.750
-     - 3.68
-     - 0.526
+     - 3.66
+     - 0.522
      - 0.8
    * - top
      - VDD
      - 32.51
      - 4.645
-     - 8.39
-     - 1.199
+     - 8.89
+     - 1.271
      - 1.6
    * - top
      - VSS
      - 31.58
      - 4.511
-     - 8.59
-     - 1.227
+     - 8.23
+     - 1.176
      - 1.6
 
-Runs ir-3 and ir-4 passed. Power was 27.11 mW for the slice (19.64 mW of it in the RAMs) and
-248.1 mW for the top. The two levels add to 1.79% at virus power, against 2.4%.
+Power was 27.11 mW for the slice (19.64 mW of it in the RAMs) and 249.1 mW for the top. The two
+levels add to 1.85% at virus power, against 2.4%.
 
 Worst ten spots of the slice::
 
    net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
-   VDD     46.224   72.090  M1       3.970    0.567  clkbuf_0__06723_                    M5 x 44.124 (2.0 um)
-   VSS     41.580   98.280  M1       3.682    0.526  clkbuf_0__06721_                    M5 x 43.932 (2.3 um)
-   VSS     46.224   71.820  M1       3.412    0.487  clkbuf_0__06723_                    M5 x 43.932 (2.2 um)
-   VSS     52.056   79.380  M1       3.403    0.486  clkbuf_leaf_8__06723_               M5 x 54.732 (2.6 um)
-   VSS     98.344   22.944  M1       3.252    0.465  u_head.u_ram.u_macro                M5 x 99.124 (0.7 um)
-   VDD     52.056   79.110  M1       3.197    0.457  clkbuf_leaf_8__06723_               M5 x 49.524 (2.5 um)
-   VDD     20.790   94.770  M1       3.060    0.437  clkbuf_ram2408                      M5 x 22.524 (1.7 um)
-   VSS     47.736   46.440  M1       3.058    0.437  clkbuf_leaf_4__06708_               M5 x 49.332 (1.5 um)
-   VSS     20.115   94.500  M1       3.020    0.431  u_out.copy_header[78]$_DFF_P_       M5 x 22.332 (2.2 um)
-   VDD     29.376   71.550  M1       3.019    0.431  clkbuf_leaf_0__06723_               M5 x 27.924 (1.4 um)
+   VDD     46.224   72.090  M1       4.017    0.574  clkbuf_0__06723_                    M5 x 44.124 (2.0 um)
+   VSS     41.580   98.280  M1       3.656    0.522  clkbuf_0__06721_                    M5 x 43.932 (2.3 um)
+   VSS     52.056   79.380  M1       3.441    0.492  clkbuf_leaf_8__06723_               M5 x 54.732 (2.6 um)
+   VSS     46.224   71.820  M1       3.386    0.484  clkbuf_0__06723_                    M5 x 43.932 (2.2 um)
+   VSS     98.344   22.944  M1       3.238    0.463  u_head.u_ram.u_macro                M5 x 99.124 (0.7 um)
+   VDD     52.056   79.110  M1       3.211    0.459  clkbuf_leaf_8__06723_               M5 x 49.524 (2.5 um)
+   VDD     29.376   71.550  M1       3.052    0.436  clkbuf_leaf_0__06723_               M5 x 27.924 (1.4 um)
+   VDD     20.790   94.770  M1       3.050    0.436  clkbuf_ram2408                      M5 x 22.524 (1.7 um)
+   VSS     20.115   94.500  M1       3.027    0.432  u_out.copy_header[78]$_DFF_P_       M5 x 22.332 (2.2 um)
+   VSS     47.736   46.440  M1       3.025    0.432  clkbuf_leaf_4__06708_               M5 x 49.332 (1.5 um)
 
-Worst ten spots of the top. All are slices, and the top's own worst is the MLID RAM at 7.19 mV
-(1.03%)::
+Worst ten spots of the top. All are slices, and the top's own worst is the MLID RAM at 7.26 mV
+(1.04%)::
 
    net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
-   VSS    248.536  200.880  M1       8.587    1.227  u_slice1                            M9 x 248.438 (0.0 um)
-   VSS    362.584  200.880  M1       8.561    1.223  u_slice2                            M9 x 360.938 (0.8 um)
-   VDD    249.560  200.880  M1       8.394    1.199  u_slice1                            M8 y 201.915 (0.2 um)
-   VSS    476.632  200.880  M1       8.380    1.197  u_slice3                            M8 y 198.790 (1.3 um)
-   VDD    363.608  200.880  M1       8.324    1.189  u_slice2                            M9 x 364.063 (0.0 um)
-   VSS    134.488  200.880  M1       8.268    1.181  u_slice0                            M9 x 135.938 (0.6 um)
-   VSS    248.536   58.320  M1       8.240    1.177  u_slice5                            M9 x 248.438 (0.0 um)
-   VDD    477.656  200.880  M1       8.071    1.153  u_slice3                            M8 y 201.915 (0.2 um)
-   VSS    134.488   58.320  M1       8.056    1.151  u_slice4                            M9 x 135.938 (0.6 um)
-   VSS    362.584   58.320  M1       8.008    1.144  u_slice6                            M9 x 360.938 (0.8 um)
+   VDD    249.560  200.880  M1       8.895    1.271  u_slice1                            M9 x 251.563 (1.2 um)
+   VDD    363.608  200.880  M1       8.870    1.267  u_slice2                            M9 x 364.063 (0.0 um)
+   VDD    477.656  200.880  M1       8.688    1.241  u_slice3                            M9 x 476.563 (0.3 um)
+   VDD    135.512  200.880  M1       8.502    1.215  u_slice0                            M8 y 202.915 (1.2 um)
+   VSS    248.536   58.320  M1       8.231    1.176  u_slice5                            M9 x 248.438 (0.0 um)
+   VSS    134.488   58.320  M1       8.031    1.147  u_slice4                            M9 x 135.938 (0.6 um)
+   VSS    362.584   58.320  M1       8.026    1.147  u_slice6                            M9 x 360.938 (0.8 um)
+   VSS    476.632   58.320  M1       7.774    1.111  u_slice7                            M8 y 56.040 (1.5 um)
+   VSS    248.536  200.880  M1       7.537    1.077  u_slice1                            M9 x 248.438 (0.0 um)
+   VSS    362.584  200.880  M1       7.499    1.071  u_slice2                            M8 y 199.790 (0.3 um)
 
-The rebuilt top met timing in the flow at 57.7 ps of setup at SS and 11.7 ps of hold at FF
-(52.7 and 3.3 ps before), and routed with no violation. Sign-off's ``slack`` and ``electrical``
-passed on it in both modes, with 55.5 ps of setup and 11.1 ps of hold. Global routing ended with
-31 overflowing tracks against 18, along the spine band and in the bay beside it.
+The rebuilt top met timing in the flow at 55.9 ps of setup at SS and 6.1 ps of hold at FF (52.7
+and 3.3 ps before the change), and routed with no violation. Sign-off's ``slack`` and
+``electrical`` passed on it in both modes, with 54.4 ps of setup and 1.4 ps of hold. Top-10 had
+11.1 ps of hold there, so the margin moves by several ps with each placement. Global routing ended
+with 21 overflowing tracks against 18.
 
 The grid generator reports rail rows beside each of the three RAMs with no via up over stretches
-of up to 60 um. These rows were the same before, and the worst cell on them reads 3.15 mV.
+of up to 38 um on VSS. These rows were the same before the change, and the worst cell on them
+reads 2.4 mV.
 
 Worst-spot script
 -----------------
@@ -192,10 +201,15 @@ A missing file stops it the same way.
 Not checked
 -----------
 
-* The pad size (16 um) is ours, since the package plan gives none. With 8 um pads the top read
-  1.62% in a scratch run, over its limit.
+* The pad size (16 um) is ours, since the package plan gives none. With 8 um pads the top-10 grid
+  read 1.62% in a scratch run, over its limit.
 * The macro power is the specification's estimate on top of Liberty, and glitch power is left out,
   so all figures are estimates.
-* DRC, LVS and antennas of the rebuilt top were not run with the new mesh, only the router's own
-  check.
-* The slice's clock buffers were not spread. At 3.97 mV they are within the limit.
+* On top-11, sign-off's ``grid``, ``routing``, ``lvs`` and ``drc`` passed. The deck ran on 281 of
+  the die's 1,404 windows, as sign-off samples them. It still marks the narrow M8 pairs that the
+  generator draws along both port strips (M8.S.6, M8.S.8), as on the grid before the change.
+  Sign-off counts those rules among the ones that stock blocks break.
+* Antennas were not run, since the kit has no antenna rules.
+* Hold at the top is 1.4 ps in sign-off. It was 11.1 ps on top-10, so the next placement can move
+  it either way.
+* The slice's clock buffers were not spread. At 4.02 mV they are within the limit.

@@ -21,3 +21,6 @@ ir-2,hollow_mgb,power and IR on the first mesh,synthesis of 24-chain RTL,core ma
 top-10,hollow_mgb,routed,synthesis of 24-chain RTL,scan ports west and 6.25 um bump mesh,539.136 x 259.200,,34.56,57.7,0.0,11.7,31,0,103449,45114,8.0,74,ir_drop.rst
 ir-3,mgb_slice,power and IR fed by the top-10 mesh,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,,,,,,,,,,ir_drop.rst
 ir-4,hollow_mgb,power and IR on the top-10 mesh,synthesis of 24-chain RTL,scan ports west and 6.25 um bump mesh,539.136 x 259.200,,34.56,,,,,,,,,,ir_drop.rst
+top-11,hollow_mgb,routed,synthesis of 24-chain RTL,scan ports west and mesh 2 um from the port strips,539.136 x 259.200,,34.56,55.9,0.0,6.1,21,0,103618,46640,7.1,65,ir_drop.rst
+ir-5,mgb_slice,power and IR fed by the top-11 mesh,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,,,,,,,,,,ir_drop.rst
+ir-6,hollow_mgb,power and IR on the top-11 mesh,synthesis of 24-chain RTL,scan ports west and mesh 2 um from the port strips,539.136 x 259.200,,34.56,,,,,,,,,,ir_drop.rst

@@ -5,7 +5,7 @@ The whole sign-off run of ``hollow_mgb`` on its routed layout (flow run top-10, 
 
 An earlier whole run on the previous layout had failed ``sdc`` (a zero func budget on the scan ports), ``ir`` (4.0% at the MLID RAM and 4.6% at the slices under the spine with one strap pair per bump line) and ``levels`` (the slice's run then predated the last bench change). The IR record and the design review table give the fixes.
 
-Figures: setup +55.5 ps at SS, hold +11.1 ps at FF, IR 0.99% of the supply at virus power against 1.6%, clock latency 394 ps at SS, skew 23 ps at the top's registers, 11,918 synthesized cells, no router or DRC violation.
+Figures: setup +55.5 ps at SS, hold +11.1 ps at FF, IR 0.99% of the supply at virus power (not a valid figure: the slice's run that the top reads for each slice's power had not recorded its GDS, so every slice counted at 0 mW), clock latency 394 ps at SS, skew 23 ps at the top's registers, 11,918 synthesized cells, no router or DRC violation.
 
 Verdicts, as printed:
 
@@ -46,3 +46,5 @@ Verdicts, as printed:
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL hollow_mgb (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+After this run the top's M8 and M9 mesh was made denser (flow run top-11). With each slice's power counted, sign-off's power and IR run reads 1.271% on VDD and 1.176% on VSS against 1.6%, and its slack run gives +54.4 ps setup and +1.4 ps hold. The whole run has not been repeated on top-11.

@@ -17,8 +17,9 @@ set wide_spacing 1.0                            ;# M8 and M9 beside straps wider
 set m9_first [expr {25.0 - $mesh_pitch / 4 - 3 * $mesh_pitch}]
 set m9_offset [expr {$m9_first - double([$core xMin]) / $dbu}]
 
-# M8 stops short of the port strips. There the M7 straps are too short to
-# meet a mesh pair, and the generator joins them by narrower M8 of its own.
+# M8 stops 2 um short of the port strips. There the M7 straps are too short
+# to meet a mesh pair, and the generator joins them by narrower M8 of its
+# own, which it drew only 80 nm apart when M8 stopped 1 um short.
 set strip_low [expr {double([$core yMax]) / $dbu}]
 set strip_high [expr {double([$core yMin]) / $dbu}]
 foreach inst [$block getInsts] {
@@ -28,8 +29,8 @@ foreach inst [$block getInsts] {
     set strip_high [expr {max($strip_high, double([$box yMax]) / $dbu + $macro_halo)}]
   }
 }
-set m8_first [expr {$strip_low + $wide_spacing + $mesh_width / 2}]
-set m8_last [expr {$strip_high - $wide_spacing - $mesh_width / 2 - $mesh_pitch / 2}]
+set m8_first [expr {$strip_low + 2 * $wide_spacing + $mesh_width / 2}]
+set m8_last [expr {$strip_high - 2 * $wide_spacing - $mesh_width / 2 - $mesh_pitch / 2}]
 set m8_pairs [expr {int(floor(($m8_last - $m8_first) / $mesh_pitch)) + 1}]
 set m8_offset [expr {$m8_first - double([$core yMin]) / $dbu}]
 

@@ -4,7 +4,7 @@ HOLLOW-MGB is the multicast group bridge of an eight-port InfiniBand-to-Ethernet
 
 ![Routed top level](doc/images/hollow_mgb.png)
 
-The design is **not signed off**. The slice has passed a whole sign-off run (SIGNOFF PASS). The top's whole run failed only `levels`, judged before the slice's own run had ended; that item stands in `signoff/pending` until the next whole run. The RTL is frozen at commit 57e03f8 (`runs/rtl_freeze.rst`).
+The design is **not signed off**. The slice has passed a whole sign-off run (SIGNOFF PASS). The top's whole run, on flow run top-10, failed only `levels`, judged before the slice's own run had ended. The top's grid was then made denser (top-11) to meet IR with the slices' power counted, and its whole run must be repeated on that layout. Both items stand in `signoff/pending`. The RTL is frozen at commit 57e03f8 (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ Figures come from the runs named in the last column; `runs/` has the run table a
 | target | limit | slice | top | source |
 |---|---|---|---|---|
 | core clock, setup at SS (func and shift) | 0.833 ns, slack >= 0 | +23.3 ps | +55.5 ps | sign-off, both levels |
-| hold at SS and FF | slack >= 0 | +4.6 ps (FF) | +11.1 ps (FF) | sign-off, both levels |
+| hold at SS and FF | slack >= 0 | +4.6 ps (FF) | +11.1 ps (FF) on top-10, +1.4 ps on top-11 | sign-off, both levels (top-11: `slack` run) |
 | flat timing across the hierarchy | slack >= 0 | | setup +19.7 ps, hold +4.1 ps | `make check-flat-timing` on the routed levels |
 | latency, ingress to first copy | <= 14 cycles | | 10 | bench `latency` |
 | ingress rate | 100% | | 100% | bench `line_rate` |
@@ -24,7 +24,7 @@ Figures come from the runs named in the last column; `runs/` has the run table a
 | clock skew | 80 ps in a slice, 100 ps across | 20.8 ps | 29.6 ps (SS), 32.5 ps (FF) | `make check-skew`, flat on the routed levels |
 | scan chains | <= 300 flops | 24 chains of 260-261 | 18 chains of 85-244 | `make check-scan-shift` |
 | routing layers | M1-M6 slice, M1-M7 top | met | met | sign-off routing (slice), floorplan check |
-| static IR drop at virus power | 0.8% slice, 1.6% top | 0.57% | 0.99% | sign-off, fed at the top's vias and at the bumps (`runs/ir_drop.rst`) |
+| static IR drop at virus power | 0.8% slice, 1.6% top | 0.574% | 1.271% | sign-off `power,ir` runs on flow runs slice-8 and top-11, fed at the top's vias and at the bumps (`runs/ir_drop.rst`) |
 | cells (synthesized) | 1.5 x 40,000 slice, 1.5 x 28,000 top | 15,801 | 11,859 | sign-off size, synthesis |
 | DRC and LVS | no violation | pass | pass | sign-off |
 
