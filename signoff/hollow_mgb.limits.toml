@@ -122,6 +122,12 @@ min = 100.0
 figure = "bench_first_copy_cycles"
 max = 14
 
+# OUTLINE
+# The outline from the slices at 56% starting utilization, fixed at RTL freeze (539.136 x 259.200 um).
+[[goal]]
+figure = "die_area_um2"
+max = 141150.0
+
 # DRIVERS AND LOADS
 [[timing.port]]
 name = "*"

@@ -22,3 +22,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# OUTLINE
+# The outline at the 56% starting utilization, fixed at RTL freeze (107.136 x 108.000 um).
+[[goal]]
+figure = "die_area_um2"
+max = 11690.0
