@@ -187,6 +187,94 @@ The grid generator reports rail rows beside each of the three RAMs with no via u
 of up to 38 um on VSS. These rows were the same before the change, and the worst cell on them
 reads 2.4 mV.
 
+SRAM power
+----------
+
+The slice's power run (ir-5) puts 19.64 mW in its three RAMs, while the specification's figures for them add to 9 mW (2.5 + 4 + 2.5 mW at one read a cycle). Sign-off takes each macro's power from the kit's Liberty with the run's activity, and then adds the ``macro_mw`` figure of the ``[power]`` table to each instance of that macro (sign-off help, layout, power). Our limits carry the specification's figures there. The run's instance table holds the Liberty part alone, in watts::
+
+   instance                  cell              internal_w  switching_w  leakage_w  total_w
+   u_head.u_ram.u_macro      fakeram_256x64    0.0032318   0.0000127    0.0001289  0.0033733
+   u_walk.u_ram.u_macro      fakeram_256x128   0.0032449   0.0002349    0.0001289  0.0036088
+   u_template.u_ram.u_macro  fakeram7_64x256   0.0032294   0.0002974    0.0001289  0.0036556
+
+The three add to 10.638 mW, and 10.638 + 9.0 = 19.638 mW is the run's ``macro_power_mw``. The whole slice reads 27.113 mW, 9.0 mW above the sum of its instance table.
+
+The Liberty of all four fakeram sizes gives the clock pin 1.345 pJ for a rise and 1.345 pJ for a fall, with no condition on ``ce_in`` or ``we_in``. The energy unit is that of its 1 pF load unit at 1 V.
+
+The RAM clocks toggle in every cycle of the traffic window (2.401e9 transitions a second at 1.2 GHz). The clock pin alone then takes 1.345 pJ x 2.401e9 /s = 3.229 mW in each RAM, whether it is read or not. ``ce_in`` adds 0.013 pJ a transition, the ``rd_out`` nets' switching is charged to the RAM, and each RAM leaks 128.9 uW. The address and data pins also carry 0.013 pJ tables, which the analysis leaves out (at most 0.09 mW, in the template RAM).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - clock pin (mW)
+     - ``ce_in`` (mW)
+     - ``rd_out`` switching (mW)
+     - leakage (mW)
+     - Liberty (mW)
+     - specification (mW)
+     - total (mW)
+   * - chain head 256x64
+     - 3.229
+     - 0.002
+     - 0.013
+     - 0.129
+     - 3.373
+     - 2.5
+     - 5.873
+   * - chain node 256x128
+     - 3.229
+     - 0.016
+     - 0.235
+     - 0.129
+     - 3.609
+     - 4.0
+     - 7.609
+   * - template 64x256
+     - 3.229
+     - 0.000
+     - 0.297
+     - 0.129
+     - 3.656
+     - 2.5
+     - 6.156
+   * - slice
+     - 9.688
+     - 0.018
+     - 0.545
+     - 0.387
+     - 10.638
+     - 9.0
+     - 19.638
+
+This reproduces the run's 19.64 mW to the last digit. The ``ce_in`` figures follow from its toggle rates in the activity (1.84e8 a second in the head RAM, 1.20e9 in the node RAM, almost none in the template RAM).
+
+Each RAM is therefore counted more than once a cycle. The Liberty charges a whole access at both clock edges, so two accesses a cycle, and in cycles with ``ce_in`` low too (the head RAM is enabled 84% of the window, the node RAM 50%, the template RAM nearly always). Sign-off then adds the specification's figure, which already stands for one read in every cycle. The top does the same with its own RAMs (ir-6: 10.12 mW from the Liberty and 14.5 mW from the specification, 24.62 mW), and it counts each slice at the slice run's 27.11 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - RAM power, specification
+     - RAM power, sign-off
+     - excess
+     - level's power, sign-off
+     - run
+   * - slice
+     - 9.0 mW
+     - 19.64 mW
+     - 10.64 mW
+     - 27.11 mW
+     - ir-5
+   * - top with eight slices
+     - 86.5 mW
+     - 181.7 mW
+     - 95.2 mW
+     - 249.1 mW
+     - ir-6
+
+The result is conservative against the specification's assumption: about 39% of the slice's power and 38% of the block's is the second count. The IR figures above include it, so the drops at the specification's power would be lower. We keep the figures as they stand, since the macro figures sit in the locked limits and sign-off adds them to the Liberty by design. The margin holds only against the specification's estimate. The macros have no power model of their own, and the fakeram Liberty is no measurement of a real macro either.
+
 Worst-spot script
 -----------------
 
@@ -203,8 +291,8 @@ Not checked
 
 * The pad size (16 um) is ours, since the package plan gives none. With 8 um pads the top-10 grid
   read 1.62% in a scratch run, over its limit.
-* The macro power is the specification's estimate on top of Liberty, and glitch power is left out,
-  so all figures are estimates.
+* The macro power is the specification's estimate on top of Liberty (see SRAM power), and glitch
+  power is left out, so all figures are estimates.
 * On top-11, sign-off's ``grid``, ``routing``, ``lvs`` and ``drc`` passed. The deck ran on 281 of
   the die's 1,404 windows, as sign-off samples them. It still marks the narrow M8 pairs that the
   generator draws along both port strips (M8.S.6, M8.S.8), as on the grid before the change.
