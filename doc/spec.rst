@@ -3,7 +3,7 @@ HOLLOW-MGB specification
 
 HOLLOW-MGB is the multicast group bridge of an eight-port InfiniBand-to-Ethernet gateway, built in ASAP7 at 1.2 GHz. It takes one parsed header per cycle from the gateway's parser, finds the header's multicast group in a 4-way key table of 1,024 groups and broadcasts the header with its group index to eight egress slices, one per port. Each slice walks the group's member chain for its port and emits one rewritten copy per cycle.
 
-What is seen at the ports and registers is given in the HOLLOW-MGB interface, which this note does not repeat. Figures marked as estimates rest on first sizes or on the typical-only SRAM views. They are replaced by measured figures as synthesis and layout runs are made.
+What is seen at the ports and registers is given in the HOLLOW-MGB interface, which this note does not repeat. A measured figure names the run that made it, as the run table names it (slice-8, top-11, ir-5 and so on). Every other figure is marked as an estimate, and so is every figure that rests on the typical-only SRAM views.
 
 Levels and names
 ----------------
@@ -14,20 +14,27 @@ Levels and names
    * - level
      - module
      - instances
-     - cells (estimate)
+     - cells after synthesis
+     - instances after routing
      - SRAMs
    * - top
      - ``hollow_mgb``
      - 1
-     - 14,000 outside the slices
+     - 11,918 outside the slices
+     - 46,640 (top-11)
      - 2 x 256x256 (keys), 1 x 256x64 (MLIDs)
    * - slice
      - ``mgb_slice``
      - ``u_slice0`` to ``u_slice7``
-     - 20,000 each
+     - 15,801 each
+     - 23,211 each (slice-8)
      - 256x64 (chain heads), 256x128 (chain nodes), 64x256 (templates)
 
-The block holds 174,000 cells (8 x 20,000 + 14,000) and 27 SRAMs. The slice is hardened once and placed eight times, so it contains no slice number. The top decodes the slice selects of the configuration bus. Slices 0 to 3 form the north row and are placed R0. Slices 4 to 7 form the south row and are placed MX, so all slices face the spine band with the same edge.
+The synthesized counts are standard cells without the macros, as sign-off's size check counts them on the frozen RTL (runs slice-8 and top-10). The routed counts are all instances of the routed database, so they include taps and the port, clock and hold buffers.
+
+The plan put the block at 174,000 cells (8 x 20,000 + 14,000, estimate). Synthesis gives 8 x 15,801 + 11,918 = 138,326 cells, about 20% fewer, with ``HDR_BUF_DEPTH`` at 3, the top of the 2 to 3 range that the architecture accepts. After routing the block holds 8 x 23,211 + 46,640 = 232,328 instances. We take these measured counts as the block's size. They are what the function needs: no logic was added to come closer to the estimate, and no function was cut. The block holds 27 SRAMs.
+
+The slice is hardened once and placed eight times, so it contains no slice number. The top decodes the slice selects of the configuration bus. Slices 0 to 3 form the north row and are placed R0. Slices 4 to 7 form the south row and are placed MX, so all slices face the spine band with the same edge.
 
 The top contains ``mgb_ingress``, ``mgb_gid_map``, ``mgb_key_table``, ``mgb_bcast``, ``mgb_reg_front`` (``reg_clk`` side of the register port), ``mgb_reg_engine`` (core side) and ``mgb_reset``. The slice contains ``slice_landing``, ``slice_head``, ``slice_buffer``, ``slice_walk``, ``slice_template``, ``slice_rewrite``, ``slice_out`` and ``slice_config``. SRAMs, clock gates and synchronizers sit behind the wrappers ``mgb_sram_256x256``, ``mgb_sram_256x128``, ``mgb_sram_256x64``, ``mgb_sram_64x256``, ``mgb_clock_gate``, ``mgb_sync`` and ``mgb_reset_sync``.
 
@@ -76,7 +83,7 @@ A transfer on the ingress port at edge 0 is followed through the block below. Ea
      - ``slice_out``
      - second byte-rewrite stage into the output register, ``copy_valid`` high
 
-The planned latency is 10 edges against the limit of 14. The four spare edges pay for a register added to a path that fails in layout, such as a relay on the broadcast bus.
+The latency is 10 edges against the limit of 14, as the testbench run ``latency`` measures in the sign-off runs of slice-8 and top-10. The four spare edges would pay for a register added to a path that fails in layout, such as a relay on the broadcast bus. No routed run has needed one.
 
 The broadcast bus carries 548 wires: ``bcast_header`` (512), ``bcast_meta`` (24, the MLID and ``in_meta[7:0]``), ``bcast_group`` (10, ``{set, way}``), ``bcast_valid`` and ``bcast_marker``. The slices read only 24 bits of metadata, so the bus is 38 wires narrower than the 586 bits named in the requirements. It runs once along the spine from the launch register and each slice taps it (Design review, DR-4).
 
@@ -89,7 +96,7 @@ A header and its group travel through the head, walk and template stage register
 
 * Landing register. It loads whatever the launch register presents at each edge, because the launch register does not wait. A header leaves it at the next edge whenever the head stage can take it. It holds a header only when the flag has made sure that nothing arrives (see Flow control).
 * Head stage. The chain head RAM is read, at the set, at the edge that moves a header from the landing register into the head stage. In the head stage's cycle the row is on ``rd_out`` and the stage selects the way's 16 bits. If the stage has to hold, it captures those 16 bits and leaves the RAM free. A header whose head is not valid is dropped here and counted in ``EMPTY``. It takes no buffer entry and no walk cycle (Design review, R2-3). A header with members goes on with its first node.
-* Buffer. ``HDR_BUF_DEPTH`` = 2 entries of header, metadata, group, first node and marker flag, in arrival order. The walk takes the oldest entry, or the head stage's header directly when the buffer is empty.
+* Buffer. ``HDR_BUF_DEPTH`` = 3 entries of header, metadata, group, first node and marker flag, in arrival order. The walk takes the oldest entry, or the head stage's header directly when the buffer is empty. The plan had 2 entries. The third keeps ``slice_space`` high when groups with 2, 1 and 0 members on the port arrive in turn, so the ingress keeps its full rate there (testbench run ``mixed``).
 * Walk. It takes the next header at the edge at which the current chain ends, so consecutive groups run with no idle cycle. The node RAM loop closes in one cycle, from ``rd_out`` through the next-address mux to ``addr_in``. A node with one valid member gives its copy and reads the next node in the same cycle. A node with two valid members is captured in its first cycle, and the next node is read with the second member. A node with no valid member costs one cycle. The chain ends at the node's end flag (Design review, DR-6). The walk keeps its node address in a register so that it can read the same row again after a hold.
 * Template stage. The template RAM is read at the edge that moves a member out of the walk, at the member's template index.
 * Rewrite. The first stage shifts the window left by the L3 offset ``o`` so that the L3 header starts at byte 0. It writes the L3, BTH and DETH fields at fixed positions and keeps the rewritten L2 bytes 0 to 21 and the three old IPv4 words for the checksum. The second stage updates the IPv4 checksum, shifts the window back by ``o`` bytes and merges the L2 bytes. Bytes shifted past byte 63 are dropped, which gives the interface's rule for fields beyond the window.
@@ -194,7 +201,7 @@ Resets
 
 Both resets are active-low pins, synchronized for assertion and release by two flops on the clock of their domain (Design review, R2-2). The logic sees only the synchronized resets, which are timed as ordinary synchronous paths.
 
-* The synchronized core reset clears the top's control flops and gates ``in_ready`` and the eight ``copyK_valid`` outputs. It also feeds a two-flop reset pipeline along the spine, whose outputs are the slices' synchronous ``core_rst_n``. The slices clear their valid bits, counters, ``DRAIN`` and ``slice_space``.
+* The synchronized core reset clears the top's control flops and gates ``in_ready`` and the eight ``copyK_valid`` outputs. It also feeds a two-stage reset pipeline whose second stage has one flop per slice, placed beside its slice, and whose outputs are the slices' synchronous ``core_rst_n``. The slices clear their valid bits, counters, ``DRAIN`` and ``slice_space``.
 * The synchronized register reset clears the request flop and gates ``reg_ack``.
 * RAM contents and staging registers survive both resets. ``CTRL.ENABLE`` returns to 0, so traffic stops until software sets it again.
 
@@ -287,59 +294,70 @@ In ``shift``, ``scan_en`` is high and both clocks run at 100 MHz. Capture runs a
 Clock tree
 ----------
 
-``core_clk`` enters on the north edge at the channel between slices 1 and 2 and drops down that channel to the centre of the spine. There it splits into balanced branches to the eight slice clock pins, the bay and the register interface. The entry point is the middle of the slice rows, so slices 0 and 3 (and 4 and 7) are equally far from it, and slices 1 and 2 (and 5 and 6) are nearer and get matched delay.
+``core_clk`` enters on the north edge over the channel between slices 1 and 2, on M5. The slices' clock pins and the RAMs' clock pins are taken off the net before the tree builder runs, and the top's tree is built in two parts:
+
+* A trunk of LVT ``BUFx12f`` buffers laid as an H-tree: one buffer at the pin, one at the spine centre, one at the middle of each slice pair (0-1 and 2-3), and one in each slice column on the spine's centre line, which drives the clock pins of the slice above and the slice below. Every level has equal wires and loads.
+* The tree builder's tree for the top's own registers, rooted at the spine centre. Each RAM gets a buffer of its own beside its clock pin.
+
+A chain of delay buffers ahead of either branch brings the slices' registers (pin arrival plus the clock tree path of the slice views) level with the top's registers. Both levels use LVT clock buffers. SLVT buffers at the top would scale differently from the slice's LVT tree between corners, and cost hold at FF on every path out of a slice (run record Top clock trunk).
+
+The plan budgeted 300 ps of insertion at SS. The built tree is longer, because the top's own registers span the die from the bay to the register port. There is no limit on insertion. Port budgets count from the mean arrival at the port registers, so insertion costs them nothing, but the chip must clock the neighbours' registers that much later than the pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - branch
-     - wire from the ``core_clk`` pin (um, estimate)
-     - delay at 0.55 ps/um
-     - local tree (estimate)
-   * - slices 0, 3, 4, 7
-     - 136 down + 180 along + 20 to the pin = 336
-     - 185 ps
-     - about 115 ps inside the slice
-   * - slices 1, 2, 5, 6
-     - 136 down + 60 along + 20 to the pin = 216, padded to match
-     - 185 ps
-     - about 115 ps inside the slice
-   * - bay
-     - 136 down + 280 along = 416
-     - 229 ps
-     - about 70 ps
+   * - figure
+     - SS
+     - FF
+     - run
+   * - ``core_clk`` arrival at every flop, flat skew check
+     - 348 to 378 ps
+     - 207 to 240 ps
+     - top-9
+   * - mean ``core_clk`` arrival at the top's registers, sign-off
+     - 394 ps
+     - 253 ps
+     - top-10
+   * - skew over the die (limit 100 ps)
+     - 29.6 ps
+     - 32.5 ps
+     - top-9
+   * - skew inside each slice (limit 80 ps)
+     - 20.8 ps
+     - 20.5 ps
+     - top-9
 
-Insertion delay is budgeted at 300 ps at SS. Skew is at most 80 ps within a slice and 100 ps across the hierarchy. The top's tree is built to the latency that the slice views give. Port budgets count from the mean arrival at the port registers, so a balanced tree costs them nothing. The port registers lie in the bay (ingress), in each slice (output and ready registers) and in the east end (register port). The slices are copies of one layout, so their port registers arrive together once the top's eight slice branches match. We balance those branches and the bay branch to within 30 ps of each other at each corner, because port registers must stay close to their mean arrival.
+The eight slice clock pins arrive within 1 ps of each other (top-9). Below the spine centre about 225 ps of the tree is not common to a launch and capture pair in different slices (estimate). The 5% derate then costs about 23 ps on the broadcast bus and the flag paths (estimate).
 
-Below the split at the spine centre, about 225 ps of the tree is not common to a launch and capture pair in different slices. The 5% derate then costs about 2 x 0.05 x 225 = 23 ps on the broadcast bus and the flag paths.
-
-``reg_clk`` enters on the east edge and drives only the register interface, about 100 flops.
+``reg_clk`` enters on the east edge and drives only the register interface, 87 flops (top-9).
 
 Floorplan
 ---------
 
+The floorplan scripts derive every size below from the netlists and a few set widths, and find the slices, RAMs and ports by query. The sizes have not changed since runs slice-4 and top-4.
+
 .. code-block:: text
 
-                     copy0       copy1    core_clk   copy2       copy3
-    +--------------+-------------------------------------------------+-------+
-    | key A        | north strip: copy buffers and pins              |       |
-    |              | +--------+  +--------+  +--------+  +--------+  |       |
-    |              | | slice0 |  | slice1 |  | slice2 |  | slice3 |  |       |
-    |     bay      | |   R0   |  |   R0   |  |   R0   |  |   R0   |  |  reg  |
-    |              | +--------+  +--------+  +--------+  +--------+  |  if   |
-    | ingress pins | launch register > spine band, one bus east      |       |
-    |              | +--------+  +--------+  +--------+  +--------+  |       |
-    |              | | slice4 |  | slice5 |  | slice6 |  | slice7 |  |       |
-    |              | |   MX   |  |   MX   |  |   MX   |  |   MX   |  |       |
-    | key B  MLID  | +--------+  +--------+  +--------+  +--------+  |       |
-    |              | south strip: copy buffers and pins              |       |
-    +--------------+-------------------------------------------------+-------+
-                     copy4       copy5               copy6       copy7
+                    copy0       copy1   core_clk   copy2       copy3
+    +-------------+--------------------------------------------------+------+
+    | key A  (MY) | north strip: copy buffers and pins               |      |
+    |             | +--------+  +--------+  +--------+  +--------+   |      |
+    |             | | slice0 |  | slice1 |  | slice2 |  | slice3 |   |      |
+    |     bay     | |   R0   |  |   R0   |  |   R0   |  |   R0   |   | reg  |
+    |             | +--------+  +--------+  +--------+  +--------+   |  if  |
+    | ingress     | launch register > spine band, one bus east       |      |
+    | pins        | +--------+  +--------+  +--------+  +--------+   |      |
+    |             | | slice4 |  | slice5 |  | slice6 |  | slice7 |   |      |
+    | MLID  key B | |   MX   |  |   MX   |  |   MX   |  |   MX   |   |      |
+    | (R0)  (MY)  | +--------+  +--------+  +--------+  +--------+   |      |
+    |             | south strip: copy buffers and pins               |      |
+    +-------------+--------------------------------------------------+------+
+                    copy4       copy5               copy6       copy7
 
 Slice
 ~~~~~
 
-The slice outline comes from its macros and cell area at the starting utilization of 56%, counted with the macros as placed instances.
+The slice outline comes from its macros and its synthesized cell area at the starting utilization of 56%, counted with the macros as placed instances. The script keeps the core square unless the east column (head RAM under template RAM, 97.4 um with their halos) needs more height, snaps it to the row and site grid, and adds a margin of two rows and eight sites (0.54 and 0.432 um) so that the rails at the core edge get their vias (run record Slice power grid pitch).
 
 .. list-table::
    :header-rows: 1
@@ -354,16 +372,18 @@ The slice outline comes from its macros and cell area at the starting utilizatio
      - 1,556
    * - macros
      - 3,663
-   * - cells, 20,000 (estimate)
-     - 3,300
-   * - outline at 56%, (3,663 + 3,300) / 0.56
-     - 12,434
-   * - first outline, 112 x 111 um
-     - 12,432
+   * - cells of the synthesized netlist
+     - 2,675
+   * - core at 56%, (3,663 + 2,675) / 0.56
+     - 11,318
+   * - core as snapped, 106.272 x 106.920 um
+     - 11,363
+   * - outline with the margin, 107.136 x 108.000 um
+     - 11,571
 
-Synthesis gives the real cell area and sets the final outline, snapped to the row and site grid.
+The snapped core gives 55.8% in the floorplan check (slice-4 to slice-8).
 
-The macros stand in two columns at the slice's sides with their pins facing the logic between them. The east column holds the chain head RAM at the spine edge and the template RAM at the outer edge (N, pins west), 97.4 um tall with their 2.16 um halos. The west column holds the chain node RAM at mid height (FN, pins east), and the walk loop closes along its pin edge. A logic column about 58 um wide remains between the halos. The header flows from the spine edge to the outer edge in the order of its RAM reads. In front of each RAM's pins a 5 um strip is kept at half density for the hold buffers of its inputs. The macros block M1 to M4, and M5 and M6 cross them.
+The macros stand in two columns at the slice's sides with their pins facing the logic between them. The east column holds the chain head RAM at the spine edge and the template RAM at the outer edge, both R0 with their pins to the west. The west column holds the chain node RAM at mid height, placed MY so that its pins face east, and the walk loop closes along that edge. Halos are 2.16 um. In front of each RAM's pins a 5 um strip is kept at half density for the hold buffers of its inputs. The macros block M1 to M4, and M5 and M6 cross them. A DEF writes R0 as N and MY as FN.
 
 Die
 ~~~
@@ -373,24 +393,24 @@ Die
 
    * - dimension
      - made up of
-     - um (estimate)
+     - um
    * - height
-     - 5 strip + 111 slice + 40 band + 111 slice + 5 strip
-     - 272
+     - 4.32 strip + 108.0 slice + 34.56 band + 108.0 slice + 4.32 strip
+     - 259.2
    * - width
-     - 70 bay + 8 channel + 4 x 112 slices + 3 x 8 channels + 20 east end
-     - 570
+     - 81.216 bay + 4 x 107.136 slices + 3 x 6.912 channels + 8.64 east end
+     - 539.136
 
-The bay holds ingress, the GID map, the hash and the key table, with key A in its north-west corner, key B in its south-west corner and the MLID RAM east of key B. All three face east (FN) toward the lookup logic. The launch register stands at the bay's east side at the height of the band. The bay's 19,040 um2 hold 6,288 um2 of macros and about 2,310 um2 of cells, which is 45% (estimate). It is kept below the slices' utilization because it also takes the 579 ingress pins and the fan-out of the launch register. The east end holds the register interface, its synchronizers and the ``reg_clk`` tree.
+The bay holds ingress, the GID map, the hash and the key table. Its width is the ingress logic (12.096 um), the MLID RAM, the key RAMs and the compare and launch logic (15.552 um) with their halos. Key A stands above the band and key B below it, both placed MY so that their pins face the compare logic to the east. The MLID RAM stands west of key B, placed R0 with its pins facing the hash logic, which gives it its address. The launch register stands at the bay's east side at the height of the band. The top's macros and slices have halos of 1.08 um.
 
-The strips along the north and south edges, about 5 um deep, take the copy port buffers and the die pins, since the slices block M1 to M6 under them (Design review, DR-9). Each strip holds 618 buffers per slice, about 60 um2 against 560 um2 of strip above each slice.
+The east end, 8.64 um wide, holds the ``reg_clk`` side of the register port, its request synchronizer and the ``reg_clk`` reset synchronizer in a region of their own, next to the register pins.
 
-Plain channels between slices, and between the bay and slices 0 and 4, are 8 um wide. The channel between slices 1 and 2 also carries the clock drop.
+The strips along the north and south edges, 4.32 um deep, take the copy port buffers and the die pins, since the slices block M1 to M7 under them (Design review, DR-9). The plain channels between slices are 6.912 um wide, within the 8 um limit. The channel between slices 1 and 2 also carries the clock drop.
 
 Spine band
 ~~~~~~~~~~
 
-The band runs east-west, and its horizontal layers are M4 (48 nm pitch) and M6 (64 nm pitch) in the technology LEF. That gives 20.8 + 15.6 = 36.5 tracks per um of height, and 27.3 at the 75% ceiling. The band is busiest just east of the bay, where all its wires pass.
+The band runs east-west, and its horizontal layers are M4 and M6, 36.5 tracks per um of height together. The floorplan script counts the nets on the slices' spine pins, each shared net once, adds one track for the clock trunk and makes the band as tall as keeps them within 75% of those tracks.
 
 .. list-table::
    :header-rows: 1
@@ -401,25 +421,25 @@ The band runs east-west, and its horizontal layers are M4 (48 nm pitch) and M6 (
      - 548
    * - configuration bus to the slices (8 selects, write flag, 12 address, 32 data)
      - 53
-   * - configuration returns, counted as eight separate done and read data sets (8 x 33)
+   * - configuration returns, eight separate done and read data sets (8 x 33)
      - 264
    * - ``slice_space`` flags
      - 8
-   * - slice reset from the reset pipeline
+   * - slice resets, one flop per slice
+     - 8
+   * - clock trunk
      - 1
-   * - clock branches with shields
-     - 6
    * - total
-     - 880
+     - 882
 
-At 27.3 tracks per um the band needs 880 / 27.3 = 32.2 um. We keep the first estimate of 40 um, which gives 1,458 tracks, 1,094 of them within 75%. The band then uses 60% of its tracks and leaves 214 of the derated tracks spare (20%). The bus drops to each slice's pins on the vertical layers, and one vertical wire per bit joins the north and south slices of a column, since the mirrored rows put their pins at the same x. Bus repeaters, the reset pipeline and the flag receivers are placed in the band's rows.
+The script gives a band of 34.56 um, with the 882 wires on 70% of its 1,260 tracks (top-1 to top-11). Global routing leaves a few gcell edges over the 25% derated capacity in the band next to the bay and at the bay's compare strip, all with free tracks (12 on top-9, 21 on top-11), and detailed routing ends with no violation. The bus drops to each slice's pins on the vertical layers, and one vertical wire per bit joins the north and south slices of a column, since the mirrored rows put their pins at the same x. Bus repeaters, the reset flops and the flag receivers are placed in the band's rows.
 
-A relay register on the bus would put a second copy of it in the west half, 1,428 wires, and need a band of 52.2 um. The relay comes back only together with a 53 um band, which makes the die 285 um tall.
+A relay register on the bus would put a second copy of it in the west half, about 1,430 wires, and need a band of about 52 um (estimate). It is not planned.
 
 Pins
 ~~~~
 
-Die pins sit on M5 and M3 in turn on the north and south edges and on M4 on the west and east edges, in bus order along their edge. The spans below assume one pin per 0.144 um (three M4 or M5 tracks).
+Copy and slice scan ports sit straight over (slices 0 to 3) or under (slices 4 to 7) the slice pins that they serve, on the same layer and track, so they alternate between M5 and M3. The west and east pins are spread along their edge between the port strips on M4 and M6 in turn, in bus order. The counts are those of top-11.
 
 .. list-table::
    :header-rows: 1
@@ -427,35 +447,36 @@ Die pins sit on M5 and M3 in turn on the north and south edges and on M4 on the 
    * - edge
      - ports
      - pins
-     - span
    * - west
-     - ``in_*``, ``core_rst_n``
-     - 579
-     - 83 um, between key A and key B
+     - ``in_*``, ``core_rst_n``, the top's ``core_clk`` scan chains (bits 193 to 209)
+     - 613
    * - north
      - ``copy0`` to ``copy3`` with slices 0 to 3's scan chains, ``core_clk`` at the slice 1 and 2 channel
-     - 4 x 618 + 1
-     - 89 um above each slice
+     - 4 x 626 + 1
    * - south
      - ``copy4`` to ``copy7`` with slices 4 to 7's scan chains
-     - 4 x 618
-     - 89 um below each slice
+     - 4 x 626
    * - east
-     - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, the top's scan chains (bits 160 to 177)
-     - 122
-     - 18 um
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, the ``reg_clk`` scan chain (bit 192)
+     - 88
 
-The slice's signal pins alternate between M5 and M3, so that neighbours sit on different layers. The spine edge carries ``core_clk`` (in the middle), ``core_rst_n``, ``bcast_*``, ``slice_space`` and ``cfg_*``, 630 pins over the 91 um that the chain head RAM leaves free. The outer edge carries ``copy_*`` and ``scan_*``, 619 pins over the 74 um west of the template RAM. That is one pin every 0.14 um on the spine edge and every 0.12 um on the outer edge, which leaves five M5 tracks between pins of the same layer on the outer edge.
+The slice's signal pins alternate between M5 and M3, so that neighbours sit on different layers. The spine edge carries ``core_clk`` (in the middle), ``core_rst_n``, ``bcast_*``, ``slice_space`` and ``cfg_*``, 630 pins over the 87 um that the chain head RAM leaves free. The outer edge carries ``copy_*``, ``scan_in``, ``scan_out`` and ``scan_en``, 627 pins over the 71 um west of the template RAM. That is one pin every 0.14 um on the spine edge and every 0.11 um on the outer edge (slice-8).
 
-Macros keep N, FN, S or FS orientation, with a halo, on the manufacturing grid. The floorplan, pin and macro placement scripts find their objects by query.
+Macros are placed R0, MY, MX or R180, with a halo, on the manufacturing grid. The floorplan check holds the layout to these orientations, to the pin sides and to the utilization.
 
 Power
 -----
 
-Bumps sit on a 50 um grid from (25, 25) um, with VDD and VSS alternating along rows and columns. The 570 by 272 um die holds 11 columns by 5 rows, 55 bumps (28 of one rail and 27 of the other). Because the slice is placed eight times under different bump positions, it does not align to bumps.
+Bumps sit on a 50 um grid from (25, 25) um, with VDD at the first and the nets alternating along rows and columns. The die holds 11 columns by 5 rows, 55 bumps (28 VDD and 27 VSS). The package plan gives no pad size, and the analysis takes a 16 um square pad (estimate). The slice is placed eight times under different bump positions, so it does not align to bumps.
 
-* The top has an M8 and M9 mesh in VDD and VSS pairs on the bump pitch, so that each bump lands on a strap of its rail. The mesh reaches the slices' M7 pins and the grid of the bay, band and strips. A bump is modelled as its pad area on the M9 straps, not as a point.
-* The slice has M1 and M2 rails, M5 and M6 straps kept sparse over the rewrite datapath, and M7 pins. The straps cross the macros' M4 supply pins.
+The top's grid:
+
+* M8 and M9 carry VDD and VSS straps 1.6 um wide, in turn, 3.125 um apart. A 16 um pad then lands on two or three straps of its net wherever it sits on the bump grid, and the middle of each slice's M7 pin is at most 3.1 um from an M8 crossing of its net. The M9 straps are the block's supply pins. Both layers carry power only, so the mesh costs no signal tracks.
+* M8 stops 2 um short of the port strips. There the M7 straps are too short to meet a mesh pair, and the grid generator joins them with narrower M8 of its own, which it drew only 80 nm apart when M8 stopped 1 um short.
+* M1 and M2 rails, M5 at 5.4 um, M6 at 21.6 um and M7 at 10.8 um feed the top's own cells in the bay, the band, the channels and the strips. Over the three RAMs M5 runs at 2.16 um and M6 at 5.4 um, because the RAMs draw their current through M6.
+* The M8 straps land on the slices' M7 pins.
+
+The slice has M1 and M2 rails, M5 straps at 5.4 um, M6 at 8.1 um and M7 at 8.64 um, which are its supply pins. M6 is sparser than the kit's grid to leave the byte-rewrite muxes their tracks (run record Slice power grid pitch). Over the RAMs M5 runs at 2.16 um and crosses their M4 supply pins.
 
 Static IR drop is limited to 3% per rail at 1.25 times power-virus power. Drop scales with current, so the limit is 3% / 1.25 = 2.4% at virus power. The drops of the two levels add, and the limit is shared out between them. IR is analysed at the typical supply of 0.7 V.
 
@@ -478,7 +499,33 @@ Static IR drop is limited to 3% per rail at 1.25 times power-virus power. Drop s
      - 3.0%
      - 21.0 mV
 
-The macros have no power model, so their virus power is an estimate, with each macro read in each cycle at 1.2 GHz.
+The top is fed at the bumps. The slice is fed where the top's M8 straps cross its M7 pins, and u_slice4's feed, which gives the higher drop of the two rows, stands for all eight. The top counts each slice at the power of the slice's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - VDD drop
+     - VSS drop
+     - limit
+     - run
+   * - slice
+     - 27.11 mW
+     - 0.574%
+     - 0.522%
+     - 0.8%
+     - ir-5
+   * - top with eight slices
+     - 249.1 mW
+     - 1.271%
+     - 1.176%
+     - 1.6%
+     - ir-6
+
+The two levels add to 1.85% at virus power, against 2.4%.
+
+The macros have no power model of their own. The requirements give an estimate for each macro read in each cycle at 1.2 GHz, and the sign-off limits carry it:
 
 .. list-table::
    :header-rows: 1
@@ -509,15 +556,17 @@ The macros have no power model, so their virus power is an estimate, with each m
      - 20.0
    * - total
      - 27
-     - 
+     -
      - 86.5
 
-Each slice draws 9 mW in its macros and the top 14.5 mW. The logic's share comes from the power-virus run, which has not been made yet. Hot spots are cleared with local straps and vias and by spreading clock buffers. The bumps and the activity stay as they are.
+That is 9 mW in each slice's macros and 14.5 mW in the top's. Sign-off adds these figures to the power that the kit's Liberty gives each macro from the activity, so the analysis counts each RAM twice. The kit's Liberty alone charges an access at both clock edges of every cycle, whether the RAM is enabled or not. The slice's three RAMs therefore draw 19.64 mW in ir-5 (10.64 mW of it from the Liberty) and the top's three 24.62 mW in ir-6 (10.12 mW from the Liberty). Against the table above the analysis draws 10.6 mW more in each slice and 95.2 mW more in the block, which makes the IR figures conservative. The run record Power-virus IR drop (SRAM power) works the figure out.
+
+Hot spots are cleared with local straps and vias and by spreading clock buffers. The bumps and the activity stay as they are.
 
 Scan
 ----
 
-The block has full scan with chains of at most 300 flops. A chain carries one clock only, and shift runs at 100 MHz on both clock ports. Clock gates take ``scan_en`` on their test pin. Chains are declared as ports in the RTL, driven low there, and stitched in the layout by location.
+The block has full scan with chains of at most 300 flops. A chain carries one clock only, and shift runs at 100 MHz on both clock ports. Clock gates take ``scan_en`` on their test pin. Chains are declared as ports in the RTL and driven low there. The layout swaps the flops for scan flops after the floorplan and stitches the chains by location after global placement.
 
 .. list-table::
    :header-rows: 1
@@ -526,38 +575,42 @@ The block has full scan with chains of at most 300 flops. A chain carries one cl
      - clock
      - chains
      - capacity
-     - flops (estimate)
+     - flops on chains
+     - flops per chain
    * - slice
      - ``core_clk``
-     - 20 (port bits ``20K`` to ``20K+19``)
-     - 6,000
-     - about 5,900
+     - 24 (port bits ``24K`` to ``24K+23``)
+     - 7,200
+     - 6,258
+     - 260 to 261
    * - top
      - ``core_clk``
-     - 17 (port bits 161 to 177)
+     - 17 (port bits 193 to 209)
      - 5,100
-     - about 4,300
+     - 4,132
+     - 243 to 244
    * - top
      - ``reg_clk``
-     - 1 (top chain 0, port bit 160)
+     - 1 (port bit 192)
      - 300
-     - about 90
+     - 85
+     - 85
 
-The slice estimate counts the landing, head, buffer, walk, template, rewrite, output and skid registers at 550 to 800 bits each, plus about 400 configuration and counter flops. The margin of about 100 flops per slice is small. If synthesis finds more than 6,000 scan flops in the slice, or the flag fallback adds its third buffer entry, the slice needs more than 20 chains (22 with the third entry) and the scan ports in the interface change.
+The figures are those of the chain lists of slice-8 and top-11. The plan had 20 chains per slice. With the third buffer entry the slice has 6,258 flops, more than 20 chains can hold, so it has 24. The top's ``core_clk`` chains leave on the west edge beside the bay, which holds their flops. The ``reg_clk`` chain and ``scan_en`` leave on the east edge beside the register interface (Design review, L-1).
 
 Synchronizer flops (both reset synchronizers and the request and done synchronizers) stay off the chains. At capture their inputs come from another clock domain or a pin, so the value they capture is not predictable. The tester holds both reset pins high during shift and capture.
 
 Cells and layers
 ----------------
 
-* SLVT cells are at most 35% of the cells at each level. Synthesis maps to the slower thresholds first and takes SLVT only where a path needs it.
+* SLVT cells are at most 35% of the cells at each level. Synthesis maps to the slower thresholds first and takes SLVT only where a path needs it. The flow counts 0.5% SLVT in the routed slice (slice-8) and 7.1% at the routed top (top-11).
 * The slice routes signals on M1 to M6. Its power uses M1, M2, M5 and M6, with pins on M7.
 * The top routes signals up to M7. M8 and M9 carry power only.
 
 Timing margins
 --------------
 
-The long paths of the plan are budgeted below at SS with 0.55 ps/um of repeated wire. All figures are estimates until placed timing exists.
+The plan budgeted the long paths at SS with 0.55 ps/um of repeated wire, on its first die estimate. The budgets below are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -581,4 +634,34 @@ The long paths of the plan are budgeted below at SS with 0.55 ps/um of repeated 
      - 375 outside, 25 uncertainty
      - 433 for pin wire, buffer and setup
 
-The fallbacks are a relay register on the bus (latency 11, with the taller band) and a register on the flag (with the third buffer entry). Neither is planned.
+The routed layouts close every path in one cycle. Figures through the RAMs rest on their typical-only views, so they are estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - setup at SS
+     - hold at FF
+     - run
+   * - slice, flow
+     - +19.5 ps
+     - +8.8 ps
+     - slice-8
+   * - slice, sign-off
+     - +23.3 ps
+     - +4.6 ps
+     - slice-8
+   * - top, flow
+     - +55.9 ps
+     - +6.1 ps
+     - top-11
+   * - top, sign-off
+     - +54.4 ps
+     - +1.4 ps
+     - top-11
+   * - both levels timed flat, functional mode
+     - +19.7 ps (+70.8 ps across a slice boundary)
+     - +4.1 ps
+     - top-9
+
+The fallbacks were a relay register on the bus (latency 11, with the taller band) and a register on the flag. Neither has been needed.
