@@ -98,6 +98,108 @@ foreach port [$block getBTerms] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# SYNCHRONIZERS
+# Each first stage takes a flop with a true output, so that its inverter goes
+# and the second stage reads it through wire alone. Both stages are then held
+# side by side in one row, in their group's region or else at the core centre,
+# and the joining net is kept from repair.
+set true_flop [[ord::get_db] findMaster DFFHQx4_ASAP7_75t_R]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reserved [expr {round(2 * 1.35 * $dbu) + 2 * $site_width}]
+set core [$block getCoreArea]
+set taken_rows {}
+
+proc input_loads {net} {
+  return [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+}
+
+proc free_spot {rows x y width} {
+  global block site_width taken_rows
+  set rows [lsort -command [list apply {{y a b} {
+    expr {abs([[$a getBBox] yMin] - $y) - abs([[$b getBBox] yMin] - $y)}
+  }} $y] $rows]
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[dict exists $taken_rows [$row getName]] || $x < [$box xMin] || $x + $width > [$box xMax]} {
+      continue
+    }
+    set left [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+    set right [expr {$left + $width}]
+    set clear 1
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} {
+        continue
+      }
+      set other [$inst getBBox]
+      if {[$other xMin] < $right && [$other xMax] > $left && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      dict set taken_rows [$row getName] 1
+      return [list $row $left]
+    }
+  }
+  error "no free row near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
+}
+
+set synchronizers 0
+foreach first [$block getInsts] {
+  set name [$first getName]
+  if {![string match *.first_stage* $name]} {
+    continue
+  }
+
+  set output [$first findITerm QN]
+  set joining [$output getNet]
+  set loads [input_loads $joining]
+  if {[llength $loads] == 1 && [string match INV* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set inverter [[lindex $loads 0] getInst]
+    set joining [[$inverter findITerm Y] getNet]
+    set inverted [$output getNet]
+    set clock [[$first findITerm CLK] getNet]
+    set data [[$first findITerm D] getNet]
+    set group [$first getGroup]
+    odb::dbInst_destroy $inverter
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $inverted
+    set first [odb::dbInst_create $block $true_flop $name]
+    [$first findITerm CLK] connect $clock
+    [$first findITerm D] connect $data
+    [$first findITerm Q] connect $joining
+    if {$group ne "NULL"} {
+      $group addInst $first
+    }
+  }
+  set loads [input_loads $joining]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    error "$name drives [llength $loads] pins, not one second stage"
+  }
+  set second [[lindex $loads 0] getInst]
+  $joining setDoNotTouch 1
+
+  set group [$first getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    set area [lindex [[$group getRegion] getBoundaries] 0]
+  } else {
+    set area $core
+  }
+  set x [expr {([$area xMin] + [$area xMax]) / 2}]
+  set y [expr {([$area yMin] + [$area yMax]) / 2}]
+  lassign [free_spot [$block getRows] $x $y $reserved] row left
+  set bottom [[$row getBBox] yMin]
+  foreach inst [list $first $second] offset [list 0 [$true_flop getWidth]] {
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$left + $offset}] $bottom
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "synchronizer %s: %s and %s at (%.3f, %.3f)" $name [[$first getMaster] getName] \
+    [[$second getMaster] getName] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+  incr synchronizers
+}
+puts "synchronizers placed: $synchronizers"
+
 report_design_area
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

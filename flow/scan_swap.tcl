@@ -6,7 +6,8 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # RESET SYNCHRONIZERS
-# Both stages behind an asynchronous reset pin stay plain flops, off the chains.
+# Both stages behind an asynchronous reset pin stay plain flops, off the chains,
+# and so does the first stage of every synchronizer.
 proc loads_through_buffers {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -33,7 +34,11 @@ foreach port $reset_ports {
       continue
     }
     lappend off_chain $first
-    foreach follower [loads_through_buffers [[$first findITerm QN] getNet]] {
+    set output [$first findITerm QN]
+    if {$output eq "NULL"} {
+      set output [$first findITerm Q]
+    }
+    foreach follower [loads_through_buffers [$output getNet]] {
       if {[[$follower getMTerm] getName] eq "D"} {
         lappend off_chain [$follower getInst]
       }
@@ -47,7 +52,7 @@ set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
-  if {[lsearch -exact $off_chain $inst] >= 0} {
+  if {[lsearch -exact $off_chain $inst] >= 0 || [string match *.first_stage* [$inst getName]]} {
     lappend kept [$inst getName]
     continue
   }
@@ -58,18 +63,36 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set group [$inst getGroup]
+    set placed [$inst isPlaced]
+    set status [$inst getPlacementStatus]
+    set orient [$inst getOrient]
+    set location [$inst getLocation]
     set nets {}
     foreach pin {CLK D QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set held [lmap net [dict values $nets] {expr {$net ne "NULL" && [$net isDoNotTouch] ? $net : [continue]}}]
+    foreach net $held {
+      $net setDoNotTouch 0
     }
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $scan_master $name]
     foreach pin {CLK D QN} {
       [$scan_flop findITerm $pin] connect [dict get $nets $pin]
     }
+    foreach net $held {
+      $net setDoNotTouch 1
+    }
     [$scan_flop findITerm SE] connect $scan_enable
     if {$group ne "NULL"} {
       $group addInst $scan_flop
+    }
+
+    # A flop placed at the floorplan (a synchronizer's second stage) keeps its place.
+    if {$placed} {
+      $scan_flop setOrient $orient
+      $scan_flop setLocation {*}$location
+      $scan_flop setPlacementStatus $status
     }
     incr swapped
     continue

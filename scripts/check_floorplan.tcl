@@ -22,6 +22,8 @@ set utilization_tolerance 0.01
 set chain_limit_target 300
 set channel_limit 8.0
 set upright {R0 MY MX R180}
+set synchronizer_bound 5.0               ;# um between the stages' cell centres
+set synchronizer_count [dict get {mgb_slice 0 hollow_mgb 4} $level]
 
 proc package_value {name} {
   set source [open rtl/common/mgb_pkg.sv]
@@ -448,6 +450,40 @@ if {$stage eq "6_placed"} {
     check "reset synchronizers off the chains" [expr {[llength $scanned] == 0}] $scanned
   }
 }
+
+# SYNCHRONIZERS
+# At every stage both flops of each synchronizer lie together, joined by a net
+# that holds their two pins and nothing else.
+set synchronizers 0
+foreach first [$block getInsts] {
+  set name [$first getName]
+  if {![string match *.first_stage* $name]} {
+    continue
+  }
+  incr synchronizers
+  set output [$first findITerm Q]
+  if {$output eq "NULL"} {
+    set output [$first findITerm QN]
+  }
+  set joining [$output getNet]
+  set pins [$joining getITerms]
+  set loads [lmap pin $pins {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  set second [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+  set wire_only [expr {$second ne "" && [llength $pins] == 2 && [llength [$joining getBTerms]] == 0
+                       && [[[lindex $loads 0] getMTerm] getName] eq "D"
+                       && [[$second findITerm CLK] getNet] eq [[$first findITerm CLK] getNet]}]
+  set distance inf
+  if {$second ne ""} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set distance [expr {(abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax]))
+                         + abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax]))) / 2.0 / $dbu}]
+  }
+  check "synchronizer $name" [expr {$wire_only && $distance <= $synchronizer_bound}] \
+    [format "stages %s um apart (bound %.1f), joining net of %d pins, wire only: %d" \
+      [expr {$distance eq "inf" ? "-" : [format %.3f $distance]}] $synchronizer_bound [llength $pins] $wire_only]
+}
+check "synchronizer count" [expr {$synchronizers == $synchronizer_count}] "$synchronizers of $synchronizer_count"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

@@ -128,15 +128,18 @@ check-flat-timing:
 	exit $$status
 
 # FLOORPLAN
-# Utilization, channels, pins, macros and chains, by the layout's own check,
-# on the starting floorplan and the placed design of each level.
+# Utilization, channels, pins, macros, chains and synchronizers, by the
+# layout's own check, on the starting floorplan and the placed design of each
+# level, and on the routed design with CHECK_STAGE=final.
+FLOORPLAN_STAGES := 1_floorplan 6_placed $(filter final,$(CHECK_STAGE))
+
 .PHONY: check-floorplan
 check-floorplan:
-	$(call require,$(foreach level,mgb_slice hollow_mgb,build/$(level)/1_floorplan.odb build/$(level)/6_placed.odb),make layout)
+	$(call require,$(foreach level,mgb_slice hollow_mgb,$(foreach stage,$(FLOORPLAN_STAGES),build/$(level)/$(stage).odb)),make $(STAGE_TARGET))
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for level in mgb_slice hollow_mgb; do \
-	  for stage in 1_floorplan 6_placed; do \
+	  for stage in $(FLOORPLAN_STAGES); do \
 	    log=$(CHECKS)/floorplan_$${level}_$$stage.log; \
 	    LEVEL=$$level STAGE=$$stage $(PNR) scripts/check_floorplan.tcl > $$log 2>&1 || status=1; \
 	    echo "$$level $$stage: $$(grep -E '^[0-9]+ passed' $$log || echo 'no result')"; \
@@ -175,3 +178,6 @@ check-cases: check-reset-x check-scan-shift-mgb_slice
 	$(call expect_failure,python3 scripts/cell_mix.py tests/cases/slvt_heavy.v,netlist of 75% SLVT cells,slvt_heavy,FAIL: SLVT)
 	$(call expect_failure,LEVEL=mgb_slice CHECK_CASE=tests/cases/skew_slow_leaf.tcl $(PNR) scripts/clock_skew.tcl,one slice clock leaf eight times slower,skew_slow_leaf,CLOCK SKEW FAIL)
 	$(call expect_failure,CHECK_CASE=tests/cases/flat_slow_cells.tcl $(PNR) scripts/flat_timing.tcl,data cells twice as slow,flat_slow_cells,FLAT TIMING FAIL)
+	@LEVEL=hollow_mgb $(PNR) tests/cases/synchronizer_apart.tcl > $(CHECKS)/cases/synchronizer_apart_build.log 2>&1 \
+	  || { tail -5 $(CHECKS)/cases/synchronizer_apart_build.log; echo "FAIL: the bad input was not made"; exit 1; }
+	$(call expect_failure,LEVEL=hollow_mgb STAGE=6_placed DATABASE=$(CHECKS)/cases/synchronizer_apart.odb $(PNR) scripts/check_floorplan.tcl,core reset synchronizer stages 20 um apart,synchronizer_apart,FAIL synchronizer u_reset.u_core_sync)
