@@ -4,7 +4,7 @@ SYNTH = gatesyn tools/synth.tcl
 
 # PLACE AND ROUTE
 # LEVEL in the environment, one Tcl script as argument
-PNR = laypnr -exit -no_init -no_splash -threads 4
+PNR = laypnr -exit -no_init -no_splash -threads 8
 
 # SIMULATION
 SIM = poppy sim --threads 4
