@@ -3,7 +3,7 @@ set build build/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $build/reports
 
-set_thread_count 4
+set_thread_count 8
 
 source flow/$level/setup.tcl
 
