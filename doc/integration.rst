@@ -8,43 +8,69 @@ The block is not signed off. The slice passed its whole sign-off run on slice-8.
 Hand-off views
 --------------
 
+``make views`` builds the views of both levels into ``build/views/LEVEL/`` from the layout that sign-off judged. It first checks that ``final.def`` and ``final.gds`` are exactly the files named in that level's sign-off report and copies the report's verdict into ``signoff.txt``. A layout changed since sign-off stops the level there, because its parasitics would no longer match. After an ECO round, ``VIEWS_LAYOUT_LEVEL`` and ``VIEWS_SIGNOFF_LEVEL`` point the target at ``build/LEVEL/eco`` and at the ECO's own sign-off run.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
-     - corners or modes
-     - status
+     - file
+     - how it is made
+     - what it leaves out
    * - GDS
-     - top with the slices merged, slice
-     -
-     - not yet produced
+     - ``LEVEL.gds``
+     - copy of the signed-off GDS, merged with the kit's cells (the top also contains the slice's GDS)
+     - the SRAMs, which have no layout in the kit and stay empty cells
    * - LEF abstract
-     - top, slice
-     -
-     - not yet produced
-   * - Liberty
-     - top, slice
-     - SS (0.63 V, 100 C), FF (0.77 V, 0 C), TT (0.7 V, 25 C)
-     - not yet produced
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database
+     - antenna data, and any routing over the block, since every layer in use is blocked over the whole die
    * - netlist
-     - top, slice
-     -
-     - not yet produced
+     - ``LEVEL.v``
+     - ``write_verilog`` from the routed database
+     - fill, decap and tap cells, which have no timing view, and supply connections. The top instantiates ``mgb_slice`` from the slice's netlist.
    * - SPEF
-     - top, slice
-     - SS, FF
-     - not yet produced
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - copies of sign-off's ``SS.spef``, ``TT.spef`` and ``FF.spef``
+     - the slices' nets at the top, which come from the slice's own SPEF
+   * - Liberty (slice only)
+     - ``mgb_slice_slow.lib``, ``mgb_slice_typical.lib``, ``mgb_slice_fast.lib``
+     - ``write_timing_model``, one corner per session, with that corner's SPEF and the ``func`` constraints read without driving cells (``VIEWS`` set)
+     - scan shift arcs, since ``scan_en`` is held at 0 in ``func``
    * - SDC
-     - top
-     - ``func``, ``shift``
-     - not yet produced
-   * - power-virus activity and IR report
-     - top, slice
-     - TT
-     - not yet produced
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the committed constraints read with both corners loaded and written back by ``write_sdc``, with ``set_units`` added and the library name taken out of the driving cells
+     - nothing that the committed constraints set, but the port budgets count from one named register
+   * - power-virus activity
+     - ``activity/``
+     - copy of ``build/activity/``
+     -
+   * - IR report
+     - ``ir_report.rst``
+     - copy of the IR report
+     -
 
-The Makefile builds each view from a clean checkout. Each Liberty view is written with one corner loaded and from the ``func`` constraints. Arcs through an SRAM rest on the macros' typical-only timing with a 10% derate, so they are estimates.
+The SPEF is taken from sign-off rather than extracted again by the router. These are the parasitics that the signed-off timing used, with sign-off's via resistances, while the router's own extraction predates fill. ASAP7 has one set of extraction rules, so the three corner files are identical and the corners differ in their cells only. For flat timing, the top's SPEF is read for the top and the slice's SPEF with ``-path`` for each slice.
+
+Each Liberty view is written in a session of its own, since with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. The driving cell is left out of the constraints because ``write_timing_model`` would count it into every arc. The timing views are boundary models, so the top's timing through them leaves out paths inside the slice.
+
+The written SDC calls none of sign-off's helper procedures. Each port budget is written as a plain delay with ``-reference_pin`` on the register whose clock arrival lies nearest the mean at both SS and FF. Sign-off chooses that register once per corner, so a budget read from the written SDC can differ from sign-off's by that register's distance from the mean, which was not measured. The constraints are written in OpenROAD from the DEF, because the router's timer passes the clock through a clock gate whose test enable is held at 1. In ``shift`` it chose a register behind such a gate, and in sta, which passes no edge through that gate, the budgets that counted from it were untimed (729 endpoints more than with the committed constraints).
+
+``make views`` reads every written SDC back in a plain sta session with the netlist and the Liberty of the kit, the RAMs and the slice, at SS and FF. A warning or error while reading, a call to sign-off's helpers, or a different number of unconstrained endpoints than the committed constraints give fails the target. ``make views-cases`` shows each of these failures on a broken input. In ``shift`` sta also leaves the registers behind clock gates unconstrained (10,713 endpoints in the slice, 11,126 at the top), as with the committed constraints, because of the same clock-gate behaviour. Sign-off times them.
+
+A missing activity folder or IR report fails the target with a message naming it. The target then checks that every view exists and is not empty, and lists all files with their SHA-256 in ``MANIFEST``. ``make -k views`` reports every missing item at once.
+
+The following are estimates:
+
+* every arc of the slice's Liberty and every top path through an SRAM, since the macros have typical-only timing, read at every corner with a 10% derate,
+* the port budgets of the written SDC, to within the reference register's distance from the mean arrival,
+* the IR report, which rests on estimated macro power.
+
+What was run (``make -k views`` on the previous routed layouts and sign-off runs):
+
+* The slice's views were all built. Its SDC of each mode read back clean at SS and FF (3,788 commands, with 0 unconstrained endpoints in ``func`` and 10,713 in ``shift``, as with the committed constraints).
+* The top stopped at its first step, because its ``final.def`` and ``final.gds`` have changed since its last sign-off run (verdict FAIL). Its views are not built. Its SDC was also written from the current layout with the previous run's parasitics, outside the target, and read back clean at SS and FF (17,159 commands, with 2 and 11,126 unconstrained endpoints in ``func`` and ``shift``, as with the committed constraints).
+* The activity was copied. The IR report is missing, so the target failed.
 
 Pins
 ----
