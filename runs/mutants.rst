@@ -20,7 +20,51 @@ The slice's mutant draw (``signoff run signoff/mgb_slice.toml --only mutants``) 
      - caught by ``latency``: ``copy_ready`` low on every port while a header goes through. The first copy came after 39 edges against the 10 that the specification gives.
    * - slice 16
      - a constant bit inverted in the node row word select of ``slice_config``
-     - survives. The mutant turns the word offset into a negative index. The bench's simulator keeps only the low seven bits of that index and returns the right word, while a four-state simulator returns X, and there ``table_update`` fails with reads of ``xxxxxxxx``. The bench already reads every word of node rows whose words differ.
+     - survives, and no assertion can catch it. The mutant turns the word offset into a negative index. The bench's simulator keeps only the low seven bits of that index and returns the right word, while a four-state simulator returns X, and there ``table_update`` fails with reads of ``xxxxxxxx``. The bench already reads every word of node rows whose words differ. See the note on this mutant below.
    * - slice 99
      - ``u_buffer.fits_two`` stuck at 0
-     - survives. The term counts only where the places wanted reach ``PLACES + 2``, which the flag rule never allows after reset: an arrival needs the flag to have been high two cycles earlier. A probe over 21 traffic runs never saw more than ``PLACES + 1``, and a copy of the RTL with the term at 0 passes every run. The slice's draw cannot prove it because its broadcast inputs are free there. The term is redundant and is kept as written.
+     - survives. The term counts only where the places wanted reach ``PLACES + 2``, which the flag rule never allows after reset: an arrival needs the flag to have been high two cycles earlier. The assertion ``wanted_in_reach`` in ``slice_buffer`` now holds every run to ``wanted <= PLACES + 1``. The slice's draw cannot prove it because its broadcast inputs are free there, and it runs without assertions. The term is redundant and is kept as written.
+
+Assertions and the draw
+-----------------------
+
+The draw simulates the slice as Yosys reads it, and Yosys drops the assertions, so no assertion kills a drawn mutant. An assertion can only turn a survivor's argument into a check that every run makes.
+
+For mutant 99, ``wanted_in_reach`` was added beside the buffer's other checks, armed by ``reset_cycles`` like them. It holds in all 12 runs. With its bound lowered to ``PLACES`` in a copy, 10 of the 12 runs fail, so ``PLACES + 1`` is reached and the bound is exact::
+
+   [44744000] %Error: slice_buffer.sv:160: Assertion failed in hollow_mgb_tb.dut.u_slice0.u_buffer.wanted_in_reach: 'assert' failed.
+
+For mutant 16, we applied the mutant by hand in a copy (bit 7 of the 8-bit signed offset set, as Yosys has it) and ran ``signoff run signoff/mgb_slice.toml --only lock,design,bench -j 4`` there. Two forms of a range check on the offset were tried:
+
+* With the offset recomputed beside the select (``32*word[1:0] <= 96`` when a node row is read), all 12 runs pass. The check cannot see the select's own index, and the mutant returns the same words as the RTL.
+* With the select reading a named signed offset, ``node_word_in_range`` fails in ``table_traffic``, ``table_update``, ``reset_traffic`` and ``reset_handshake``::
+
+   [27564000] %Error: slice_config.sv:238: Assertion failed in hollow_mgb_tb.dut.u_slice6.u_config.node_word_in_range: 'assert' failed.
+
+The second form changes a line of the frozen RTL, and it still would not kill the mutant in the draw, so neither form was kept. Mutant 16 stays a survivor, with the reason above.
+
+The draws after the change, from ``signoff run signoff/mgb_slice.toml --only lock,design,bench,coverage,mutants -j 4`` and the same for ``signoff/hollow_mgb.toml``, are the same mutants with the same verdicts as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice
+     - top
+   * - bench
+     - 15 of 15
+     - 16 of 16
+   * - all mutants caught
+     - 29 of 30 (survivor 16)
+     - 30 of 30
+   * - control mutants caught
+     - 19 of 20 (survivor 99)
+     - 20 of 20
+   * - line coverage
+     - 336 of 337
+     - 640 of 643
+   * - branch coverage
+     - 153 of 154
+     - 286 of 288
+
+Synthesis ignores the assertions. The slice's netlist synthesized with the change is byte-identical to the one from the frozen RTL.

@@ -152,4 +152,13 @@ module slice_buffer
     end
   end
 
+  // PLACES WANTED
+  // The flag rule keeps wanted below PLACES + 2 after reset, so fits_two never decides
+  // space_next. The term is kept as written.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && reset_cycles == 2'd3) begin
+      wanted_in_reach: assert (wanted <= 4'(PLACES + 1));
+    end
+  end
+
 endmodule
