@@ -113,25 +113,62 @@ Top
 
 The lookup stages (ingress output, GID map, key read and compare) hold together on one stall signal, through one clock gate per stage. The stall is raised while any ``slice_space`` is low, during a key or MLID access hold and while a chain head access is outstanding. The launch register is not held. It delivers to the landing registers at each edge (``bcast_valid`` low when it did not load), and the stall only stops it from loading. The eight flags are used as they leave the slices' flops, with shallow logic behind them, because a register on them would change the counting below.
 
-``in_ready`` comes from a flop in ``mgb_ingress`` whose next state folds in ``CTRL.ENABLE`` and the skid occupancy. It is gated only by the synchronized core reset, so the parser sees the whole 375 ps output budget. With two skid entries the ingress takes one header per cycle while the lookup is not stalled.
+``in_ready`` comes from a flop in ``mgb_ingress`` whose next state folds in ``CTRL.ENABLE`` and the skid occupancy. It is gated only by the synchronized core reset, so the parser sees the whole 375 ps output budget. The ingress holds two entries, its output register and a skid entry. A header that arrives while the lookup is stalled goes to the skid entry, and ``in_ready`` is low in every cycle in which the skid entry is full. The skid entry empties at the first edge at which the lookup moves. With two entries the ingress takes one header per cycle while the lookup is not stalled.
+
+``in_ready`` is low in a cycle only for these reasons:
+
+* The core is in reset.
+* ``CTRL.ENABLE`` is 0. While a write to ``CTRL`` is in progress on the register port, either value may apply.
+* A drain marker is inserted. This costs one cycle per ``DRAIN`` write, while the write is in progress.
+* The skid entry is full because the lookup was stalled in the previous cycle, by one of:
+
+  * a key, MLID or chain head access (see Table access and drain),
+  * a slice without buffer space, as defined below.
+
+No other cause may hold ``in_ready`` low.
 
 Slice space
 ~~~~~~~~~~~
 
-The landing register, the head stage and the ``HDR_BUF_DEPTH`` buffer entries are the slice's places, four in all. ``slice_space`` is a flop. In each cycle the slice works out how many places will be free after the coming edge. It counts as held:
+The landing register, the head stage and the ``HDR_BUF_DEPTH`` = 3 buffer entries are the slice's places, five in all. A header or marker holds a place from the edge that loads it into the landing register until the edge at which the walk takes it or the head stage drops it. The walk and the stages behind it hold no place.
+
+``slice_space`` is a flop. In each cycle the slice works out how many places will be held after the coming edge. It counts:
 
 * the headers and markers in its places, less the departures already known for that edge (the walk taking a header at a chain end, the head stage dropping an empty group),
 * an arrival at that edge if the flag was high in the previous cycle, because the launch register can hold a header only then. This keeps the long spine wire out of the flag logic.
 
 The flag is set for the next cycle when at least 2 places are free while the flag is high, and at least 1 while it is low. While the flag is high, one header may be in the launch register and the top may load one more before it sees the flag fall. While it is low, the launch register is empty.
 
-The sizing rule follows from this:
+A slice has buffer space in cycle ``c`` exactly when ``slice_space`` is high in ``c``. Written with the places seen in cycle ``c``, which already reflect the edge that began it, the flag is decided as follows:
+
+* ``held(c)`` = places occupied in ``c``, less 1 if a header or marker arrived at the edge that began ``c``, plus 1 if the flag was high in ``c - 2`` (the arrival that the count allowed for),
+* ``slice_space`` is high in ``c`` exactly when ``held(c) + in_flight(c) + 1 <= 5``, where ``in_flight(c)`` is 1 if the flag was high in ``c - 1`` (a header may be in the launch register) and the final 1 is the next header that the top may load.
+
+A slice with the flag low in ``c`` has no place for the next header by this count. A flag that is low while the count leaves a place free breaks the rule. The testbench counts the places from the port transfers and checks, in every cycle in which ``in_ready`` is low, that one of the reasons above holds.
+
+The sizing rule follows from the count:
 
    landing + head stage + ``HDR_BUF_DEPTH`` >= 2 + R + 1
 
-Here 2 counts the places taken after each edge at line rate (the arrival in the landing register and the header in the head stage), and R + 1 counts the headers that can be on their way when the flag falls, one per register in the flag loop (R) plus the one in the launch register. The flag flop is the only loop register, so 1 + 1 + 2 = 4 meets 2 + 1 + 1 = 4 with no spare place. The RTL asserts in each slice that no place overflows.
+Here 2 counts the places taken after each edge at line rate (the arrival in the landing register and the header in the head stage), and R + 1 counts the headers that can be on their way when the flag falls, one per register in the flag loop (R) plus the one in the launch register. The flag flop is the only loop register, so 1 + 1 + 3 = 5 meets 2 + 1 + 1 = 4 with one spare place. The RTL asserts in each slice that no place overflows.
 
-If the flag path fails timing across the die, the fallback is one register on the flag together with ``HDR_BUF_DEPTH`` = 3, never one without the other (Design review, DR-5). The third entry costs about 560 flops per slice (estimate) and takes the slice past the capacity of its scan chains (see Scan).
+At line rate the walk takes one header per edge, so the count is 2 + b, where b is the number of headers waiting in the buffer. The flag stays high while b is at most 1, which is what the spare place buys. A group with two members on a port leaves one header waiting in that slice until the ingress pauses.
+
+If the flag path fails timing across the die, the fallback is one register on the flag (Design review, DR-5). With R = 2 the rule needs 2 + 2 + 1 = 5 places, which the three buffer entries give with no spare place.
+
+Ingress rate with rotating two-member groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the testbench run ``mixed``, eight groups follow each other in turn. Group ``g`` has two members on slice ``g`` and one on each other slice, so every header is a two-member group for exactly one slice, and each slice gets one every 8 headers. A slice needs 9 walk cycles for 8 headers, which bounds the ingress rate at 8/9 = 88.9%.
+
+The count gives a lower rate, with a period of 17 cycles:
+
+* A period starts with every buffer empty. The first two-member group of a slice leaves b = 1 there. The second, 8 headers later, finds one header waiting, so its slice's count reaches 2 + 2 = 4 and the flag falls.
+* That group spends one cycle each in the launch register, the landing register, the head stage and the buffer. The count made in its first walk cycle sets the flag low for the next cycle, the sixth, in which the lookup stalls. The launch register holds a new header in each of those six cycles, so the top launches 8 + 6 = 14 headers in a row.
+* The next two headers are the second two-member groups of the next two slices. They are already past the launch register, and those slices count them before the gap in arrivals reaches their landing registers, so their flags fall in the next two cycles. The lookup stalls for 3 cycles. The fourth slice counts after the gap and keeps its flag high.
+* No header lands for the next 3 cycles, so every slice empties its buffer and the next period starts from the same state.
+
+The ingress rate is therefore 14 / 17 = 82.4%. Run ``mixed`` (seed 1) shows exactly this period after the first stall, and its figure of 82.24% is measured over headers 40 to 679 of the rotation, 639 intervals in 777 cycles, a window that does not hold a whole number of periods. The shortfall against the bound comes from the count, which does not foresee the departures after the coming edge. In the cycle in which the first flag falls, its slice holds 4 places and its walk takes a header at each of the next two edges, so the header that the stall holds back would have found a place.
 
 Table access and drain
 ----------------------
