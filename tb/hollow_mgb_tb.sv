@@ -190,6 +190,34 @@ module hollow_mgb_tb;
   bit enable_low;
   bit enable_pending;
 
+  // Ingress flow control
+  mgb_flow flow;
+  flow_entry arrived;
+  bit flow_active;                              // the count is in step with the block
+  bit ctrl_writing;
+  bit traffic_access;                           // a table access or drain write on the register port
+  int access_quiet;
+  int transfer_quiet;
+  bit flow_blocked [PORTS];
+  int ready_low_cycles;
+  int ready_low_enable;
+  int ready_low_access;
+  int ready_low_space;
+  int ready_low_unexplained;
+  int blocked_cycles [PORTS];
+  int flow_cycles;
+  int flow_stalls;
+  int flow_resumes;
+  int flow_firings;
+  longint history_cycle [8];
+  bit history_ready [8];
+  bit history_taken [8];
+  bit history_launch [8];
+  string history_places [8][PORTS];
+  bit history_space [8][PORTS];
+  int history_held [8][PORTS];
+  int history_count;
+
   // Copy port statistics
   longint first_copy [PORTS];
   longint last_copy [PORTS];
@@ -276,6 +304,15 @@ module hollow_mgb_tb;
     for (int k = 0; k < PORTS; k++)
       for (int i = 0; i < model.predicted[k].size(); i++)
         expected[k].push_back(model.predicted[k][i]);
+    arrived = new();
+    arrived.hit = model.last_hit;
+    if (model.last_hit)
+      for (int k = 0; k < PORTS; k++) begin
+        bit steps [$];
+        arrived.empty[k] = !model.head_valid(k, model.last_group);
+        model.chain_steps(k, model.last_group, steps);
+        arrived.steps[k] = steps;
+      end
     if (log_ingress)
       ingress_log.push_back(cycle);
     taken_headers++;
@@ -351,6 +388,123 @@ module hollow_mgb_tb;
     previous_meta[k] = copy_meta[k];
   endfunction
 
+  // INGRESS FLOW CONTROL CHECK
+  // in_ready may be low only for a reason that the specification states. A slice without
+  // space is judged from the places counted here. Register accesses that hold the lookup or
+  // the walk, and drain markers, are not timed by the bench, so the count stops at such an
+  // access and starts again from an empty block.
+  function automatic void record_flow();
+    int slot;
+    slot = history_count % 8;
+    history_cycle[slot] = cycle;
+    history_ready[slot] = (in_ready === 1'b1);
+    history_taken[slot] = (arrived != null);
+    history_launch[slot] = (flow.launch != null);
+    for (int k = 0; k < PORTS; k++) begin
+      history_places[slot][k] = flow.places_text(k);
+      history_space[slot][k] = flow.space[k];
+      history_held[slot][k] = flow.held[k];
+    end
+    history_count++;
+  endfunction
+
+  function automatic void report_flow(string message);
+    string text;
+    flow_firings++;
+    $error("ingress flow control: cycle %0d (%0t): %s", cycle, $realtime, message);
+    $display("  cycle   in_ready taken launch  slice places (landing/head/buffer), space flag, held");
+    for (int i = (history_count > 6 ? history_count - 6 : 0); i < history_count; i++) begin
+      int slot;
+      slot = i % 8;
+      text = $sformatf("  %0d %0b %0b %0b ", history_cycle[slot], history_ready[slot], history_taken[slot],
+                       history_launch[slot]);
+      for (int k = 0; k < PORTS; k++)
+        text = {text, $sformatf(" %0d:%s %0b %0d", k, history_places[slot][k], history_space[slot][k],
+                                history_held[slot][k])};
+      $display("%s", text);
+    end
+  endfunction
+
+  function automatic void check_flow();
+    bit ready [PORTS];
+    bit in_reset;
+    int firings_before;
+    firings_before = flow_firings;
+    in_reset = core_asserted || core_seen != 2'b11;
+    if (in_reset)
+      flow_active = 0;
+    if (traffic_access) begin
+      flow_active = 0;
+      access_quiet = 0;
+    end else begin
+      access_quiet++;
+    end
+
+    if (flow_active)
+      record_flow();
+
+    // Stated reasons
+    if (in_ready !== 1'b1) begin
+      ready_low_cycles++;
+      if (in_reset || enable_low || ctrl_writing) begin
+        ready_low_enable++;
+      end else if (!flow_active) begin
+        ready_low_access++;
+      end else if (flow.skid != null) begin
+        ready_low_space++;
+      end else begin
+        string text;
+        ready_low_unexplained++;
+        text = "";
+        for (int k = 0; k < PORTS; k++)
+          text = {text, $sformatf(" %0d:%s flag %0b", k, flow.places_text(k), flow.space[k])};
+        report_flow($sformatf("in_ready low with no stated reason, ingress skid empty, launch %0b, slices%s",
+                              flow.launch != null, text));
+      end
+    end
+
+    // Count one edge
+    if (flow_active) begin
+      if (in_ready === 1'b1 && flow.skid != null)
+        report_flow("in_ready high while the counted ingress skid entry is full");
+      for (int k = 0; k < PORTS; k++) begin
+        ready[k] = copy_ready[k];
+        if ((copy_valid[k] === 1'b1) != flow.copy_valid[k])
+          report_flow($sformatf("copy%0d_valid %0b where the count gives %0b", k, copy_valid[k] === 1'b1,
+                                flow.copy_valid[k]));
+      end
+      flow_cycles++;
+      flow_stalls += int'(!flow.all_space());
+      for (int k = 0; k < PORTS; k++)
+        blocked_cycles[k] += int'(!flow.space[k]);
+      flow.step(arrived, ready);
+      if (flow.problem != "") begin
+        report_flow(flow.problem);
+        flow.problem = "";
+      end
+      // Once out of step every cycle reports, so the count stops after each 50 reports
+      // and starts again at the next empty block.
+      if (flow_firings / 50 != firings_before / 50)
+        flow_active = 0;
+    end
+
+    // Start again from an empty block
+    transfer_quiet = (arrived != null) ? 0 : transfer_quiet + 1;
+    arrived = null;
+    if (!flow_active && !in_reset && core_checking && access_quiet > 32 && transfer_quiet > 24
+        && outstanding_copies() == 0) begin
+      bit quiet;
+      quiet = 1;
+      for (int k = 0; k < PORTS; k++)
+        quiet &= (copy_valid[k] === 1'b0);
+      if (quiet) begin
+        flow.clear();
+        flow_active = 1;
+        flow_resumes++;
+      end
+    end
+  endfunction
+
   // CORE MONITOR
   always @(posedge core_clk) begin
     if (reg_req === 1'b1 || reg_ack === 1'b1)
@@ -370,6 +524,7 @@ module hollow_mgb_tb;
         take_ingress();
       for (int k = 0; k < PORTS; k++)
         check_port(k);
+      check_flow();
     end
 
     core_seen = {core_seen[0], core_rst_n};
@@ -598,6 +753,16 @@ module hollow_mgb_tb;
   logic [31:0] host_data;
   access_result_t host_result;
 
+  // Table RAMs hold the lookup or the walk, and a drain write inserts a marker. Unnamed
+  // addresses among the tables are taken as table accesses too.
+  function automatic bit holds_traffic(bit write, bit [15:0] address);
+    if (address == ADDRESS_DRAIN)
+      return write;
+    if (address >= SLICE_BASE)
+      return address[11:0] < SLICE_COPIES;
+    return address >= KEY_A_BASE;
+  endfunction
+
   task automatic serve(host_request_t request);
     logic [31:0] data;
     bit [31:0] want;
@@ -608,7 +773,11 @@ module hollow_mgb_tb;
       enable_pending = 1;
       enable_low = 0;
     end
+    ctrl_writing = write && request.address == ADDRESS_CTRL;
+    traffic_access = holds_traffic(write, request.address);
     register_access(write, request.address, request.data, data, result);
+    ctrl_writing = 0;
+    traffic_access = 0;
     host_data = data;
     host_result = result;
     case (request.kind)
@@ -2318,6 +2487,23 @@ module hollow_mgb_tb;
     taken_headers = 0;
     enable_low = 1;
     enable_pending = 0;
+    flow = new();
+    arrived = null;
+    flow_active = 0;
+    ctrl_writing = 0;
+    traffic_access = 0;
+    access_quiet = 0;
+    transfer_quiet = 0;
+    ready_low_cycles = 0;
+    ready_low_enable = 0;
+    ready_low_access = 0;
+    ready_low_space = 0;
+    ready_low_unexplained = 0;
+    flow_cycles = 0;
+    flow_stalls = 0;
+    flow_resumes = 0;
+    flow_firings = 0;
+    history_count = 0;
     total_copies = 0;
     measure_latency = 0;
     latency_max = 0;
@@ -2347,6 +2533,7 @@ module hollow_mgb_tb;
       ready_state[k] = 1;
       ready_period[k] = 1;
       latency_serial[k] = -1;
+      blocked_cycles[k] = 0;
       previous_valid[k] = 0;
       previous_ready[k] = 0;
       previous_header[k] = '0;
@@ -2379,6 +2566,20 @@ module hollow_mgb_tb;
 
     if (outstanding_copies() != 0)
       fail($sformatf("%0d copies never arrived", outstanding_copies()));
+    begin
+      string text;
+      text = "";
+      for (int k = 0; k < PORTS; k++)
+        text = {text, $sformatf(" %0d", blocked_cycles[k])};
+      $display("flow control: in_ready low in %0d cycles: %0d enable or reset, %0d slice space, %0d table access or drain, %0d with no stated reason",
+               ready_low_cycles, ready_low_enable, ready_low_space, ready_low_access, ready_low_unexplained);
+      $display("flow control: counted over %0d cycles from %0d empty starts, lookup stalled in %0d, slices without space:%s",
+               flow_cycles, flow_resumes, flow_stalls, text);
+      if (flow_resumes == 0)
+        fail("flow control was never counted");
+      if (flow_firings != 0)
+        fail($sformatf("flow control check fired %0d times", flow_firings));
+    end
     $display("run %s: %0d headers, %0d copies, %0d register accesses, %0d core and %0d register resets, %0d cycles",
              test_name, taken_headers, total_copies, register_accesses, core_resets, reg_resets, cycle);
     if (errors == 0)

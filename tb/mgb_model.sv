@@ -695,6 +695,31 @@ package mgb_model;
       end
     endfunction
 
+    // Walk cycles of the chain on one port, each marked when it issues a copy. A node with
+    // two members takes two cycles, and a node with none takes one.
+    function void chain_steps(int port, bit [9:0] group, ref bit steps [$]);
+      bit [15:0] entry;
+      int current;
+      bit [127:0] row;
+      steps.delete();
+      entry = head[port][group[9:2]][16 * group[1:0] +: 16];
+      if (!entry[15])
+        return;
+      current = int'(entry[7:0]);
+      for (int visited = 0; visited < NODES; visited++) begin
+        row = node[port][current];
+        if (row[63] && row[127]) begin
+          steps.push_back(1);
+          steps.push_back(1);
+        end else begin
+          steps.push_back(row[63] || row[127]);
+        end
+        if (row[56])
+          break;
+        current = int'(row[55:48]);
+      end
+    endfunction
+
     function bit head_valid(int port, bit [9:0] group);
       return head[port][group[9:2]][16 * group[1:0] + 15];
     endfunction
@@ -736,6 +761,211 @@ package mgb_model;
 
     function void count_copy(int port);
       slice_copies[port]++;
+    endfunction
+
+  endclass
+
+  // INGRESS FLOW CONTROL
+  // The block's places and space flags, counted from the port transfers alone, since the
+  // bench may not look inside the block. The stages move as the pipeline and the slice
+  // description give them.
+  localparam int HEADER_BUFFER_ENTRIES = 3;
+  localparam int SLICE_PLACES = HEADER_BUFFER_ENTRIES + 2;   // with the landing register and head stage
+
+  class flow_entry;
+    bit hit;
+    bit empty [PORTS];                          // no member on the port
+    bit steps [PORTS][$];                       // walk cycles, marked where a copy issues
+  endclass
+
+  class mgb_flow;
+
+    // Lookup
+    flow_entry skid;
+    flow_entry ingress;
+    flow_entry gid;
+    flow_entry key;
+    flow_entry compare;
+    flow_entry launch;
+    bit advance;
+
+    // Slices
+    bit space [PORTS];
+    bit space_before [PORTS];
+    int held [PORTS];
+    flow_entry landing [PORTS];
+    flow_entry head [PORTS];
+    flow_entry buffer [PORTS][$];
+    flow_entry walk [PORTS];
+    bit walk_steps [PORTS][$];
+    bit template_valid [PORTS];
+    bit rewrite_valid [PORTS];
+    bit copy_valid [PORTS];
+    bit copy_skid [PORTS];
+
+    string problem;
+
+    function new();
+      clear();
+    endfunction
+
+    // An empty block whose flags have been high for two cycles
+    function void clear();
+      skid = null;
+      ingress = null;
+      gid = null;
+      key = null;
+      compare = null;
+      launch = null;
+      advance = 1;
+      for (int k = 0; k < PORTS; k++) begin
+        space[k] = 1;
+        space_before[k] = 1;
+        held[k] = 0;
+        landing[k] = null;
+        head[k] = null;
+        buffer[k].delete();
+        walk[k] = null;
+        walk_steps[k].delete();
+        template_valid[k] = 0;
+        rewrite_valid[k] = 0;
+        copy_valid[k] = 0;
+        copy_skid[k] = 0;
+      end
+      problem = "";
+    endfunction
+
+    function int occupied(int k);
+      return int'(landing[k] != null) + int'(head[k] != null) + buffer[k].size();
+    endfunction
+
+    function bit all_space();
+      for (int k = 0; k < PORTS; k++)
+        if (!space[k])
+          return 0;
+      return 1;
+    endfunction
+
+    function string places_text(int k);
+      return $sformatf("%0d/%0d/%0d", landing[k] != null, head[k] != null, buffer[k].size());
+    endfunction
+
+    function void note(string text);
+      if (problem == "")
+        problem = text;
+    endfunction
+
+    // One edge, with the header taken in the cycle before it (or null) and copy_ready
+    function void step(flow_entry arriving, bit ready [PORTS]);
+      flow_entry launched;
+      advance = all_space();
+      launched = launch;
+      for (int k = 0; k < PORTS; k++)
+        step_slice(k, launched, ready[k]);
+
+      if (skid != null && arriving != null)
+        note("a header was taken while the ingress skid entry was full");
+      if (advance) begin
+        launch = null;
+        if (compare != null)
+          if (compare.hit)
+            launch = compare;
+        compare = key;
+        key = gid;
+        gid = ingress;
+        ingress = (skid != null) ? skid : arriving;
+        skid = null;
+      end else begin
+        launch = null;
+        if (skid == null)
+          skid = arriving;
+      end
+    endfunction
+
+    function void step_slice(int k, flow_entry launched, bit ready);
+      bit walk_enable;
+      bit walking;
+      bit chain_end;
+      bit issue;
+      bit walk_load;
+      bit forward;
+      bit drop;
+      bit pop;
+      bit bypass;
+      bit push;
+      bit head_ready;
+      bit incoming;
+      bit out_take;
+      bit space_next;
+      flow_entry taken;
+
+      // Transfers
+      walk_enable = !copy_skid[k];
+      walking = walk[k] != null;
+      chain_end = walking && walk_steps[k].size() == 1;
+      issue = 0;
+      if (walking && walk_steps[k].size() != 0)
+        issue = walk_steps[k][0];
+      walk_load = walk_enable && (!walking || chain_end);
+      // Some simulators evaluate both sides of &&, so the handle is tested first
+      forward = 0;
+      drop = 0;
+      if (head[k] != null) begin
+        forward = !head[k].empty[k];
+        drop = head[k].empty[k];
+      end
+      pop = walk_load && buffer[k].size() != 0;
+      bypass = walk_load && buffer[k].size() == 0 && forward;
+      push = forward && !bypass && (buffer[k].size() < HEADER_BUFFER_ENTRIES || pop);
+      head_ready = head[k] == null || drop || bypass || push;
+
+      // Space flag
+      held[k] = occupied(k) + int'(space_before[k]) - int'(drop) - int'(pop) - int'(bypass);
+      space_next = space[k] ? held[k] <= SLICE_PLACES - 2 : held[k] <= SLICE_PLACES - 1;
+      space_before[k] = space[k];
+      space[k] = space_next;
+
+      // Output register and its skid entry
+      incoming = walk_enable && rewrite_valid[k];
+      out_take = !copy_valid[k] || ready;
+      if (out_take) begin
+        copy_valid[k] = copy_skid[k] || incoming;
+        copy_skid[k] = 0;
+      end else if (incoming) begin
+        if (copy_skid[k])
+          note($sformatf("slice %0d: a copy arrived at a full output skid entry", k));
+        copy_skid[k] = 1;
+      end
+      if (walk_enable) begin
+        rewrite_valid[k] = template_valid[k];
+        template_valid[k] = issue;
+      end
+
+      // Walk
+      if (walk_enable) begin
+        if (walk_load) begin
+          taken = pop ? buffer[k][0] : (bypass ? head[k] : null);
+          walk[k] = taken;
+          if (taken != null)
+            walk_steps[k] = taken.steps[k];
+          else
+            walk_steps[k].delete();
+        end else begin
+          void'(walk_steps[k].pop_front());
+        end
+      end
+
+      // Buffer, head stage and landing register
+      if (pop)
+        void'(buffer[k].pop_front());
+      if (push)
+        buffer[k].push_back(head[k]);
+      if (head_ready)
+        head[k] = landing[k];
+      if (landing[k] == null || head_ready)
+        landing[k] = launched;
+      else if (launched != null)
+        note($sformatf("slice %0d: a header arrived at a full landing register", k));
     endfunction
 
   endclass
