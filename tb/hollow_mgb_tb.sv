@@ -1391,7 +1391,7 @@ module hollow_mgb_tb;
     real lowest;
     longint start_cycle;
     realtime start_time;
-    tables.make_templates(2);
+    tables.make_templates(16);
     for (int s = 0; s < 4; s++)
       sets[s] = tables.next_set();
     for (int g = 0; g < 8; g++)
@@ -1403,9 +1403,9 @@ module hollow_mgb_tb;
         member_t first;
         member_t second;
         first = tables.new_member(k);
-        first.template_index = 6'(tables.template_index[0]);
+        first.template_index = 6'(tables.template_index[2 * i]);
         second = tables.new_member(k);
-        second.template_index = 6'(tables.template_index[1]);
+        second.template_index = 6'(tables.template_index[2 * i + 1]);
         tables.set_node(k, chain[k][i], first, second, (i < 7) ? chain[k][i + 1] : 0, i == 7);
       end
       for (int g = 0; g < 8; g++)
