@@ -18,13 +18,14 @@ TOP_RAMS := fakeram7_256x256 fakeram_256x64
 
 # SYNTHESIS
 # The top is built with the slice as a black box, whose ports come from the
-# slice's RTL.
-build/mgb_slice/synth.v: $(SLICE_RTL) constraints/mgb_slice.func.sdc tools/synth.tcl
+# slice's RTL. Each level is synthesized again when the content of its RTL,
+# constraints or script changes (content stamps, in the layout include).
+build/mgb_slice/synth.v: build/mgb_slice/stamps/synth
 	mkdir -p $(@D)
 	LEVEL=mgb_slice OUT=$(@D) RAMS="$(SLICE_RAMS)" $(SYNTH) $(SLICE_RTL) 2>&1 | tee $(@D)/synth.log
 	python3 scripts/cell_mix.py --flops-only-with-twin $@ | tee $(@D)/synth.mix
 
-build/hollow_mgb/synth.v: $(TOP_RTL) constraints/hollow_mgb.func.sdc tools/synth.tcl
+build/hollow_mgb/synth.v: build/hollow_mgb/stamps/synth
 	mkdir -p $(@D)
 	LEVEL=hollow_mgb OUT=$(@D) RAMS="$(TOP_RAMS)" $(SYNTH) $(TOP_RTL) 2>&1 | tee $(@D)/synth.log
 	python3 scripts/cell_mix.py --flops-only-with-twin $@ | tee $(@D)/synth.mix
@@ -35,7 +36,11 @@ synth-top: build/hollow_mgb/synth.v
 
 # LAYOUT
 include flow/layout.mk
+$(eval $(call content_stamp,build/mgb_slice/stamps/synth,$(SLICE_RTL) constraints/mgb_slice.func.sdc tools/synth.tcl))
+$(eval $(call content_stamp,build/hollow_mgb/stamps/synth,$(TOP_RTL) constraints/hollow_mgb.func.sdc tools/synth.tcl))
 include scripts/checks.mk
+include scripts/activity.mk
+include flow/views.mk
 
 SLICE_PLACED_NETLIST := build/mgb_slice/6_placed.v
 SLICE_PLACED_DEF := build/mgb_slice/6_placed.def

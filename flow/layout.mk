@@ -45,49 +45,87 @@ endef
 ECO_SPEF_DIR_mgb_slice ?= build/signoff/mgb_slice/parasitics
 ECO_SPEF_DIR_hollow_mgb ?= build/signoff/hollow_mgb/parasitics
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates.
+# Its stamp holds the inputs' hashes and is rewritten only when one differs,
+# so a file that is remade or touched with the same content starts nothing.
+# Arguments: stamp, input files.
+define content_stamp
+$1: $2 FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $2 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+stage_scripts = flow/load.tcl flow/$1/setup.tcl $2
+
+define layout_inputs
+INPUTS_$1_1_floorplan := $$(NETLIST_$1) $$(FUNC_SDC_$1) $$(call stage_scripts,$1,flow/floorplan.tcl flow/$1/floorplan.tcl)
+INPUTS_$1_2_power := build/$1/1_floorplan.odb $$(call stage_scripts,$1,flow/power.tcl flow/$1/grid.tcl)
+INPUTS_$1_3_scan := build/$1/2_power.odb $$(call stage_scripts,$1,flow/scan_swap.tcl)
+INPUTS_$1_4_global := build/$1/3_scan.odb $$(call stage_scripts,$1,flow/global_place.tcl)
+INPUTS_$1_5_stitch := build/$1/4_global.odb $$(call stage_scripts,$1,flow/scan_stitch.tcl)
+INPUTS_$1_6_placed := build/$1/5_stitch.odb $$(call stage_scripts,$1,flow/detail_place.tcl)
+INPUTS_$1_7_clock := build/$1/6_placed.odb $$(call stage_scripts,$1,flow/clock_tree.tcl $$(wildcard flow/$1/trunk.tcl))
+INPUTS_$1_8_global_route := build/$1/7_clock.odb $$(call stage_scripts,$1,flow/global_route.tcl)
+INPUTS_$1_9_route := build/$1/8_global_route.odb $$(call stage_scripts,$1,flow/detail_route.tcl)
+INPUTS_$1_final := build/$1/9_route.odb $$(call stage_scripts,$1,flow/finish.tcl)
+INPUTS_$1_gds := build/$1/final.def flow/stream.py $$(filter build/%,$$(GDS_$1) $$(LEFS_$1))
+INPUTS_$1_eco := build/$1/final.odb $$(call stage_scripts,$1,flow/eco.tcl $$(wildcard eco/$1.tcl))
+INPUTS_$1_eco_gds := build/$1/eco/final.def flow/stream.py $$(filter build/%,$$(GDS_$1) $$(LEFS_$1))
+INPUTS_$1_check := build/$1/1_floorplan.odb build/$1/6_placed.odb flow/$1/setup.tcl scripts/check_floorplan.tcl
+endef
+
+LAYOUT_STAMPS := 1_floorplan 2_power 3_scan 4_global 5_stitch 6_placed 7_clock 8_global_route 9_route final gds eco eco_gds check
+
 define layout_rules
-build/$1/1_floorplan.odb: $$(NETLIST_$1) $$(FUNC_SDC_$1) flow/load.tcl flow/floorplan.tcl flow/$1/setup.tcl flow/$1/floorplan.tcl
+$$(foreach stamp,$$(LAYOUT_STAMPS),$$(eval $$(call content_stamp,build/$1/stamps/$$(stamp),$$(INPUTS_$1_$$(stamp)))))
+
+build/$1/1_floorplan.odb: build/$1/stamps/1_floorplan
 	$$(call layout_step,$1,flow/floorplan.tcl,1_floorplan)
 
-build/$1/2_power.odb: build/$1/1_floorplan.odb flow/power.tcl flow/$1/grid.tcl
+build/$1/2_power.odb: build/$1/stamps/2_power
 	$$(call layout_step,$1,flow/power.tcl,2_power)
 
-build/$1/3_scan.odb: build/$1/2_power.odb flow/scan_swap.tcl
+build/$1/3_scan.odb: build/$1/stamps/3_scan
 	$$(call layout_step,$1,flow/scan_swap.tcl,3_scan)
 
-build/$1/4_global.odb: build/$1/3_scan.odb flow/global_place.tcl
+build/$1/4_global.odb: build/$1/stamps/4_global
 	$$(call layout_step,$1,flow/global_place.tcl,4_global)
 
-build/$1/5_stitch.odb build/$1/scan_chains.csv &: build/$1/4_global.odb flow/scan_stitch.tcl
+build/$1/5_stitch.odb build/$1/scan_chains.csv &: build/$1/stamps/5_stitch
 	$$(call layout_step,$1,flow/scan_stitch.tcl,5_stitch)
 
-build/$1/6_placed.odb build/$1/6_placed.def build/$1/6_placed.v &: build/$1/5_stitch.odb flow/detail_place.tcl
+build/$1/6_placed.odb build/$1/6_placed.def build/$1/6_placed.v &: build/$1/stamps/6_placed
 	$$(call layout_step,$1,flow/detail_place.tcl,6_placed)
 
-build/$1/7_clock.odb: build/$1/6_placed.odb flow/clock_tree.tcl $$(wildcard flow/$1/trunk.tcl)
+build/$1/7_clock.odb: build/$1/stamps/7_clock
 	$$(call layout_step,$1,flow/clock_tree.tcl,7_clock)
 
-build/$1/8_global_route.odb: build/$1/7_clock.odb flow/global_route.tcl
+build/$1/8_global_route.odb: build/$1/stamps/8_global_route
 	$$(call layout_step,$1,flow/global_route.tcl,8_global_route)
 
-build/$1/9_route.odb build/$1/9_route.spef &: build/$1/8_global_route.odb flow/detail_route.tcl
+build/$1/9_route.odb build/$1/9_route.spef &: build/$1/stamps/9_route
 	$$(call layout_step,$1,flow/detail_route.tcl,9_route)
 
-build/$1/final.odb build/$1/final.def build/$1/final.v &: build/$1/9_route.odb flow/finish.tcl
+build/$1/final.odb build/$1/final.def build/$1/final.v &: build/$1/stamps/final
 	$$(call layout_step,$1,flow/finish.tcl,10_final)
 
-build/$1/final.gds: build/$1/final.def flow/stream.py
+build/$1/final.gds: build/$1/stamps/gds
 	$$(call stream_step,$1,build/$1/final.def,$$@)
 
 # A round of hand edits (eco/LEVEL.tcl, if there is one) and timing repair on
 # the routed database, with sign-off's parasitics where a run has left them.
-build/$1/eco/final.odb build/$1/eco/final.def build/$1/eco/final.v &: build/$1/final.odb flow/eco.tcl $$(wildcard eco/$1.tcl)
+build/$1/eco/final.odb build/$1/eco/final.def build/$1/eco/final.v &: build/$1/stamps/eco
 	$$(call layout_step,$1,flow/eco.tcl,eco,ECO_EDITS=eco/$1.tcl ECO_SPEF_DIR=$$(ECO_SPEF_DIR_$1))
 
-build/$1/eco/final.gds: build/$1/eco/final.def flow/stream.py
+build/$1/eco/final.gds: build/$1/stamps/eco_gds
 	$$(call stream_step,$1,build/$1/eco/final.def,$$@)
 
-build/$1/reports/check_floorplan.ok: build/$1/1_floorplan.odb build/$1/6_placed.odb scripts/check_floorplan.tcl
+build/$1/reports/check_floorplan.ok: build/$1/stamps/check
 	$$(call layout_step,$1,scripts/check_floorplan.tcl,check_floorplan_start,STAGE=1_floorplan)
 	$$(call layout_step,$1,scripts/check_floorplan.tcl,check_floorplan_placed,STAGE=6_placed)
 	@touch $$@
@@ -103,19 +141,23 @@ picture-$1: build/$1/final.def flow/picture.tcl
 	  > build/$1/reports/picture.log 2>&1 || { tail -20 build/$1/reports/picture.log; exit 1; }
 endef
 
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_inputs,$(level))))
+INPUTS_hollow_mgb_1_floorplan += $(SLICE_VIEWS)
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
-# The top places the slice by its abstract and merges its GDS.
-build/hollow_mgb/1_floorplan.odb: $(SLICE_VIEWS)
-build/hollow_mgb/final.gds: build/mgb_slice/final.gds
+# The top places the slice by its abstract and merges its GDS, both among
+# its stage inputs above.
 
 # SLICE ABSTRACT
 # Each corner's view is written in a session of its own, so no view takes
 # another corner's delays.
-build/mgb_slice/mgb_slice.lef build/mgb_slice/mgb_slice_slow.lib &: build/mgb_slice/final.odb build/mgb_slice/9_route.spef flow/abstract.tcl
+ABSTRACT_INPUTS := build/mgb_slice/final.odb build/mgb_slice/9_route.spef $(call stage_scripts,mgb_slice,flow/abstract.tcl)
+$(eval $(call content_stamp,build/mgb_slice/stamps/abstract,$(ABSTRACT_INPUTS)))
+
+build/mgb_slice/mgb_slice.lef build/mgb_slice/mgb_slice_slow.lib &: build/mgb_slice/stamps/abstract
 	$(call layout_step,mgb_slice,flow/abstract.tcl,abstract_slow,CORNER=slow)
 
-build/mgb_slice/mgb_slice_%.lib: build/mgb_slice/final.odb build/mgb_slice/9_route.spef flow/abstract.tcl
+build/mgb_slice/mgb_slice_%.lib: build/mgb_slice/stamps/abstract
 	$(call layout_step,mgb_slice,flow/abstract.tcl,abstract_$*,CORNER=$*)
 
 .PHONY: layout layout-check route
