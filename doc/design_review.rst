@@ -121,3 +121,48 @@ Found in layout
      - medium
      - The top's ``core_clk`` chains leave on the west edge beside the bay. The ``reg_clk`` chain and ``scan_en`` stay on the east edge beside the register interface.
      - the floorplan check (pin sides), placed and routed timing of the top
+
+Implementation review
+---------------------
+
+A review of the built design against the requirements and the plan found the faults below. Each has a test, an assertion or a run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I-1
+     - The core reset synchronizer's two flops were placed about 280 um apart (run top-11), with an inverter between them, so most of the resolution time was spent in wire. No placement constraint held any synchronizer together.
+     - high
+     - The floorplan finds each synchronizer by its first stage, gives that stage a flop with a true output so nothing but wire joins the stages, and places both side by side. The specification bounds the stages to 5 um apart.
+     - the floorplan check at the floorplan, after placement and on the routed layout, and its failing case with the stages 20 um apart (run record Synchronizer placement)
+   * - I-2
+     - Run ``mixed`` takes 82.2% of the headers with two-member groups rotating over the ports, against the 8/9 bound that the copy cycles set. The specification did not say what buffer space means with a registered flag.
+     - medium
+     - The specification defines buffer space by the flag's count and lists every reason for ``in_ready`` to be low. The check held in every run, so the RTL is unchanged, and the 82.2% is derived in the specification. The count allows only for departures known at the next edge, so a held-back header could in fact have found a place. That stays listed.
+     - a bench check in all twelve runs, seen to fail with ``slice_space`` forced low (run record Ingress flow control check)
+   * - I-3
+     - Slice mutants 16 (negative node word index) and 99 (``fits_two`` stuck at 0) survive the mutant draw.
+     - low
+     - Mutant 99's invariant is asserted in the RTL (``wanted_in_reach``) in every run. Mutant 16 cannot be caught in the bench's simulator without changing a frozen line, because sign-off draws mutants with the assertions removed and the simulator returns the right word. Both stay listed.
+     - run record Mutant survivors
+   * - I-4
+     - The specification disagreed with the design on the header buffer depth, the cell counts, the key RAM orientation, the insertion budget and the power grid.
+     - low
+     - The specification now gives the measured counts and names the run behind each figure, or marks it as an estimate.
+     - reading against the run records
+   * - I-5
+     - The slice's three RAMs draw 19.64 mW in the IR analysis against the 9 mW of the specification's estimate.
+     - low
+     - None needed. Sign-off adds the specification's figure to the Liberty power of each macro, so each RAM is counted twice and the IR figures are conservative.
+     - run record Power-virus IR drop (SRAM power)
+   * - I-6
+     - The top reached detailed routing with 10 to 31 global-route edges over the adjusted capacity.
+     - low
+     - Six attempts moved the overflow between the spine band's outer rows and the key RAMs' corners but did not remove it. Detailed routing finishes clean.
+     - run record Top global-route overflow, and the pending list
