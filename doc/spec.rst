@@ -233,6 +233,8 @@ Done and the core's request synchronizer are not cleared by the core reset. A sh
 
 Each crossing, in both directions, is bounded by one ``core_clk`` period and has no hold check. The clocks are not declared as asynchronous groups, because that would leave the crossings unbounded. The address and data flops can change at the same ``reg_clk`` edge as the request, and the engine reads them no earlier than two ``core_clk`` edges after the first synchronizer flop can see the request. A bound of one core period leaves a full cycle of margin.
 
+Every two-flop synchronizer in the block (the two reset synchronizers, the request synchronizer and the done synchronizer, four in all, all at the top) has its stages placed side by side in one row. The floorplan finds each synchronizer by its first stage, gives that stage a flop with a true output (``DFFHQx4``) so that no inverter stands between the stages, places both stages and holds them there, and keeps the joining net from repair. The first stages stay off the scan chains. The cell centres of the two stages must be at most 5 um apart, and the joining net must hold exactly the first stage's output and the second stage's ``D`` pin. The floorplan check measures both at the floorplan, after placement and on the routed layout. The reset and done synchronizers stand in the register port region at the east end, and the core reset synchronizer at the centre of the spine band, where its loads are.
+
 Resets
 ------
 
