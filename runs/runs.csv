@@ -24,3 +24,11 @@ ir-4,hollow_mgb,power and IR on the top-10 mesh,synthesis of 24-chain RTL,scan p
 top-11,hollow_mgb,routed,synthesis of 24-chain RTL,scan ports west and mesh 2 um from the port strips,539.136 x 259.200,,34.56,55.9,0.0,6.1,21,0,103618,46640,7.1,65,ir_drop.rst
 ir-5,mgb_slice,power and IR fed by the top-11 mesh,synthesis of 24-chain RTL,core margin and final grid,107.136 x 108.000,55.8,,,,,,,,,,,ir_drop.rst
 ir-6,hollow_mgb,power and IR on the top-11 mesh,synthesis of 24-chain RTL,scan ports west and mesh 2 um from the port strips,539.136 x 259.200,,34.56,,,,,,,,,,ir_drop.rst
+slice-9,mgb_slice,routed,synthesis of 24-chain RTL,core margin and final grid (eight layout threads),107.136 x 108.000,55.8,,19.5,0.0,8.8,0,0,7365,23211,0.5,,synchronizer_placement.rst
+top-12,hollow_mgb,routed,synthesis of 24-chain RTL,synchronizers placed together at the floorplan,539.136 x 259.200,,34.56,51.6,0.0,6.0,10,0,103623,48104,6.3,,synchronizer_placement.rst
+gr-1,hollow_mgb,global route,synthesis of 24-chain RTL,outer 2.16 um of the spine band kept free of cells,539.136 x 259.200,,34.56,46.0,0.0,10.4,12,,,47724,,,top_global_route.rst
+gr-2,hollow_mgb,global route,synthesis of 24-chain RTL,key compare column 3.456 um wider,542.592 x 259.200,,34.56,29.9,0.0,-6.3,29,,,46475,,,top_global_route.rst
+gr-3,hollow_mgb,global route,synthesis of 24-chain RTL,routability-driven global placement,539.136 x 259.200,,34.56,40.4,0.0,10.5,10,,,48104,,,top_global_route.rst
+gr-4,hollow_mgb,global route,synthesis of 24-chain RTL,outer 6.48 um of the spine band kept free of cells,539.136 x 259.200,,34.56,52.4,0.0,10.1,20,,,,,,top_global_route.rst
+gr-5,hollow_mgb,global route,synthesis of 24-chain RTL,outer 8.64 um of the spine band kept free of cells,539.136 x 259.200,,34.56,12.8,0.0,5.0,10,,,,,,top_global_route.rst
+gr-6,hollow_mgb,global route,synthesis of 24-chain RTL,outer 6.48 um kept free and compare column 3.456 um wider,542.592 x 259.200,,34.56,30.6,0.0,11.3,15,,,,,,top_global_route.rst
