@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reading, with concrete cases worked through it cycle by cycle and number by number. Each fault below has its failing case, the fix taken into the plan and the interface specification, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test`` argument. No requirement was eased.
+The plan was reviewed twice by reading, with concrete cases worked through it cycle by cycle and number by number. Each fault below keeps its failing case as it was found. The fix column gives what the built design does, and the last column the testbench run or layout run that covers it. Testbench runs are named by their ``+test`` argument. No requirement was eased.
 
 First review
 ------------
@@ -33,13 +33,13 @@ First review
    * - DR-4
      - With a spine register at the centre, the feed east and the broadcast back west share the west half of the band, about 1,350 wires against about 1,094 derated M4 and M6 tracks.
      - high
-     - One bus from the launch register at the bay's east side, tapped by every slice. The band is sized from a track count at no more than 75% of M4 and M6. The broadcast metadata is cut to the 24 bits that slices read. Slice scan pins are on the outer edge.
-     - top global route with no overflow in the spine, placed timing of the bus at SS
+     - One bus from the launch register at the bay's east side, tapped by every slice. The band is sized from a track count at no more than 75% of M4 and M6, which gives 34.56 um with the 882 wires on 70% of the tracks. The broadcast metadata is cut to the 24 bits that slices read. Slice scan pins are on the outer edge.
+     - routed top with no DRC violation (top-12). Its global route leaves 10 gcell edges over the derated capacity, all with free tracks (Implementation review, I-6).
    * - DR-5
      - After a two-member group a flag that counts "none leaving" falls for two cycles, the top loses a slot and the walk idles one cycle.
      - medium
-     - The flag counts the departure already known for the next edge. Places (landing, head stage and buffer) are at least 2 plus the registers in the flag loop. The fallback is a depth of 3 together with one flag register.
-     - ``mixed`` (headers per cycle against the N-cycles bound), overflow assertions in every slice buffer. With two-member groups rotating over the ports the run measures 82.2% against the 8/9 (88.9%) bound, which stays open.
+     - The flag counts the departure already known for the next edge. The places (landing, head stage and buffer) must number at least 2, plus one for each register in the flag loop and one for the launch register. The buffer is built with 3 entries and the flag flop is the only loop register, so the 5 places meet the 4 needed with one spare. The flag path closes in one cycle with no register added.
+     - routed timing of the flag path (top-12), ``mixed`` (headers per cycle against the N-cycles bound), overflow assertions in every slice buffer. With two-member groups rotating over the ports the run measures 82.2% against the 8/9 (88.9%) bound, which stays open.
    * - DR-6
      - A group with 200 members on one port cannot be counted in a 7-bit member count, so the walk emits 127 or 72 copies.
      - medium
@@ -58,13 +58,13 @@ First review
    * - DR-9
      - With the slice rows at the die edge, a buffer for ``copy1_header[255]`` can be neither placed nor reached, since the slice blocks M1 to M6 and M7 is vertical.
      - medium
-     - A strip about 5 um deep along the north and south edges. Die estimate 570 by 272 um.
-     - top placement with every port buffer placed legally, the floorplan check
+     - A strip 4.32 um deep along the north and south edges holds the copy port buffers and the pins. The die is 539.136 by 259.2 um.
+     - the floorplan check, and the routed top with every port buffer placed legally and no DRC violation (top-12)
    * - DR-10
      - ``core_clk`` on the west edge gives a 600 um path to slice 3's output registers.
      - medium, partly accepted
-     - Port budgets count from the mean register arrival. ``core_clk`` enters on the north edge at the slice 1-2 channel, with 300 ps insertion at SS.
-     - skew check (80 ps in a slice, 100 ps across), flat timing of the copy ports at SS
+     - Port budgets count from the mean register arrival, so insertion does not cost them. ``core_clk`` enters on the north edge at the slice 1-2 channel and a balanced trunk from the spine centre feeds the slices. The built tree has 348 to 378 ps of insertion at SS (top-9), over the plan's 300 ps, because the top's own registers span the die. No limit applies to insertion.
+     - skew check, 29.6 ps across the die and 20.8 ps in each slice at SS against 100 and 80 ps (top-9), flat timing of the copy ports at SS
 
 Second review
 -------------

@@ -1,9 +1,11 @@
 HOLLOW-MGB integration notes
 ============================
 
-HOLLOW-MGB is handed to chip integration as one hard block, ``hollow_mgb``, 539.136 by 259.2 um in ASAP7 (floorplan of top-4 to top-11). It contains eight placements of the hardened slice ``mgb_slice`` and 27 SRAM macros. Signals are routed up to M7 and M8 and M9 carry the supply mesh, so the chip routes no signal across the block. The parser sits on its west side, the edit engines of ports 0 to 3 on its north side and those of ports 4 to 7 on its south side, and the register host on its east side.
+HOLLOW-MGB is handed to chip integration as one hard block, ``hollow_mgb``, 539.136 by 259.2 um in ASAP7 (floorplan of top-4 to top-12). It contains eight placements of the hardened slice ``mgb_slice`` and 27 SRAM macros. Signals are routed up to M7 and M8 and M9 carry the supply mesh, so the chip routes no signal across the block. The parser sits on its west side, the edit engines of ports 0 to 3 on its north side and those of ports 4 to 7 on its south side, and the register host on its east side.
 
-The block is not signed off. The slice passed its whole sign-off run on slice-8. The top's whole run on top-10 failed only the check of the levels, which it made before the slice's run had ended. The top was then rebuilt with a denser bump mesh (top-11), and its whole run has not been repeated on that layout. Every figure below names the run that made it or is marked as an estimate, and each is given once.
+The block is not signed off. The slice passed its whole sign-off run on slice-8. The top's whole run on top-10 failed only the check of the levels, which it made before the slice's run had ended. The top was then rebuilt with a denser bump mesh (top-11) and with its synchronizers placed together (top-12), and its whole run has not been repeated on either layout. Every figure below names the run that made it or is marked as an estimate, and each is given once.
+
+``make views`` builds the hand-off views of both levels (see Hand-off views). The target fails at the top until the top has a passing sign-off run on its current layout, so the top's views are not built yet.
 
 Hand-off views
 --------------
@@ -99,7 +101,7 @@ Pins
      - 88
      - M4, M6
 
-Pins alternate between their two layers and lie in bus order along their edge. The west and east pins are spread over the whole edge between the port strips. Each copy port's pins, and its slice's scan pins, lie straight above or below its slice, over the 70 um from 1.1 um east of the slice's west edge. The pin counts and the positions below are those of top-11.
+Pins alternate between their two layers and lie in bus order along their edge. The west and east pins are spread over the whole edge between the port strips. Each copy port's pins, and its slice's scan pins, lie straight above or below its slice, over the 70 um from 1.1 um east of the slice's west edge. The pin counts and the positions below are those of top-12.
 
 .. list-table::
    :header-rows: 1
@@ -291,14 +293,14 @@ The block has 210 scan chains of at most 300 flops.
      - top
      - ``reg_clk``
      - east
-     - 85
+     - 84
    * - 193 to 209
      - top
      - ``core_clk``
      - west
-     - 243 to 244
+     - 243
 
-The chain lengths are those of slice-8 and top-11.
+The chain lengths are those of slice-8 and top-12.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +318,7 @@ The chain lengths are those of slice-8 and top-11.
      - 0
      - functional clock, timed as ``func``
 
-Both reset pins are held high during shift and capture. Synchronizer flops are not on the chains. The chains are stitched by location in the layout, so their order changes with each placement, and the chain lists come with the netlist.
+Both reset pins are held high during shift and capture. Both stages of each reset synchronizer and the first stage of the request and done synchronizers are not on the chains. The chains are stitched by location in the layout, so their order changes with each placement, and the chain lists come with the netlist.
 
 Timing abstracts
 ----------------
@@ -375,5 +377,6 @@ Known limits
 * Fields at byte 64 and beyond are not rewritten. With an Ethernet layout and a GRH, the DETH Q_Key lies there, and with VLAN tags also parts of the BTH. ICRC and FCS are recomputed downstream.
 * A key or MLID access costs the ingress two cycles, a chain head access stops launches for a few cycles, and a node or template access holds one slice for two cycles.
 * A register port reset can cut a request, which is then performed at most once with no acknowledge and loses its read data.
+* The top has no hand-off views until it passes a whole sign-off run on its current layout.
 * Two-member groups rotating over the ports reach 82.2% of the ingress rate against the bound of 8/9 (testbench run ``mixed``). The interface promises no figure for that case.
 * With 8 um pads in place of 16 um, the top-10 grid read 1.62% at the top in a scratch run of the same analysis, over the top's 1.6% share. Smaller pads need the analysis again.

@@ -3,7 +3,7 @@ HOLLOW-MGB specification
 
 HOLLOW-MGB is the multicast group bridge of an eight-port InfiniBand-to-Ethernet gateway, built in ASAP7 at 1.2 GHz. It takes one parsed header per cycle from the gateway's parser, finds the header's multicast group in a 4-way key table of 1,024 groups and broadcasts the header with its group index to eight egress slices, one per port. Each slice walks the group's member chain for its port and emits one rewritten copy per cycle.
 
-What is seen at the ports and registers is given in the HOLLOW-MGB interface, which this note does not repeat. A measured figure names the run that made it, as the run table names it (slice-8, top-11, ir-5 and so on). Every other figure is marked as an estimate, and so is every figure that rests on the typical-only SRAM views.
+What is seen at the ports and registers is given in the HOLLOW-MGB interface, which this note does not repeat. A measured figure names the run that made it, as the run table names it (slice-8, top-12, ir-5 and so on). Every other figure is marked as an estimate, and so is every figure that rests on the typical-only SRAM views.
 
 Levels and names
 ----------------
@@ -21,7 +21,7 @@ Levels and names
      - ``hollow_mgb``
      - 1
      - 11,918 outside the slices
-     - 46,640 (top-11)
+     - 48,104 (top-12)
      - 2 x 256x256 (keys), 1 x 256x64 (MLIDs)
    * - slice
      - ``mgb_slice``
@@ -32,7 +32,7 @@ Levels and names
 
 The synthesized counts are standard cells without the macros, as sign-off's size check counts them on the frozen RTL (runs slice-8 and top-10). The routed counts are all instances of the routed database, so they include taps and the port, clock and hold buffers.
 
-The plan put the block at 174,000 cells (8 x 20,000 + 14,000, estimate). Synthesis gives 8 x 15,801 + 11,918 = 138,326 cells, about 20% fewer, with ``HDR_BUF_DEPTH`` at 3, the top of the 2 to 3 range that the architecture accepts. After routing the block holds 8 x 23,211 + 46,640 = 232,328 instances. We take these measured counts as the block's size. They are what the function needs: no logic was added to come closer to the estimate, and no function was cut. The block holds 27 SRAMs.
+The plan put the block at 174,000 cells (8 x 20,000 + 14,000, estimate). Synthesis gives 8 x 15,801 + 11,918 = 138,326 cells, about 20% fewer, with ``HDR_BUF_DEPTH`` at 3, the top of the 2 to 3 range that the architecture accepts. After routing the block holds 8 x 23,211 + 48,104 = 233,792 instances. We take these measured counts as the block's size. They are what the function needs: no logic was added to come closer to the estimate, and no function was cut. The block holds 27 SRAMs.
 
 The slice is hardened once and placed eight times, so it contains no slice number. The top decodes the slice selects of the configuration bus. Slices 0 to 3 form the north row and are placed R0. Slices 4 to 7 form the south row and are placed MX, so all slices face the spine band with the same edge.
 
@@ -471,14 +471,14 @@ The band runs east-west, and its horizontal layers are M4 and M6, 36.5 tracks pe
    * - total
      - 882
 
-The script gives a band of 34.56 um, with the 882 wires on 70% of its 1,260 tracks (top-1 to top-11). Global routing leaves a few gcell edges over the 25% derated capacity in the band next to the bay and at the bay's compare strip, all with free tracks (12 on top-9, 21 on top-11), and detailed routing ends with no violation. The bus drops to each slice's pins on the vertical layers, and one vertical wire per bit joins the north and south slices of a column, since the mirrored rows put their pins at the same x. Bus repeaters, the reset flops and the flag receivers are placed in the band's rows.
+The script gives a band of 34.56 um, with the 882 wires on 70% of its 1,260 tracks (top-1 to top-12). Global routing leaves a few gcell edges over the 25% derated capacity in the band and at the bay's compare strip, all with free tracks (12 on top-9, 21 on top-11, 10 on top-12), and detailed routing ends with no violation (run record Top global-route overflow). The bus drops to each slice's pins on the vertical layers, and one vertical wire per bit joins the north and south slices of a column, since the mirrored rows put their pins at the same x. Bus repeaters, the reset flops and the flag receivers are placed in the band's rows.
 
 A relay register on the bus would put a second copy of it in the west half, about 1,430 wires, and need a band of about 52 um (estimate). It is not planned.
 
 Pins
 ~~~~
 
-Copy and slice scan ports sit straight over (slices 0 to 3) or under (slices 4 to 7) the slice pins that they serve, on the same layer and track, so they alternate between M5 and M3. The west and east pins are spread along their edge between the port strips on M4 and M6 in turn, in bus order. The counts are those of top-11.
+Copy and slice scan ports sit straight over (slices 0 to 3) or under (slices 4 to 7) the slice pins that they serve, on the same layer and track, so they alternate between M5 and M3. The west and east pins are spread along their edge between the port strips on M4 and M6 in turn, in bus order. The counts are those of top-12.
 
 .. list-table::
    :header-rows: 1
@@ -626,23 +626,23 @@ The block has full scan with chains of at most 300 flops. A chain carries one cl
      - ``core_clk``
      - 17 (port bits 193 to 209)
      - 5,100
-     - 4,132
-     - 243 to 244
+     - 4,131
+     - 243
    * - top
      - ``reg_clk``
      - 1 (port bit 192)
      - 300
-     - 85
-     - 85
+     - 84
+     - 84
 
-The figures are those of the chain lists of slice-8 and top-11. The plan had 20 chains per slice. With the third buffer entry the slice has 6,258 flops, more than 20 chains can hold, so it has 24. The top's ``core_clk`` chains leave on the west edge beside the bay, which holds their flops. The ``reg_clk`` chain and ``scan_en`` leave on the east edge beside the register interface (Design review, L-1).
+The figures are those of the chain lists of slice-8 and top-12. The slice is built with its header buffer of 3 entries and has 6,258 flops, which its 24 chains (``SLICE_SCAN_CHAINS``) hold with 942 places free. The plan had 20 chains, which hold only 6,000 flops. The top's ``core_clk`` chains leave on the west edge beside the bay, which holds their flops. The ``reg_clk`` chain and ``scan_en`` leave on the east edge beside the register interface (Design review, L-1).
 
-Synchronizer flops (both reset synchronizers and the request and done synchronizers) stay off the chains. At capture their inputs come from another clock domain or a pin, so the value they capture is not predictable. The tester holds both reset pins high during shift and capture.
+Six synchronizer flops stay off the chains, three on each clock: both stages of the two reset synchronizers and the first stages of the request and done synchronizers. At capture their inputs come from another clock domain or a pin, so the value they capture is not predictable. The second stages of the request and done synchronizers are scan flops, because their inputs come from a flop of their own clock. Since the first stages left the chains, each clock has one flop fewer on its chains than in top-11. The tester holds both reset pins high during shift and capture.
 
 Cells and layers
 ----------------
 
-* SLVT cells are at most 35% of the cells at each level. Synthesis maps to the slower thresholds first and takes SLVT only where a path needs it. The flow counts 0.5% SLVT in the routed slice (slice-8) and 7.1% at the routed top (top-11).
+* SLVT cells are at most 35% of the cells at each level. Synthesis maps to the slower thresholds first and takes SLVT only where a path needs it. The flow counts 0.5% SLVT in the routed slice (slice-8) and 6.3% at the routed top (top-12).
 * The slice routes signals on M1 to M6. Its power uses M1, M2, M5 and M6, with pins on M7.
 * The top routes signals up to M7. M8 and M9 carry power only.
 
@@ -691,9 +691,9 @@ The routed layouts close every path in one cycle. Figures through the RAMs rest 
      - +4.6 ps
      - slice-8
    * - top, flow
-     - +55.9 ps
-     - +6.1 ps
-     - top-11
+     - +51.6 ps
+     - +6.0 ps
+     - top-12
    * - top, sign-off
      - +54.4 ps
      - +1.4 ps
