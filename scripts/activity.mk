@@ -1,7 +1,8 @@
 include tools/activity.mk
 
 ACTIVITY := build/activity
-ACTIVITY_RUN := +test=workload +seed=1
+ACTIVITY_RUN := +test=workload_single +seed=1
+ACTIVITY_FIGURE := single_traffic
 ACTIVITY_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 ACTIVITY_BENCH := tb/mgb_model.sv tb/mgb_stimulus.sv tb/hollow_mgb_tb.sv
 ACTIVITY_MACROS := $(wildcard rtl/macro_models/*.sv)
@@ -25,8 +26,8 @@ activity-window:
 	@echo "simulation workload RTL"
 	@$(call workload_sim,$(ACTIVITY)/rtl.f,$(ACTIVITY_RUN)) > $(ACTIVITY)/rtl.log 2>&1 && grep -q '^BENCH PASS' $(ACTIVITY)/rtl.log \
 	  || { tail -20 $(ACTIVITY)/rtl.log; echo "FAIL: the workload failed on the RTL, see $(ACTIVITY)/rtl.log"; exit 1; }
-	@grep '^FIGURE traffic_' $(ACTIVITY)/rtl.log > $(ACTIVITY)/window.figures || true
-	@awk '$$2 == "traffic_start_ns" { start = $$3 } $$2 == "traffic_end_ns" { end = $$3 } \
+	@grep '^FIGURE $(ACTIVITY_FIGURE)_' $(ACTIVITY)/rtl.log > $(ACTIVITY)/window.figures || true
+	@awk '$$2 == "$(ACTIVITY_FIGURE)_start_ns" { start = $$3 } $$2 == "$(ACTIVITY_FIGURE)_end_ns" { end = $$3 } \
 	  END { if (start == "" || end == "") exit 1; print start, end }' $(ACTIVITY)/window.figures > $(ACTIVITY)/window.txt \
 	  || { rm -f $(ACTIVITY)/window.txt; echo "FAIL: no traffic window in $(ACTIVITY)/rtl.log"; exit 1; }
 	@echo "traffic window $$(cat $(ACTIVITY)/window.txt) ns"
@@ -58,7 +59,7 @@ activity-$1: activity-window
 	  || { rm -f $(ACTIVITY)/$1.saif; echo "FAIL: the bench failed on the $1 netlist"; exit 1; }
 	@grep -q '^ACTIVITY WINDOW END' $(ACTIVITY)/$1/run.log \
 	  || { rm -f $(ACTIVITY)/$1.saif; echo "FAIL: the $1 run stopped before the window's end"; exit 1; }
-	@grep '^FIGURE traffic_' $(ACTIVITY)/$1/run.log | diff $(ACTIVITY)/window.figures - \
+	@grep '^FIGURE $(ACTIVITY_FIGURE)_' $(ACTIVITY)/$1/run.log | diff $(ACTIVITY)/window.figures - \
 	  || { rm -f $(ACTIVITY)/$1.saif; echo "FAIL: the $1 netlist ran another traffic window than the RTL"; exit 1; }
 endef
 

@@ -1380,11 +1380,13 @@ module hollow_mgb_tb;
     check_counters();
   endtask
 
-  // POWER WORKLOAD
+  // SHARED CHAINS
   // Every slice has one chain of eight full nodes, and each group enters it at one of
-  // four places, the same on every slice, so all slices stay equally busy. Members
-  // alternate between two templates.
-  task automatic test_workload();
+  // four places, the same on every slice, so all slices stay equally busy. The sixteen
+  // members of the chain each have a template of their own. A header holds every slice
+  // for 10 to 16 cycles, so the key table is read about once in 13 cycles. This was the
+  // power workload until the runs below, which hit the key table in every cycle.
+  task automatic test_workload_shared();
     int chain [PORTS][8];
     int sets [4];
     int planned;
@@ -1436,16 +1438,161 @@ module hollow_mgb_tb;
       if (port_copies[k] == 0)
         lowest = 0.0;
     end
+    $display("workload_shared: %0d copies per port over %0d cycles", port_copies[0], cycle - start_cycle);
+    $display("FIGURE shared_copy_rate_pct %0.2f", lowest);
+    if (cycle - start_cycle > 20000)
+      fail($sformatf("workload_shared ran %0d cycles, over 20,000", cycle - start_cycle));
+    for (int k = 0; k < PORTS; k++)
+      expect_continuous(k, "workload_shared");
+    check_counters();
+  endtask
+
+  // POWER WORKLOAD
+  // The power virus of the specification (Power, Power virus). Every slice has two chains
+  // of four full nodes, eight members each, and each of the sixteen templates serves one
+  // member of each slice's two chains. Group g has its chain g / 8 on port g mod 8 and no
+  // member elsewhere. The headers take the groups in turn over the ports, each of the two
+  // groups of a port at random, so every slice gets a group of eight members every eighth
+  // header and emits one copy per cycle, the key table hits in every cycle, and every copy
+  // on a port uses another template than the copy before it.
+  task automatic test_workload();
+    int sets [4];
+    int chain [PORTS][2][4];
+    real lowest;
+    real rate;
+    longint start_cycle;
+    realtime start_time;
+    tables.make_templates(16);
+    for (int s = 0; s < 4; s++)
+      sets[s] = tables.next_set();
+    for (int g = 0; g < 16; g++)
+      void'(tables.add_group(2'(g % 3), sets[g / 4], g % 4));
+    for (int k = 0; k < PORTS; k++)
+      for (int c = 0; c < 2; c++) begin
+        for (int i = 0; i < 4; i++)
+          chain[k][c][i] = tables.take_node(k);
+        for (int i = 0; i < 4; i++) begin
+          member_t first;
+          member_t second;
+          first = tables.new_member(k);
+          first.template_index = 6'(tables.template_index[(8 * c + 2 * i) % 16]);
+          second = tables.new_member(k);
+          second.template_index = 6'(tables.template_index[(8 * c + 2 * i + 1) % 16]);
+          tables.set_node(k, chain[k][c][i], first, second, (i < 3) ? chain[k][c][i + 1] : 0, i == 3);
+        end
+      end
+    for (int g = 0; g < 16; g++)
+      tables.set_head(g % 8, g, 1, chain[g % 8][g / 8][0]);
+    load_tables();
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+    reset_port_statistics();
+    log_ingress = 1;
+    for (int i = 0; i < 18000; i++)
+      send_group(i % 8 + 8 * random_below(2));
+    start_cycle = cycle;
+    start_time = $realtime;
+    wait_idle(30000);
+    log_ingress = 0;
+    rate = ingress_rate(100);
+    lowest = 100.0;
+    for (int k = 0; k < PORTS; k++) begin
+      if (port_rate(k) < lowest)
+        lowest = port_rate(k);
+      if (port_copies[k] == 0)
+        lowest = 0.0;
+    end
     $display("workload: %0d copies per port over %0d cycles", port_copies[0], cycle - start_cycle);
+    $display("FIGURE workload_ingress_rate_pct %0.2f", rate);
     $display("FIGURE copy_rate_pct %0.2f", lowest);
     $display("FIGURE traffic_start_ns %0.1f", start_time);
     $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    if (rate < 100.0)
+      fail($sformatf("workload: ingress rate %0.2f%% with the groups in turn over the ports", rate));
     if (cycle - start_cycle > 20000)
       fail($sformatf("workload ran %0d cycles, over 20,000", cycle - start_cycle));
     for (int k = 0; k < PORTS; k++)
       expect_continuous(k, "workload");
     check_counters();
   endtask
+
+  // SINGLE MEMBERS
+  // The power workload's load with chains of one node: one header in every cycle, so that
+  // the key table hits in every cycle, and one member of each group on every port, so that
+  // every slice stores and walks every header and still emits one copy per cycle. Sixteen
+  // groups fill four sets, and each port gives group g a node of its own whose member takes
+  // template (g + port) mod 16, in the node's first slot for even g and its second for odd
+  // g. A header's group always differs from the one before it, so each copy on a port uses
+  // another template than the copy before it. The slice draws more power in this run than
+  // in the power workload, and sign-off's IR analysis uses it (Power, Power virus).
+  task automatic test_workload_single();
+    int sets [4];
+    int node;
+    int group;
+    int previous;
+    real lowest;
+    real rate;
+    longint start_cycle;
+    realtime start_time;
+    tables.make_templates(16);
+    for (int s = 0; s < 4; s++)
+      sets[s] = tables.next_set();
+    for (int g = 0; g < 16; g++)
+      void'(tables.add_group(2'(g % 3), sets[g / 4], g % 4));
+    for (int k = 0; k < PORTS; k++) begin
+      for (int g = 0; g < 16; g++) begin
+        member_t member;
+        node = tables.take_node(k);
+        member = tables.new_member(k);
+        member.template_index = 6'(tables.template_index[(g + k) % 16]);
+        if (g % 2 == 0)
+          tables.set_node(k, node, member, tables.no_member(), 0, 1);
+        else
+          tables.set_node(k, node, tables.no_member(), member, 0, 1);
+        tables.set_head(k, g, 1, node);
+      end
+    end
+    load_tables();
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+
+    reset_port_statistics();
+    log_ingress = 1;
+    previous = -1;
+    for (int i = 0; i < 18000; i++) begin
+      group = random_below(16);
+      if (group == previous)
+        group = (group + 1 + random_below(15)) % 16;
+      previous = group;
+      send_group(group);
+    end
+    start_cycle = cycle;
+    start_time = $realtime;
+    wait_idle(30000);
+    log_ingress = 0;
+
+    rate = ingress_rate(100);
+    lowest = 100.0;
+    for (int k = 0; k < PORTS; k++) begin
+      if (port_rate(k) < lowest)
+        lowest = port_rate(k);
+      if (port_copies[k] == 0)
+        lowest = 0.0;
+    end
+    $display("workload_single: %0d copies per port over %0d cycles", port_copies[0], cycle - start_cycle);
+    $display("FIGURE single_ingress_rate_pct %0.2f", rate);
+    $display("FIGURE single_copy_rate_pct %0.2f", lowest);
+    $display("FIGURE single_traffic_start_ns %0.1f", start_time);
+    $display("FIGURE single_traffic_end_ns %0.1f", $realtime);
+    if (rate < 100.0)
+      fail($sformatf("ingress rate %0.2f%% with one member of each group on every port", rate));
+    if (cycle - start_cycle > 20000)
+      fail($sformatf("workload_single ran %0d cycles, over 20,000", cycle - start_cycle));
+    for (int k = 0; k < PORTS; k++)
+      expect_continuous(k, "workload_single");
+    check_counters();
+  endtask
+
 
   // COPY BACK-PRESSURE
   task automatic test_backpressure();
@@ -2552,6 +2699,8 @@ module hollow_mgb_tb;
       "line_rate": test_line_rate();
       "latency": test_latency();
       "workload": test_workload();
+      "workload_shared": test_workload_shared();
+      "workload_single": test_workload_single();
       "backpressure": test_backpressure();
       "table_traffic": test_table_traffic();
       "table_update": test_table_update();
