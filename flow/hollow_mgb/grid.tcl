@@ -4,11 +4,19 @@
 # bump grid (VDD and VSS alternating from 25 um). Both layers carry power only,
 # so the dense mesh costs no signal tracks. The M9 straps are the supply pins
 # that the bumps land on. M5 to M7 feed the top's own cells in the bay, the
-# spine band, the channels and the port strips, and stop at the slices.
+# spine band, the channels and the port strips, and stop at the slices. M6
+# runs at 5.4 um, as over the RAMs: at 21.6 um the header pipeline at the west
+# end of the band read 34 mV with the power virus, since each M5 strap fed the
+# rows 10.8 um either side of an M6 crossing (run record Power-virus IR drop).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set mesh_width 1.6
+# M9 straps are 2 um wide, the widest the kit allows, which lowers the
+# spread from each bump. M8 stays at 1.6 um: at 2 um, the narrower pair that
+# the generator draws along each port strip came 0.52 um apart and broke the
+# router's spacing rule.
+set mesh_width 1.6                               ;# M8
+set m9_width 2.0
 set mesh_pitch 6.25                             ;# a VDD and a VSS strap
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set wide_spacing 1.0                            ;# M8 and M9 beside straps wider than 1 um
@@ -38,11 +46,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset \
   -number_of_straps $m8_pairs
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$mesh_pitch / 2 - $m9_width}] -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
