@@ -92,4 +92,4 @@ signoff: $(SIGNOFF_INPUTS)
 
 # CI
 .PHONY: test
-test: bench-slice bench-top synth-top early-top place-slice check-place-slice cells-slice equiv-slice early-slice
+test: bench-slice bench-top workloads synth-top early-top place-slice check-place-slice cells-slice equiv-slice early-slice

@@ -38,8 +38,6 @@
       "+test=line_rate +seed=1",
       "+test=latency +seed=1",
       "+test=workload +seed=1",
-      "+test=workload_single +seed=1",
-      "+test=workload_shared +seed=1",
       "+test=backpressure +seed=1",
       "+test=table_traffic +seed=1",
       "+test=table_update +seed=1",

@@ -14,6 +14,28 @@ ACTIVITY_TOP_RTL = $(filter-out $(wildcard rtl/slice/*.sv),$(TOP_RTL))
 # the layout is never rebuilt for it and a new netlist is always picked up.
 .PHONY: activity activity-window activity-mgb_slice activity-hollow_mgb
 
+# WORKLOADS OUTSIDE SIGN-OFF'S BENCH LIST
+# Sign-off runs at most 12 bench runs, so the power virus that it analyses
+# (workload_single) and the earlier workload (workload_shared) run here on the
+# RTL. Each must end with BENCH PASS.
+EXTRA_WORKLOADS := workload_single workload_shared
+.PHONY: workloads
+
+workloads:
+	@test -n "$(TOP_RTL)" || { echo "FAIL: TOP_RTL is empty, include this file from the Makefile"; exit 1; }
+	@mkdir -p $(ACTIVITY)/workloads
+	@printf '%s\n' $(TOP_RTL) $(ACTIVITY_MACROS) $(ACTIVITY_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(ACTIVITY_BENCH) > $(ACTIVITY)/workloads/rtl.f
+	@status=0; for run in $(EXTRA_WORKLOADS); do \
+	  rm -f $(ACTIVITY)/workloads/$$run.log; \
+	  $(call workload_sim,$(ACTIVITY)/workloads/rtl.f,+test=$$run +seed=1) > $(ACTIVITY)/workloads/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(ACTIVITY)/workloads/$$run.log; then \
+	    echo "PASS $$run: $$(grep -h 'copies per port' $(ACTIVITY)/workloads/$$run.log)"; \
+	  else \
+	    tail -5 $(ACTIVITY)/workloads/$$run.log; echo "FAIL $$run: see $(ACTIVITY)/workloads/$$run.log"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # TRAFFIC WINDOW
 # The workload on the RTL gives the window in ns. Every netlist run must print
 # the same window, which shows that it followed the RTL cycle for cycle.
