@@ -80,13 +80,15 @@ early-top: build/hollow_mgb/synth.v $(SLICE_VIEWS)
 SIGNOFF_INPUTS := $(foreach level,mgb_slice hollow_mgb,build/$(level)/synth.v build/$(level)/final.def build/$(level)/final.gds)
 
 # The own checks run after both levels, whatever the verdicts, and any
-# failure fails the target. Each level's figures go to runs/signoff.csv, and
-# SIGNOFF_FLAGS=--release applies the release bars as well.
+# failure fails the target. Each level's figures go to runs/signoff.csv. A
+# release run compares them with the committed file instead and applies the
+# release bars: make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release
+SIGNOFF_RECORD ?= --record
 SIGNOFF_FLAGS ?=
 signoff: $(SIGNOFF_INPUTS)
 	status=0; \
-	signoff run signoff/mgb_slice.toml -j 6 --record $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/hollow_mgb.toml -j 4 --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mgb_slice.toml -j 6 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hollow_mgb.toml -j 4 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	exit $$status
 
