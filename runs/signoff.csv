@@ -20,17 +20,18 @@ hollow_mgb,wire_length_um,655186
 mgb_slice,bench_copy_rate_pct,100
 mgb_slice,bench_first_copy_cycles,10
 mgb_slice,bench_ingress_rate_pct,100
-mgb_slice,bench_traffic_end_ns,59773.2
-mgb_slice,bench_traffic_start_ns,44735.4
-mgb_slice,cell_area_um2,3666.45
+mgb_slice,bench_traffic_end_ns,155779
+mgb_slice,bench_traffic_start_ns,140735
+mgb_slice,bench_workload_ingress_rate_pct,100
+mgb_slice,cell_area_um2,3666.42
 mgb_slice,core_area_um2,11362.6
 mgb_slice,die_area_um2,11570.7
 mgb_slice,excepted_endpoints,0
 mgb_slice,exceptions,2
-mgb_slice,hold_slack_ns,0.004585
+mgb_slice,hold_slack_ns,0.003717
 mgb_slice,period_ns,0.833
-mgb_slice,power_mw,27.113
-mgb_slice,setup_slack_ns,0.023283
+mgb_slice,power_mw,37.7535
+mgb_slice,setup_slack_ns,0.01731
 mgb_slice,synth_cells,15801
 mgb_slice,timed_endpoints,27290
-mgb_slice,wire_length_um,178322
+mgb_slice,wire_length_um,178026
