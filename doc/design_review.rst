@@ -164,5 +164,10 @@ A review of the built design against the requirements and the plan found the fau
    * - I-6
      - The top reached detailed routing with 10 to 31 global-route edges over the adjusted capacity.
      - low
-     - Six attempts moved the overflow between the spine band's outer rows and the key RAMs' corners but did not remove it. Detailed routing finishes clean.
+     - Six attempts moved the overflow between the spine band's outer rows and the key RAMs' corners but did not remove it. The denser M6 that the power virus needed (I-7) raised it to 22 edges on top-13, and a seventh layout that took M5 instead of M6 tracks left 54. Detailed routing finishes clean on every one.
      - run record Top global-route overflow, and the pending list
+   * - I-7
+     - The power workload hit the key table once in about 13 cycles, since each header held every slice for 10 to 16 copies, while the requirements' virus hits it in every cycle. With a hit in every cycle the top read 4.9% of drop against its 1.6% share.
+     - high
+     - Two bench runs now keep the key table hitting and every port copying in every cycle, and sign-off analyses the one that draws more (``workload_single``, 364.5 mW against 249.1 mW). The top's M6 runs at 5.4 um over its own cells, its M9 straps are 2 um wide, and the slice's M7 pins stand four times as close.
+     - sign-off ``power`` and ``ir`` at both levels on slice-10 and top-13, and ``make workloads`` (run record Power-virus IR drop)

@@ -275,6 +275,144 @@ Each RAM is therefore counted more than once a cycle. The Liberty charges a whol
 
 The result is conservative against the specification's assumption: about 39% of the slice's power and 38% of the block's is the second count. The IR figures above include it, so the drops at the specification's power would be lower. We keep the figures as they stand, since the macro figures sit in the locked limits and sign-off adds them to the Liberty by design. The margin holds only against the specification's estimate. The macros have no power model of their own, and the fakeram Liberty is no measurement of a real macro either.
 
+Power virus with a key hit in every cycle
+-----------------------------------------
+
+The figures above come from the bench run ``workload`` as it stood then (now
+``workload_shared``), in which each header held every slice for 10 to 16 copies. The key table
+therefore hit once in about 13 cycles and the header bus toggled at that rate, while the
+requirements' virus has the key table hit in every cycle. No run can also give every slice long
+chains on every header, since a header then holds a slice for more than one cycle. The bench now
+has two runs that hit the key table in every cycle with one copy per cycle on every port
+(specification, Power virus): ``workload``, whose groups each have an eight-member chain on one
+port and follow each other over the ports, and ``workload_single``, with one member of each group
+on every port.
+
+We ran sign-off's ``power`` and ``ir`` on slice-9 and top-12 with each workload, in scratch
+configurations that differ from the committed ones only in ``power.workload`` and, at the top,
+in the slice's power (runs ir-7 to ir-10). The slice's figure was that of the matching slice run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - workload
+     - slice power (mW)
+     - top power with eight slices (mW)
+     - slice drop
+     - top drop, VDD
+   * - slice-9 sign-off, top-11 ir-6
+     - ``workload_shared``
+     - 27.06
+     - 249.1
+     - 0.574%
+     - 1.271%
+   * - ir-7, ir-8
+     - ``workload``
+     - 32.54
+     - 317.5
+     - 0.601%
+     - 4.888%
+   * - ir-9, ir-10
+     - ``workload_single``
+     - 37.74
+     - 364.5
+     - 0.669%
+     - 4.906%
+
+``workload_single`` draws the most at both levels, since every slice stores and walks every
+header, so sign-off now analyses IR with it. The top failed by three times its share. Its worst
+ten spots (ir-10)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD    100.980  113.670  M1      34.341    4.906  max_length13845                     M5 x 103.524 (2.5 um)
+   VDD    105.840  115.290  M1      33.996    4.857  load_slew14334                      M5 x 103.524 (2.3 um)
+   VDD     95.904  113.670  M1      33.122    4.732  load_slew14088                      M5 x 98.124 (2.2 um)
+   VDD    110.727  114.210  M1      32.919    4.703  u_bcast.bcast_header[126]$_DFF_P_   M5 x 108.924 (1.7 um)
+   VDD    115.749  114.210  M1      31.348    4.478  hold20285                           M5 x 114.324 (1.4 um)
+   VDD    102.519  119.070  M1      31.035    4.434  u_key_table.key_header[184]$_DFF_P_ M5 x 103.524 (0.9 um)
+   VSS    105.408  115.020  M1      30.781    4.397  rebuffer3494                        M5 x 103.332 (2.0 um)
+   VSS    100.494  113.940  M1      30.620    4.374  rebuffer3236                        M5 x 97.932 (2.5 um)
+   VDD    112.212  119.070  M1      30.372    4.339  FILLER_438_2069                     M5 x 114.324 (2.1 um)
+   VDD    107.325  120.690  M1      30.157    4.308  _16611_                             M5 x 108.924 (1.5 um)
+
+and the slice's (ir-9), within its share::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     46.224   72.090  M1       4.686    0.669  clkbuf_0__06723_                    M5 x 44.124 (2.0 um)
+   VSS     52.056   79.380  M1       4.346    0.621  clkbuf_leaf_8__06723_               M5 x 54.732 (2.6 um)
+   VDD     31.644    6.210  M1       4.231    0.604  clkbuf_leaf_3__06716_               M5 x 33.324 (1.6 um)
+   VDD     37.908    2.970  M1       4.166    0.595  clkbuf_leaf_3__06720_               M5 x 38.724 (0.8 um)
+   VSS     40.716    7.020  M1       4.123    0.589  clkbuf_leaf_4__06716_               M5 x 38.532 (2.1 um)
+   VSS     45.630   71.280  M1       4.088    0.584  clkbuf_leaf_6__06723_               M5 x 43.932 (1.6 um)
+   VDD     52.056   79.110  M1       4.086    0.584  clkbuf_leaf_8__06723_               M5 x 49.524 (2.5 um)
+   VSS     47.736   46.440  M1       4.075    0.582  clkbuf_leaf_4__06708_               M5 x 49.332 (1.5 um)
+   VSS     31.482    6.480  M1       4.065    0.581  FILLER_22_573                       M5 x 33.132 (1.6 um)
+   VDD     47.736   46.710  M1       4.039    0.577  clkbuf_leaf_4__06708_               M5 x 49.524 (1.7 um)
+
+Cause
+~~~~~
+
+* The drop at the top forms one broad hump over the west end of the spine band (x 80 to 160 um,
+  y 100 to 150 um), where the header pipeline's flops and the bus repeaters toggle in every cycle
+  with the virus. Every cell there read 26 to 34 mV, so the loss lay in the grid above the cells,
+  not at a cell. The top's M6 ran at 21.6 um, so each M5 strap (0.12 um) fed the rows up to
+  10.8 um either side of an M6 crossing, and each M5 to M6 crossing fed 117 um2 of cells.
+* The slices read 11 to 12 mV at their centres, the points where the analysis takes each slice's
+  current, one point at the middle of each M7 pin. Each of the 13 VDD pins then carries about
+  4 mA through the M7 and the V7 cuts of the two nearest M8 crossings.
+* At the slice the worst spots are the clock tree's root and leaf buffers, as before, within the
+  slice's share.
+
+Scratch analyses
+~~~~~~~~~~~~~~~~
+
+We rebuilt the top's grid in place on the routed database of top-12 and ran sign-off's own IR
+script on it with the instance power of ir-10, VDD only. Routing was not redone, so these runs
+judge the grid alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst VDD drop (mV)
+   * - as built (M6 at 21.6 um, M8 and M9 1.6 um)
+     - 34.3
+   * - M6 at 10.8 um
+     - 13.0
+   * - M6 at 5.4 um
+     - 12.4
+   * - M6 at 10.8 um, M8 and M9 2.0 um
+     - 12.6
+   * - M6 at 10.8 um, M5 0.216 um, M8 and M9 2.0 um
+     - 11.5
+   * - M6 at 5.4 um, M8 and M9 2.0 um
+     - 11.5
+   * - as the last, with the slices' M7 pins 2 um wide
+     - 9.98
+   * - M6 at 10.8 um, M5 0.216 um, M8 and M9 2.0 um, slices' M7 pins 2 um wide
+     - 10.2
+
+With M6 at 5.4 um the band's hump fell to about 7 mV, and the slices' centres then gave the worst
+spots. The kit allows no M7 wider than 0.544 um, so the wide pins of the scratch run stand for
+more pins of the kit's width: the slice routes no signal on M7, and its straps can stand as
+close as the spacing rule allows.
+
+Fix
+~~~
+
+* Top: M6 over the top's own cells at 5.4 um, the pitch it already had over the RAMs.
+* Top: M9 straps 2.0 um wide, the kit's widest. The first rebuild also made M8 2.0 um wide; the
+  grid generator then drew its narrower pair along each port strip 1.0 um wide and 0.52 um
+  apart, which the router marked twice as a spacing violation, so M8 stays at 1.6 um.
+* Slice: M7 pins every 2.16 um a pair instead of every 8.64 um, four times as many pins.
+* A further top with M6 at 10.8 um and M5 0.216 um wide, which costs M5 rather than M6 tracks,
+  left 54 global-route edges over capacity against 22, and its GDS merge stopped on a via that
+  the top and the slice define differently under one name, so it was not kept.
+
+The bumps and the activity are unchanged. The slice was rebuilt as slice-10 and the top as
+top-13.
+
 Worst-spot script
 -----------------
 

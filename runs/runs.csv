@@ -32,3 +32,7 @@ gr-3,hollow_mgb,global route,synthesis of 24-chain RTL,routability-driven global
 gr-4,hollow_mgb,global route,synthesis of 24-chain RTL,outer 6.48 um of the spine band kept free of cells,539.136 x 259.200,,34.56,52.4,0.0,10.1,20,,,,,,top_global_route.rst
 gr-5,hollow_mgb,global route,synthesis of 24-chain RTL,outer 8.64 um of the spine band kept free of cells,539.136 x 259.200,,34.56,12.8,0.0,5.0,10,,,,,,top_global_route.rst
 gr-6,hollow_mgb,global route,synthesis of 24-chain RTL,outer 6.48 um kept free and compare column 3.456 um wider,542.592 x 259.200,,34.56,30.6,0.0,11.3,15,,,,,,top_global_route.rst
+slice-10,mgb_slice,routed,synthesis of 24-chain RTL,M7 pins every 2.16 um a pair for the power virus,107.136 x 108.000,55.8,,14.1,0.0,8.5,2,0,7365,23302,0.9,,ir_drop.rst
+top-13a,hollow_mgb,routed,synthesis of 24-chain RTL,M6 at 5.4 um over the top's cells and M8 and M9 2.0 um wide,539.136 x 259.200,,34.56,42.4,0.0,6.4,41,2,,47789,7.1,,ir_drop.rst
+top-13,hollow_mgb,routed,synthesis of 24-chain RTL,M6 at 5.4 um over the top's cells and M9 2.0 um wide,539.136 x 259.200,,34.56,45.7,0.0,11.7,22,0,103305,42171,7.3,,ir_drop.rst
+top-13c,hollow_mgb,routed,synthesis of 24-chain RTL,M6 at 10.8 um and M5 0.216 um over the top's cells and M9 2.0 um wide,539.136 x 259.200,,34.56,43.4,0.0,9.1,54,0,103591,45405,7.3,,ir_drop.rst

@@ -107,3 +107,33 @@ We keep top-12 as built, since no attempt did better. Detailed routing of top-12
 no DRC violation, as on every earlier top. The overflow stays listed in signoff/pending with its
 best figure (10 edges, one track each, all with free tracks). Not tried: a narrower write-data
 path between the keys (an RTL change), and signal routing on M8, which carries the power mesh.
+
+After the power virus
+---------------------
+
+The power virus with a key hit in every cycle needed the top's M6 at 5.4 um over its own cells
+instead of 21.6 um (run record Power-virus IR drop). Those straps take M6 tracks in the band,
+which carries the spine, and the overflow rose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - edges over (first pass / after repair)
+     - setup at SS / hold at FF (ps), flow
+     - detailed routing
+   * - top-13a: M6 at 5.4 um, M8 and M9 2.0 um
+     - 43 / 41
+     - 42.4 / 6.4
+     - 2 M8 spacing violations between the generator's pairs along the port strips
+   * - top-13: M6 at 5.4 um, M9 2.0 um, M8 1.6 um
+     - 31 / 22
+     - 45.7 / 11.7
+     - no violation
+   * - top-13c: M6 at 10.8 um and M5 0.216 um wide, M9 2.0 um
+     - 58 / 54
+     - 43.4 / 9.1
+     - no violation; the GDS merge stopped on a via that the top and the slice define differently under one name
+
+Top-13 is kept. Its overflow, 22 edges of one track each, stays listed in signoff/pending.
+
