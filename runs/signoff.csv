@@ -2,21 +2,22 @@ name,figure,value
 hollow_mgb,bench_copy_rate_pct,100
 hollow_mgb,bench_first_copy_cycles,10
 hollow_mgb,bench_ingress_rate_pct,100
-hollow_mgb,bench_traffic_end_ns,59773.2
-hollow_mgb,bench_traffic_start_ns,44735.4
-hollow_mgb,cell_area_um2,4251.85
+hollow_mgb,bench_traffic_end_ns,155779
+hollow_mgb,bench_traffic_start_ns,140735
+hollow_mgb,bench_workload_ingress_rate_pct,100
+hollow_mgb,cell_area_um2,4107.59
 hollow_mgb,core_area_um2,138939
 hollow_mgb,die_area_um2,139744
 hollow_mgb,excepted_endpoints,340
 hollow_mgb,exceptions,14
-hollow_mgb,hold_slack_ns,0.011057
+hollow_mgb,hold_slack_ns,0.010324
 hollow_mgb,max_delays_ns,0.833
 hollow_mgb,period_ns,0.833
-hollow_mgb,power_mw,31.187
-hollow_mgb,setup_slack_ns,0.055458
+hollow_mgb,power_mw,363.992
+hollow_mgb,setup_slack_ns,0.049873
 hollow_mgb,synth_cells,11918
-hollow_mgb,timed_endpoints,37756
-hollow_mgb,wire_length_um,655186
+hollow_mgb,timed_endpoints,37752
+hollow_mgb,wire_length_um,657043
 mgb_slice,bench_copy_rate_pct,100
 mgb_slice,bench_first_copy_cycles,10
 mgb_slice,bench_ingress_rate_pct,100
