@@ -453,7 +453,45 @@ if {$stage eq "6_placed"} {
 
 # SYNCHRONIZERS
 # At every stage both flops of each synchronizer lie together, joined by a net
-# that holds their two pins and nothing else.
+# that holds their two pins and nothing else. Both take the same clock edge:
+# the tree can put the two stages on different leaf nets, so each clock pin is
+# traced back through the tree's buffers and inverters to its port or gate.
+proc clock_source {pin} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      return "unconnected"
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return "[[lindex $ports 0] getName] [expr {$inversions % 2}]"
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return "[$inst getName]/[[$driver getMTerm] getName] [expr {$inversions % 2}]"
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set pin [$inst findITerm A]
+    if {$pin eq "NULL"} {
+      return "[$inst getName] without input A"
+    }
+  }
+  return "deeper than 64 cells"
+}
+
 set synchronizers 0
 foreach first [$block getInsts] {
   set name [$first getName]
@@ -471,7 +509,7 @@ foreach first [$block getInsts] {
   set second [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
   set wire_only [expr {$second ne "" && [llength $pins] == 2 && [llength [$joining getBTerms]] == 0
                        && [[[lindex $loads 0] getMTerm] getName] eq "D"
-                       && [[$second findITerm CLK] getNet] eq [[$first findITerm CLK] getNet]}]
+                       && [clock_source [$second findITerm CLK]] eq [clock_source [$first findITerm CLK]]}]
   set distance inf
   if {$second ne ""} {
     set a [$first getBBox]

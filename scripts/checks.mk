@@ -181,3 +181,6 @@ check-cases: check-reset-x check-scan-shift-mgb_slice
 	@LEVEL=hollow_mgb $(PNR) tests/cases/synchronizer_apart.tcl > $(CHECKS)/cases/synchronizer_apart_build.log 2>&1 \
 	  || { tail -5 $(CHECKS)/cases/synchronizer_apart_build.log; echo "FAIL: the bad input was not made"; exit 1; }
 	$(call expect_failure,LEVEL=hollow_mgb STAGE=6_placed DATABASE=$(CHECKS)/cases/synchronizer_apart.odb $(PNR) scripts/check_floorplan.tcl,core reset synchronizer stages 20 um apart,synchronizer_apart,FAIL synchronizer u_reset.u_core_sync)
+	@LEVEL=hollow_mgb $(PNR) tests/cases/synchronizer_other_clock.tcl > $(CHECKS)/cases/synchronizer_other_clock_build.log 2>&1 \
+	  || { tail -5 $(CHECKS)/cases/synchronizer_other_clock_build.log; echo "FAIL: the bad input was not made"; exit 1; }
+	$(call expect_failure,LEVEL=hollow_mgb STAGE=final DATABASE=$(CHECKS)/cases/synchronizer_other_clock.odb $(PNR) scripts/check_floorplan.tcl,core reset synchronizer second stage on reg_clk,synchronizer_other_clock,FAIL synchronizer u_reset.u_core_sync)
