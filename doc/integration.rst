@@ -1,11 +1,11 @@
 HOLLOW-MGB integration notes
 ============================
 
-HOLLOW-MGB is handed to chip integration as one hard block, ``hollow_mgb``, 539.136 by 259.2 um in ASAP7 (floorplan of top-4 to top-12). It contains eight placements of the hardened slice ``mgb_slice`` and 27 SRAM macros. Signals are routed up to M7 and M8 and M9 carry the supply mesh, so the chip routes no signal across the block. The parser sits on its west side, the edit engines of ports 0 to 3 on its north side and those of ports 4 to 7 on its south side, and the register host on its east side.
+HOLLOW-MGB is handed to chip integration as one hard block, ``hollow_mgb``, 539.136 by 259.2 um in ASAP7 (floorplan of top-4 to top-13). It contains eight placements of the hardened slice ``mgb_slice`` and 27 SRAM macros. Signals are routed up to M7 and M8 and M9 carry the supply mesh, so the chip routes no signal across the block. The parser sits on its west side, the edit engines of ports 0 to 3 on its north side and those of ports 4 to 7 on its south side, and the register host on its east side.
 
-The block is not signed off. The slice passed its whole sign-off run on slice-8. The top's whole run on top-10 failed only the check of the levels, which it made before the slice's run had ended. The top was then rebuilt with a denser bump mesh (top-11) and with its synchronizers placed together (top-12), and its whole run has not been repeated on either layout. Every figure below names the run that made it or is marked as an estimate, and each is given once.
+The block is signed off: release run rel-1, ``make signoff`` on a clean checkout of commit f4901d2 (layouts slice-10 and top-13), gave SIGNOFF PASS at both levels, and rel-2 repeated it with the release bars (run record Release 1.0). The top's global-route overflow stays listed as the project's own item. Every figure below names the run that made it or is marked as an estimate, and each is given once.
 
-``make views`` builds the hand-off views of both levels (see Hand-off views). The target fails at the top until the top has a passing sign-off run on its current layout, so the top's views are not built yet.
+``make views`` builds the hand-off views of both levels (see Hand-off views).
 
 Hand-off views
 --------------
@@ -136,7 +136,7 @@ Bumps and supply pins
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. The gateway's bumps sit on a 50 um grid from (25, 25) um of the block's origin, VDD at the first and the nets alternating along rows and columns. Over the block that is 11 columns by 5 rows, 55 bumps (28 VDD and 27 VSS).
 
-The supply pins are the block's M9 straps. VDD and VSS straps, 1.6 um wide, alternate 3.125 um apart across the whole width and run the full height, and M8 carries the same mesh at right angles. A bump lands on every M9 strap of its net under its pad. The package plan gives no pad size, and the analysis takes a 16 um square pad (estimate). The drop in the package and in the bumps themselves is the chip's.
+The supply pins are the block's M9 straps. VDD and VSS straps, 2.0 um wide, alternate with their centres 3.125 um apart across the whole width and run the full height, and M8 carries the same mesh at right angles with straps 1.6 um wide. A bump lands on every M9 strap of its net under its pad. The package plan gives no pad size, and the analysis takes a 16 um square pad (estimate). The drop in the package and in the bumps themselves is the chip's.
 
 Clocks
 ------
@@ -151,21 +151,21 @@ Clocks
      - FF
      - run
    * - ``core_clk`` insertion to every flop in the block, flat skew check
-     - 348 to 378 ps
-     - 207 to 240 ps
-     - top-9
+     - 355 to 381 ps
+     - 214 to 238 ps
+     - rel-1 (``make checks``)
    * - mean ``core_clk`` insertion at the top's registers, sign-off
-     - 394 ps
-     - 253 ps
-     - top-10
+     - 370 ps
+     - 229 ps
+     - rel-1
    * - mean ``reg_clk`` insertion at its registers, sign-off
-     - 138 ps
-     - 82 ps
-     - top-10
+     - 128 ps
+     - 77 ps
+     - rel-1
    * - ``core_clk`` skew over the block (limit 100 ps)
-     - 29.6 ps
-     - 32.5 ps
-     - top-9
+     - 26.5 ps
+     - 24.1 ps
+     - rel-1 (``make checks``)
 
 The insertion moves by several ps with each placement. The chip's tree must clock the registers that face the block this much later than the block's ``core_clk`` pin, because the port budgets below count from the block's port registers. ``core_clk`` runs at 1.2 GHz in the functional mode and at 100 MHz in scan shift. ``reg_clk`` runs at 100 MHz and is asynchronous to ``core_clk``.
 
@@ -202,7 +202,7 @@ Each budget is the time taken outside the block, counted from the mean clock arr
      - ``core_clk``, bit 192 on ``reg_clk``
      - 5 ns
 
-The functional ports keep their budgets in the shift mode. Sign-off found the port registers of top-9 within 16.7 ps of their mean arrival at SS, against its limit of 41.65 ps.
+The functional ports keep their budgets in the shift mode. Sign-off found the top's port registers within 8.2 ps of their mean arrival in rel-1, against its limit of 41.65 ps.
 
 Resets
 ------
@@ -300,7 +300,7 @@ The block has 210 scan chains of at most 300 flops.
      - west
      - 243
 
-The chain lengths are those of slice-8 and top-12.
+The chain lengths are those of slice-10 and top-13.
 
 .. list-table::
    :header-rows: 1
@@ -342,20 +342,20 @@ Power
    * - figure
      - value
      - run
-   * - block power at virus activity, TT (0.7 V), eight slices included
-     - 249.1 mW
-     - ir-6
+   * - block power at virus activity (``workload_single``), TT (0.7 V), eight slices included
+     - 364.0 mW
+     - rel-1
    * - slice power at virus activity, TT
-     - 27.11 mW
-     - ir-5
+     - 37.75 mW
+     - rel-1
    * - static drop at the top, worst rail
-     - 1.271% (VDD)
-     - ir-6
+     - 1.532% (VDD)
+     - rel-1
    * - static drop in a slice, worst rail
-     - 0.574% (VDD)
-     - ir-5
+     - 0.577% (VDD)
+     - rel-1
 
-The levels' drops add, and their sum stays within the 2.4% that the block may lose at virus power (3% at 1.25 times it), counted from the bumps. The block draws about 356 mA from 0.7 V, about 13 mA a bump on average (estimate). The macros have no power model, and sign-off counts each RAM twice, once from the kit's Liberty and once from the specification's estimate of one read a cycle. The figures are therefore conservative against that estimate (HOLLOW-MGB specification, Power).
+The levels' drops add, and their sum (2.109%) stays within the 2.4% that the block may lose at virus power (3% at 1.25 times it), counted from the bumps. The block draws about 520 mA from 0.7 V, about 19 mA a VDD bump on average (estimate). The macros have no power model, and sign-off counts each RAM twice, once from the kit's Liberty and once from the specification's estimate of one read a cycle. The figures are therefore conservative against that estimate (HOLLOW-MGB specification, Power). The HOLLOW-MGB power-virus IR report gives the worst spots.
 
 Estimates
 ---------
@@ -377,6 +377,5 @@ Known limits
 * Fields at byte 64 and beyond are not rewritten. With an Ethernet layout and a GRH, the DETH Q_Key lies there, and with VLAN tags also parts of the BTH. ICRC and FCS are recomputed downstream.
 * A key or MLID access costs the ingress two cycles, a chain head access stops launches for a few cycles, and a node or template access holds one slice for two cycles.
 * A register port reset can cut a request, which is then performed at most once with no acknowledge and loses its read data.
-* The top has no hand-off views until it passes a whole sign-off run on its current layout.
 * Two-member groups rotating over the ports reach 82.2% of the ingress rate against the bound of 8/9 (testbench run ``mixed``). The interface promises no figure for that case.
-* With 8 um pads in place of 16 um, the top-10 grid read 1.62% at the top in a scratch run of the same analysis, over the top's 1.6% share. Smaller pads need the analysis again.
+* The top's drop rests on 16 um pads (1.532% against its 1.6% share in rel-1). Smaller pads need the analysis again.

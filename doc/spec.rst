@@ -510,12 +510,12 @@ Bumps sit on a 50 um grid from (25, 25) um, with VDD at the first and the nets a
 
 The top's grid:
 
-* M8 and M9 carry VDD and VSS straps 1.6 um wide, in turn, 3.125 um apart. A 16 um pad then lands on two or three straps of its net wherever it sits on the bump grid, and the middle of each slice's M7 pin is at most 3.1 um from an M8 crossing of its net. The M9 straps are the block's supply pins. Both layers carry power only, so the mesh costs no signal tracks.
+* M8 and M9 carry VDD and VSS straps in turn, their centres 3.125 um apart, 1.6 um wide on M8 and 2.0 um on M9, the kit's widest. A 16 um pad then lands on two or three straps of its net wherever it sits on the bump grid, and the middle of each slice's M7 pin is at most 3.1 um from an M8 crossing of its net. The M9 straps are the block's supply pins. Both layers carry power only, so the mesh costs no signal tracks. M8 stays 1.6 um wide because at 2.0 um the generator's narrower pair along each port strip came closer than the spacing rule allows.
 * M8 stops 2 um short of the port strips. There the M7 straps are too short to meet a mesh pair, and the grid generator joins them with narrower M8 of its own, which it drew only 80 nm apart when M8 stopped 1 um short.
-* M1 and M2 rails, M5 at 5.4 um, M6 at 21.6 um and M7 at 10.8 um feed the top's own cells in the bay, the band, the channels and the strips. Over the three RAMs M5 runs at 2.16 um and M6 at 5.4 um, because the RAMs draw their current through M6.
+* M1 and M2 rails, M5 at 5.4 um, M6 at 5.4 um and M7 at 10.8 um feed the top's own cells in the bay, the band, the channels and the strips. Over the three RAMs M5 runs at 2.16 um, because the RAMs draw their current through M6. M6 ran at 21.6 um until the power virus hit the key table in every cycle, when the header pipeline at the west end of the band read 34 mV (run record Power-virus IR drop).
 * The M8 straps land on the slices' M7 pins.
 
-The slice has M1 and M2 rails, M5 straps at 5.4 um, M6 at 8.1 um and M7 at 8.64 um, which are its supply pins. M6 is sparser than the kit's grid to leave the byte-rewrite muxes their tracks (run record Slice power grid pitch). Over the RAMs M5 runs at 2.16 um and crosses their M4 supply pins.
+The slice has M1 and M2 rails, M5 straps at 5.4 um, M6 at 8.1 um and M7 at 2.16 um, which are its supply pins. The slice routes no signal on M7, so its straps stand as close as the spacing rule allows: the top's analysis takes each pin's current at the pin's middle, and with four times as many pins as at 8.64 um each carries a quarter of the current. M6 is sparser than the kit's grid to leave the byte-rewrite muxes their tracks (run record Slice power grid pitch). Over the RAMs M5 runs at 2.16 um and crosses their M4 supply pins.
 
 Static IR drop is limited to 3% per rail at 1.25 times power-virus power. Drop scales with current, so the limit is 3% / 1.25 = 2.4% at virus power. The drops of the two levels add, and the limit is shared out between them. IR is analysed at the typical supply of 0.7 V.
 
@@ -550,19 +550,19 @@ The top is fed at the bumps. The slice is fed where the top's M8 straps cross it
      - limit
      - run
    * - slice
-     - 27.11 mW
-     - 0.574%
-     - 0.522%
+     - 37.75 mW
+     - 0.577%
+     - 0.554%
      - 0.8%
-     - ir-5
+     - rel-1 on slice-10
    * - top with eight slices
-     - 249.1 mW
-     - 1.271%
-     - 1.176%
+     - 364.0 mW
+     - 1.532%
+     - 1.433%
      - 1.6%
-     - ir-6
+     - rel-1 on top-13
 
-The two levels add to 1.85% at virus power, against 2.4%.
+The two levels add to 2.109% at virus power on VDD, against 2.4%. The HOLLOW-MGB power-virus IR report gives the worst spots and their clearing.
 
 The macros have no power model of their own. The requirements give an estimate for each macro read in each cycle at 1.2 GHz, and the sign-off limits carry it:
 
@@ -599,6 +599,38 @@ The macros have no power model of their own. The requirements give an estimate f
      - 86.5
 
 That is 9 mW in each slice's macros and 14.5 mW in the top's. Sign-off adds these figures to the power that the kit's Liberty gives each macro from the activity, so the analysis counts each RAM twice. The kit's Liberty alone charges an access at both clock edges of every cycle, whether the RAM is enabled or not. The slice's three RAMs therefore draw 19.64 mW in ir-5 (10.64 mW of it from the Liberty) and the top's three 24.62 mW in ir-6 (10.12 mW from the Liberty). Against the table above the analysis draws 10.6 mW more in each slice and 95.2 mW more in the block, which makes the IR figures conservative. The run record Power-virus IR drop (SRAM power) works the figure out.
+
+Power virus
+~~~~~~~~~~~
+
+The requirements define the power virus as a testbench run of at most 20,000 cycles in which every slice replicates long chains at one copy per cycle, random headers toggle about half their bits, each copy uses a different template, and the key table hits in every cycle. A header holds a slice for one cycle per member on its port, so the key table can hit in every cycle only while the members per header and port average at most one. Long chains and a hit in every cycle therefore meet only when each group's chain lies on one port and the groups follow each other over the ports. The bench has two runs that keep the key table hitting and every port copying in every cycle:
+
+* ``workload``: sixteen groups in four sets, each with a chain of four full nodes, eight members, on port ``g mod 8`` and no member elsewhere. The headers take the ports in turn, each port's two groups at random, so every slice gets an eight-member group every eighth header. The sixteen templates serve the eight members of each of a slice's two chains, so every copy on a port uses another template than the one before it. It meets every clause of the requirements.
+* ``workload_single``: the same sixteen groups with one member each on every port, so every slice stores and walks every header from a chain of one node. The groups are drawn at random, never the same twice in a row, and each member takes its own template.
+
+Both send 18,000 random headers, whose bits toggle at about one half, and both end within 20,000 cycles of their first header. A third run, ``workload_shared``, walks one chain of eight full nodes on every slice for each header and hits the key table once in about 13 cycles; it was the power workload until slice-9 and top-12. Sign-off's bench list holds at most twelve runs, ``workload`` among them. ``make workloads`` runs ``workload_single`` and ``workload_shared`` on the RTL in ``make test``, and sign-off runs ``workload_single`` on the final netlists for power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slice power
+     - block power
+     - run
+   * - ``workload_shared``
+     - 27.06 mW
+     - 249.1 mW
+     - slice-9 sign-off, ir-6 on top-11
+   * - ``workload``
+     - 32.54 mW
+     - 317.5 mW
+     - ir-7, ir-8 on slice-9 and top-12
+   * - ``workload_single``
+     - 37.74 mW
+     - 364.5 mW
+     - ir-9, ir-10 on slice-9 and top-12
+
+``workload_single`` draws the most at both levels, so sign-off's power and IR analysis and the hand-off activity use it. The run record Power-virus IR drop (Power virus with a key hit in every cycle) gives the runs.
 
 Hot spots are cleared with local straps and vias and by spreading clock buffers. The bumps and the activity stay as they are.
 

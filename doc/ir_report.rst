@@ -1,0 +1,257 @@
+HOLLOW-MGB power-virus IR report
+================================
+
+This report gives the static IR drop of both levels of HOLLOW-MGB at power-virus activity, on the
+final layouts slice-10 and top-13, as sign-off analysed it in the release run rel-1 (commit
+f4901d2). The run record Power-virus IR drop holds every earlier run.
+
+Analysis
+--------
+
+Sign-off analyses each level at the typical corner (TT, 0.7 V, 25 C) over the traffic window of
+the bench run ``workload_single``, on the final netlist with the extracted parasitics (HOLLOW-MGB
+specification, Power virus). Its power check gives each instance's power from the Liberty views
+and that activity, and adds the specification's power estimate to each SRAM (``macro_mw``). Its
+IR check solves the static drop on VDD and on VSS with the kit's resistances.
+
+* The top is fed at its 55 bumps (28 VDD, 27 VSS) on the 50 um grid from (25, 25) um, each
+  taken as a 16 um pad landing on every M9 strap of its net under it (points from
+  ``scripts/bumps.py``, from the routed DEF).
+* The slice is fed where the top's M8 straps drop their vias on the slice's M7 pins in the
+  placement of ``u_slice4``, whose row gave the higher drop of the two (run record Power-virus
+  IR drop, Feeds).
+* **How each slice's current enters the top.** In the top's analysis a slice is a macro: its
+  power is the slice's own sign-off power (37.75 mW), drawn at the middle of each of its M7
+  supply pins, 50 per net. The top's figure thus holds the drop from the bumps to the slice's
+  pins, and the slice's own figure the drop from its pins to its cells. The two add.
+
+Limits: 3% per rail at 1.25 times virus power, that is 2.4% at virus power, shared as 1.6% for
+the top and 0.8% for the slice (specification, Power).
+
+Power virus
+-----------
+
+``workload_single`` sends 18,000 random headers, one in every cycle, so the key table hits in
+every cycle, and each slice emits one copy per cycle from chains of one member, each copy with
+another template than the copy before it. The requirements also ask for long chains; the run
+``workload``, which has them, meets every clause of the virus but draws less (32.5 mW against
+37.7 mW a slice on slice-9), so sign-off analyses ``workload_single`` (specification, Power
+virus).
+
+``make activity`` writes the virus activity of each level from its final netlist (SAIF, over
+the same window as sign-off) and measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - window
+     - header toggle rate
+     - copy rate
+   * - slice (``u_slice0``)
+     - 18,053 cycles
+     - 0.498 per bit per cycle (``bcast_header``, 512 bits)
+     - 0.997 per cycle
+   * - top
+     - 18,053 cycles
+     - 0.498 per bit per cycle (``in_header``, 512 bits)
+     - 0.997 per cycle on each of the eight ports
+
+The window holds the 18,000 headers and 144,000 copies of the run, so the key table hits in
+18,000 of its 18,053 cycles; the rest are the pipeline's fill and drain.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - rail
+     - drop at virus power
+     - at 1.25 times
+     - share at virus power
+   * - slice
+     - 37.75 mW
+     - VDD
+     - 4.04 mV, 0.577%
+     - 0.721%
+     - 0.8%
+   * - slice
+     - 37.75 mW
+     - VSS
+     - 3.88 mV, 0.554%
+     - 0.693%
+     - 0.8%
+   * - top with eight slices
+     - 364.0 mW
+     - VDD
+     - 10.72 mV, 1.532%
+     - 1.915%
+     - 1.6%
+   * - top with eight slices
+     - 364.0 mW
+     - VSS
+     - 10.03 mV, 1.433%
+     - 1.791%
+     - 1.6%
+
+The drops of the two levels add. On VDD they come to 2.109% at virus power and 2.636% at 1.25
+times it, and on VSS to 1.987% and 2.484%, against 3% per rail. Both levels pass sign-off's IR
+check with their shares as limits.
+
+Worst ten spots
+---------------
+
+"Before" is the first analysis with a key hit in every cycle, on slice-9 and top-12 (runs ir-9
+and ir-10, scratch configurations with ``power.workload`` set to this run). "After" is the
+release run on slice-10 and top-13. ``scripts/ir_spots.py`` lists them; a spot hides the points
+within 5 um of it.
+
+Slice, before (ir-9, 37.74 mW)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     46.224   72.090  M1       4.686    0.669  clkbuf_0__06723_                    M5 x 44.124 (2.0 um)
+   VSS     52.056   79.380  M1       4.346    0.621  clkbuf_leaf_8__06723_               M5 x 54.732 (2.6 um)
+   VDD     31.644    6.210  M1       4.231    0.604  clkbuf_leaf_3__06716_               M5 x 33.324 (1.6 um)
+   VDD     37.908    2.970  M1       4.166    0.595  clkbuf_leaf_3__06720_               M5 x 38.724 (0.8 um)
+   VSS     40.716    7.020  M1       4.123    0.589  clkbuf_leaf_4__06716_               M5 x 38.532 (2.1 um)
+   VSS     45.630   71.280  M1       4.088    0.584  clkbuf_leaf_6__06723_               M5 x 43.932 (1.6 um)
+   VDD     52.056   79.110  M1       4.086    0.584  clkbuf_leaf_8__06723_               M5 x 49.524 (2.5 um)
+   VSS     47.736   46.440  M1       4.075    0.582  clkbuf_leaf_4__06708_               M5 x 49.332 (1.5 um)
+   VSS     31.482    6.480  M1       4.065    0.581  FILLER_22_573                       M5 x 33.132 (1.6 um)
+   VDD     47.736   46.710  M1       4.039    0.577  clkbuf_leaf_4__06708_               M5 x 49.524 (1.7 um)
+
+Slice, after (rel-1, 37.75 mW)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     31.644    6.210  M1       4.042    0.577  clkbuf_leaf_3__06716_               M5 x 33.324 (1.6 um)
+   VDD     46.224   72.090  M1       3.927    0.561  clkbuf_0__06723_                    M5 x 44.124 (2.0 um)
+   VSS     52.056   79.380  M1       3.877    0.554  clkbuf_leaf_8__06723_               M5 x 54.732 (2.6 um)
+   VSS     46.224   71.820  M1       3.873    0.553  clkbuf_0__06723_                    M5 x 43.932 (2.2 um)
+   VSS     31.644    6.480  M1       3.863    0.552  clkbuf_leaf_3__06716_               M5 x 33.132 (1.4 um)
+   VSS     47.655   46.440  M1       3.831    0.547  _20991_                             M5 x 49.332 (1.6 um)
+   VSS     61.344    2.700  M1       3.647    0.521  clkbuf_leaf_6__06720_               M5 x 60.132 (1.2 um)
+   VSS     40.716    7.020  M1       3.587    0.512  clkbuf_leaf_4__06716_               M5 x 38.532 (2.1 um)
+   VSS     41.580   98.280  M1       3.573    0.510  clkbuf_0__06721_                    M5 x 43.932 (2.3 um)
+   VDD     47.736   46.710  M1       3.556    0.508  clkbuf_leaf_4__06708_               M5 x 49.524 (1.7 um)
+
+Top, before (ir-10, 364.5 mW)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD    100.980  113.670  M1      34.341    4.906  max_length13845                     M5 x 103.524 (2.5 um)
+   VDD    105.840  115.290  M1      33.996    4.857  load_slew14334                      M5 x 103.524 (2.3 um)
+   VDD     95.904  113.670  M1      33.122    4.732  load_slew14088                      M5 x 98.124 (2.2 um)
+   VDD    110.727  114.210  M1      32.919    4.703  u_bcast.bcast_header[126]$_DFF_P_   M5 x 108.924 (1.7 um)
+   VDD    115.749  114.210  M1      31.348    4.478  hold20285                           M5 x 114.324 (1.4 um)
+   VDD    102.519  119.070  M1      31.035    4.434  u_key_table.key_header[184]$_DFF_P_ M5 x 103.524 (0.9 um)
+   VSS    105.408  115.020  M1      30.781    4.397  rebuffer3494                        M5 x 103.332 (2.0 um)
+   VSS    100.494  113.940  M1      30.620    4.374  rebuffer3236                        M5 x 97.932 (2.5 um)
+   VDD    112.212  119.070  M1      30.372    4.339  FILLER_438_2069                     M5 x 114.324 (2.1 um)
+   VDD    107.325  120.690  M1      30.157    4.308  _16611_                             M5 x 108.924 (1.5 um)
+
+Top, after (rel-1, 364.0 mW)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     10.422  110.970  M1      10.723    1.532  clkbuf_leaf_1__05090_               M5 x 11.724 (2.0 um)
+   VSS     35.694  147.960  M1      10.034    1.433  clkbuf_7_0__f_core_clk              M5 x 35.796 (1.1 um)
+   VDD     10.233   93.150  M1       9.436    1.348  u_ingress.head_header[45]$_DFF_P_   M5 x 12.788 (2.5 um)
+   VSS     10.422  110.700  M1       9.312    1.330  clkbuf_ram16142                     M5 x 11.532 (1.9 um)
+   VSS     41.634  147.960  M1       9.231    1.319  FILLER_545_752                      M5 x 42.276 (1.2 um)
+   VDD     10.611   86.130  M1       9.134    1.305  rebuffer1260                        M5 x 12.788 (2.1 um)
+   VDD     10.260   78.570  M1       9.123    1.303  rebuffer1358                        M5 x 12.788 (2.5 um)
+   VDD      4.968   80.730  M1       8.946    1.278  clkbuf_2_0__f__05089_               M5 x 6.324 (1.3 um)
+   VDD      5.400   91.530  M1       8.935    1.276  clkbuf_leaf_5__05089_               M5 x 6.324 (0.9 um)
+   VDD      5.076   74.250  M1       8.698    1.243  clkbuf_leaf_3__05089_               M5 x 6.324 (1.2 um)
+
+Causes and clearing
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - spots
+     - cause
+     - how cleared
+   * - top, west end of the spine band (x 80 to 160 um, y 100 to 150 um), 26 to 34 mV
+     - The header pipeline's flops and the bus repeaters toggle in every cycle under the virus.
+       The top's M6 ran at 21.6 um, so each 0.12 um M5 strap fed the rows up to 10.8 um either
+       side of an M6 crossing. Every cell of the area read within 8 mV of the worst, so the loss
+       lay in the straps above the cells.
+     - Local straps: M6 over the top's own cells at 5.4 um, the pitch it already had over the
+       RAMs. A scratch analysis on the same instance power gave about 7 mV there.
+   * - top, the slices' centres, 11 to 12 mV
+     - The analysis draws each slice's current at the middle of each M7 pin, 13 pins per net at
+       8.64 um, about 4 mA a pin through the V7 cuts of its two nearest M8 crossings.
+     - Local straps and vias: the slice's M7 pins stand every 2.16 um a pair, four times as many
+       (the kit allows no wider M7), each with its own M8 crossings. The top's M9 straps are
+       2 um wide, the kit's widest, which lowers the spread from each bump.
+   * - top after clearing, the ingress column west of the key RAMs (x 4 to 11 um, y 74 to
+       111 um) and the bay's clock buffers, 8.7 to 10.7 mV
+     - The column is 12 um wide between the die's west edge and the key RAMs, so it holds one
+       VDD M7 strap, and its cells stand 20 to 40 um from the nearest VDD bumps at (25, 75) and (25, 125)
+       um. Its worst cells are the ingress pipeline's clock buffers.
+     - Within the top's share (1.532% against 1.6%); not cleared further. Spreading the
+       column's clock buffers is the next step if the margin is needed.
+   * - slice, clock root and leaf buffers, 4.0 to 4.7 mV
+     - The BUFx12f clock buffers draw about 30 uW each, 1.5 to 2.6 um along the rails from the
+       nearest M5 via stack.
+     - Within the slice's share before and after; the buffers were not spread.
+
+No bump was moved and the activity was not lowered.
+
+Estimates
+---------
+
+* The SRAMs have no power model. Each SRAM's power is the kit's Liberty power from the activity
+  plus the specification's estimate of one read a cycle (``macro_mw``), so each is counted about
+  twice, and the figures are conservative against that estimate (run record Power-virus IR drop,
+  SRAM power).
+* The SRAMs' Liberty views are typical only. IR is analysed at the typical corner, where they
+  apply; the timing through them at SS and FF is an estimate, as every sign-off timing report
+  notes.
+* The 16 um pad is ours, since the package plan gives no pad size.
+* The activity comes from a run without cell delays, so glitch power is left out.
+* The slice's figure stands for all eight slices, from the feed of ``u_slice4``.
+
+Timing after the last grid change
+---------------------------------
+
+The grid of both levels changed for this report (slice-10, top-13), and each level was placed,
+clock-tree synthesised and routed again. The release run then timed both levels in both modes
+(``func`` and ``shift``) at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice
+     - top
+   * - setup at SS, ``func``
+     - +17.3 ps
+     - +49.9 ps
+   * - setup at SS, ``shift``
+     - +4,685 ps
+     - +261.5 ps
+   * - hold at FF, both modes
+     - +3.7 ps
+     - +10.3 ps
+   * - flat timing across the hierarchy, setup at SS / hold at FF, both modes
+     -
+     - +19.4 ps / +8.6 ps
+   * - ``core_clk`` skew, flat
+     - 21.4 ps
+     - 26.5 ps (SS), 24.1 ps (FF)
+
+The level figures are sign-off's ``slack`` check in rel-1. The flat figures come from ``make checks``
+on rel-1's layouts (flat timing and flat skew, both routed netlists with the flow's extracted parasitics),
+run after the floorplan check was corrected in commit c3e777f. Every check passed.
+
+What was not run
+----------------
+
+* Dynamic (vectored) drop and electromigration were not judged; sign-off writes each segment's
+  current, which was not checked against a limit, since the kit gives none.
+* Drop at SS and FF supplies was not analysed.
