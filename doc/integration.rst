@@ -68,11 +68,7 @@ The following are estimates:
 * the port budgets of the written SDC, to within the reference register's distance from the mean arrival,
 * the IR report, which rests on estimated macro power.
 
-What was run (``make -k views`` on the previous routed layouts and sign-off runs):
-
-* The slice's views were all built. Its SDC of each mode read back clean at SS and FF (3,788 commands, with 0 unconstrained endpoints in ``func`` and 10,713 in ``shift``, as with the committed constraints).
-* The top stopped at its first step, because its ``final.def`` and ``final.gds`` have changed since its last sign-off run (verdict FAIL). Its views are not built. Its SDC was also written from the current layout with the previous run's parasitics, outside the target, and read back clean at SS and FF (17,159 commands, with 2 and 11,126 unconstrained endpoints in ``func`` and ``shift``, as with the committed constraints).
-* The activity was copied. The IR report is missing, so the target failed.
+What was run (``make -k views`` on the build of release run rel-1, after ``make activity``): every view of both levels was built, 39 files listed in ``MANIFEST``. Each written SDC read back clean at SS and FF, with the same number of unconstrained endpoints as the committed constraints (slice 3,788 commands, 0 in ``func`` and 10,713 in ``shift``; top 17,159 commands, 2 in ``func`` and 11,126 in ``shift``).
 
 Pins
 ----
