@@ -21,18 +21,18 @@ Levels and names
      - ``hollow_mgb``
      - 1
      - 11,918 outside the slices
-     - 48,104 (top-12)
+     - 42,171 (top-13)
      - 2 x 256x256 (keys), 1 x 256x64 (MLIDs)
    * - slice
      - ``mgb_slice``
      - ``u_slice0`` to ``u_slice7``
      - 15,801 each
-     - 23,211 each (slice-8)
+     - 23,302 each (slice-10)
      - 256x64 (chain heads), 256x128 (chain nodes), 64x256 (templates)
 
 The synthesized counts are standard cells without the macros, as sign-off's size check counts them on the frozen RTL (runs slice-8 and top-10). The routed counts are all instances of the routed database, so they include taps and the port, clock and hold buffers.
 
-The plan put the block at 174,000 cells (8 x 20,000 + 14,000, estimate). Synthesis gives 8 x 15,801 + 11,918 = 138,326 cells, about 20% fewer, with ``HDR_BUF_DEPTH`` at 3, the top of the 2 to 3 range that the architecture accepts. After routing the block holds 8 x 23,211 + 48,104 = 233,792 instances. We take these measured counts as the block's size. They are what the function needs: no logic was added to come closer to the estimate, and no function was cut. The block holds 27 SRAMs.
+The plan put the block at 174,000 cells (8 x 20,000 + 14,000, estimate). Synthesis gives 8 x 15,801 + 11,918 = 138,326 cells, about 20% fewer, with ``HDR_BUF_DEPTH`` at 3, the top of the 2 to 3 range that the architecture accepts. After routing the block holds 8 x 23,302 + 42,171 = 228,587 instances (slice-10, top-13). We take these measured counts as the block's size. They are what the function needs: no logic was added to come closer to the estimate, and no function was cut. The block holds 27 SRAMs.
 
 The slice is hardened once and placed eight times, so it contains no slice number. The top decodes the slice selects of the configuration bus. Slices 0 to 3 form the north row and are placed R0. Slices 4 to 7 form the south row and are placed MX, so all slices face the spine band with the same edge.
 
@@ -471,7 +471,7 @@ The band runs east-west, and its horizontal layers are M4 and M6, 36.5 tracks pe
    * - total
      - 882
 
-The script gives a band of 34.56 um, with the 882 wires on 70% of its 1,260 tracks (top-1 to top-12). Global routing leaves a few gcell edges over the 25% derated capacity in the band and at the bay's compare strip, all with free tracks (12 on top-9, 21 on top-11, 10 on top-12), and detailed routing ends with no violation (run record Top global-route overflow). The bus drops to each slice's pins on the vertical layers, and one vertical wire per bit joins the north and south slices of a column, since the mirrored rows put their pins at the same x. Bus repeaters, the reset flops and the flag receivers are placed in the band's rows.
+The script gives a band of 34.56 um, with the 882 wires on 70% of its 1,260 tracks (top-1 to top-12). Global routing leaves a few gcell edges over the 25% derated capacity in the band and at the bay's compare strip, all with free tracks (12 on top-9, 21 on top-11, 10 on top-12, 22 on top-13 with the denser M6 that the power virus needs), and detailed routing ends with no violation (run record Top global-route overflow). The bus drops to each slice's pins on the vertical layers, and one vertical wire per bit joins the north and south slices of a column, since the mirrored rows put their pins at the same x. Bus repeaters, the reset flops and the flag receivers are placed in the band's rows.
 
 A relay register on the bus would put a second copy of it in the west half, about 1,430 wires, and need a band of about 52 um (estimate). It is not planned.
 
@@ -667,14 +667,14 @@ The block has full scan with chains of at most 300 flops. A chain carries one cl
      - 84
      - 84
 
-The figures are those of the chain lists of slice-8 and top-12. The slice is built with its header buffer of 3 entries and has 6,258 flops, which its 24 chains (``SLICE_SCAN_CHAINS``) hold with 942 places free. The plan had 20 chains, which hold only 6,000 flops. The top's ``core_clk`` chains leave on the west edge beside the bay, which holds their flops. The ``reg_clk`` chain and ``scan_en`` leave on the east edge beside the register interface (Design review, L-1).
+The figures are those of the chain lists of slice-10 and top-13. The slice is built with its header buffer of 3 entries and has 6,258 flops, which its 24 chains (``SLICE_SCAN_CHAINS``) hold with 942 places free. The plan had 20 chains, which hold only 6,000 flops. The top's ``core_clk`` chains leave on the west edge beside the bay, which holds their flops. The ``reg_clk`` chain and ``scan_en`` leave on the east edge beside the register interface (Design review, L-1).
 
 Six synchronizer flops stay off the chains, three on each clock: both stages of the two reset synchronizers and the first stages of the request and done synchronizers. At capture their inputs come from another clock domain or a pin, so the value they capture is not predictable. The second stages of the request and done synchronizers are scan flops, because their inputs come from a flop of their own clock. Since the first stages left the chains, each clock has one flop fewer on its chains than in top-11. The tester holds both reset pins high during shift and capture.
 
 Cells and layers
 ----------------
 
-* SLVT cells are at most 35% of the cells at each level. Synthesis maps to the slower thresholds first and takes SLVT only where a path needs it. The flow counts 0.5% SLVT in the routed slice (slice-8) and 6.3% at the routed top (top-12).
+* SLVT cells are at most 35% of the cells at each level. Synthesis maps to the slower thresholds first and takes SLVT only where a path needs it. The SLVT check counts 1.0% in the routed slice, 10.2% of the top's own cells and 2.3% of the block (``make checks`` on rel-1).
 * The slice routes signals on M1 to M6. Its power uses M1, M2, M5 and M6, with pins on M7.
 * The top routes signals up to M7. M8 and M9 carry power only.
 
@@ -715,24 +715,24 @@ The routed layouts close every path in one cycle. Figures through the RAMs rest 
      - hold at FF
      - run
    * - slice, flow
-     - +19.5 ps
-     - +8.8 ps
-     - slice-8
+     - +14.1 ps
+     - +8.5 ps
+     - slice-10
    * - slice, sign-off
-     - +23.3 ps
-     - +4.6 ps
-     - slice-8
+     - +17.3 ps
+     - +3.7 ps
+     - rel-1 on slice-10
    * - top, flow
-     - +51.6 ps
-     - +6.0 ps
-     - top-12
+     - +45.7 ps
+     - +11.7 ps
+     - top-13
    * - top, sign-off
-     - +54.4 ps
-     - +1.4 ps
-     - top-11
-   * - both levels timed flat, functional mode
-     - +19.7 ps (+70.8 ps across a slice boundary)
-     - +4.1 ps
-     - top-9
+     - +49.9 ps
+     - +10.3 ps
+     - rel-1 on top-13
+   * - both levels timed flat, both modes
+     - +19.4 ps (+49.5 ps across a slice boundary)
+     - +8.6 ps
+     - rel-1 (``make checks``)
 
 The fallbacks were a relay register on the bus (latency 11, with the taller band) and a register on the flag. Neither has been needed.
