@@ -68,3 +68,18 @@ The draws after the change, from ``signoff run signoff/mgb_slice.toml --only loc
      - 286 of 288
 
 Synthesis ignores the assertions. The slice's netlist synthesized with the change is byte-identical to the one from the frozen RTL.
+
+Top mutant 25 in release run rel-2
+----------------------------------
+
+The top's draw in rel-2 held a mutant that the earlier top draws did not, and it survived::
+
+   note: survivor 25 (all): rtl/slice/slice_buffer.sv:121: u_slice1.u_buffer.head_drop inverted in 'head_drop && pop', in the logic of u_slice1.u_buffer.leaving_two
+
+It makes ``leaving_two`` equal to ``!head_drop && pop``. That term is read only in
+``fits_two && leaving_two`` of ``space_next``. The assertion ``wanted_in_reach``, which every run
+checks, holds ``wanted`` at most ``PLACES + 1``, so ``fits_one`` is true whenever ``fits_two`` is,
+and the mutated term implies ``pop`` and with it ``leaving_one``. The mutated term is then true
+only where ``fits_one && leaving_one`` already is, and ``space_next`` never changes. It survives
+for the reason that mutant 99 does: sign-off draws mutants with the assertions removed. It stays
+listed. This is reasoning from the RTL; no probe run was made for it.
