@@ -4,7 +4,7 @@ HOLLOW-MGB is the multicast group bridge of an eight-port InfiniBand-to-Ethernet
 
 <img src="doc/images/hollow_mgb.png" alt="Routed top level (top-13)" width="480">
 
-The design passes sign-off at both levels (SIGNOFF PASS for `mgb_slice` and `hollow_mgb`) in release run rel-1, `make signoff` on a clean checkout of commit f4901d2, and the project's own checks pass on it; rel-2 repeated the sign-off with the release bars (`runs/release_1_0.rst`). One item stays open: the top reaches detailed routing with 22 global-route edges one track over the adjusted capacity, which detailed routing then clears (see Open items). The RTL is frozen at commit 57e03f8 (`runs/rtl_freeze.rst`). The power-virus IR report is `doc/ir_report.rst`.
+The design is signed off. Release run rel-2, `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release` with the release bars, gave SIGNOFF PASS at `mgb_slice` and `hollow_mgb` and every own check passed, on the layouts that rel-1 built with `make signoff`, which records the figures, from a clean checkout of commit f4901d2 (SIGNOFF PASS at both levels there too; its own floorplan check then failed once on a fault of the check itself, fixed in c3e777f). `runs/release_1_0.rst` is the release record. One item stays open: the top reaches detailed routing with 22 global-route edges one track over the adjusted capacity, which detailed routing then clears (see Open items). The RTL is frozen at commit 57e03f8 (`runs/rtl_freeze.rst`). The power-virus IR report is `doc/ir_report.rst`.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Figures come from release run rel-1 (commit f4901d2, layouts slice-10 and top-13
 ## Open items
 
 * **Top global-route overflow.** Top-13 reaches detailed routing with 22 gcell edges one track over the adjusted capacity (31 after the first pass), all with free tracks, and detailed routing ends with no violation. Six layouts moved the overflow between the spine band and the key RAMs' corners without removing it, and the denser M6 that the power virus needed raised it from 10 to 22 edges (`runs/top_global_route.rst`). It stays in `signoff/pending` as the project's own row.
-* **Listed weaknesses.** Two-member groups rotating over the ports reach 82.2% of the ingress rate against the 8/9 bound, by the flow-control rule as specified (`runs/ingress_flow_control.rst`). Slice mutants 16 and 99 survive, with their reasons (`runs/mutants.rst`). The top's drop has 0.07 points of margin under its share. SRAM timing and power rest on typical-only views and the specification's power estimates, so those figures are estimates.
+* **Listed weaknesses.** Two-member groups rotating over the ports reach 82.2% of the ingress rate against the 8/9 bound, by the flow-control rule as specified (`runs/ingress_flow_control.rst`). Slice mutants 16 and 99, and top mutant 25 of rel-2's draw, survive, with their reasons (`runs/mutants.rst`). The top's drop has 0.07 points of margin under its share. SRAM timing and power rest on typical-only views and the specification's power estimates, so those figures are estimates.
 
 ## Layout of the repository
 
