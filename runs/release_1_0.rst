@@ -58,10 +58,10 @@ Verdicts
      - SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; its recorded figures equal rel-1's, so runs/signoff.csv did not change
    * - rel-3
      - ``hollow_mgb``
-     - not finished when this record was written: its DRC windows were still running after the slice had passed
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; runs/signoff.csv did not change
    * - rel-3
      - own checks
-     - not reached in the run; the first try of rel-3, on the same commit, passed every own check on the layouts it had built
+     - still running when this record was written; the first try of rel-3, on the same commit, passed every own check on the layouts it had built
 
 The own checks of rel-1 stopped at the floorplan check of the routed top::
 
