@@ -61,7 +61,7 @@ Verdicts
      - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; runs/signoff.csv did not change
    * - rel-3
      - own checks
-     - still running when this record was written; the first try of rel-3, on the same commit, passed every own check on the layouts it had built
+     - passed every check; ``make`` ended with exit status 0
 
 The own checks of rel-1 stopped at the floorplan check of the routed top::
 

@@ -4,7 +4,7 @@ HOLLOW-MGB is the multicast group bridge of an eight-port InfiniBand-to-Ethernet
 
 <img src="doc/images/hollow_mgb.png" alt="Routed top level (top-13)" width="480">
 
-The design is signed off. Release run rel-2, `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release` with the release bars, gave SIGNOFF PASS at `mgb_slice` and `hollow_mgb` and every own check passed, on the layouts that rel-1 built with `make signoff`, which records the figures, from a clean checkout of commit f4901d2 (SIGNOFF PASS at both levels there too; its own floorplan check then failed once on a fault of the check itself, fixed in c3e777f). A second clean checkout, rel-3 at commit 322e198, gave SIGNOFF PASS at both levels with the same figures. `runs/release_1_0.rst` is the release record. One item stays open: the top reaches detailed routing with 22 global-route edges one track over the adjusted capacity, which detailed routing then clears (see Open items). The RTL is frozen at commit 57e03f8 (`runs/rtl_freeze.rst`). The power-virus IR report is `doc/ir_report.rst`.
+The design is signed off. Release run rel-2, `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release` with the release bars, gave SIGNOFF PASS at `mgb_slice` and `hollow_mgb` and every own check passed, on the layouts that rel-1 built with `make signoff`, which records the figures, from a clean checkout of commit f4901d2 (SIGNOFF PASS at both levels there too; its own floorplan check then failed once on a fault of the check itself, fixed in c3e777f). A second clean checkout, rel-3 at commit 322e198, gave SIGNOFF PASS at both levels with the same figures, and every own check passed. `runs/release_1_0.rst` is the release record. One item stays open: the top reaches detailed routing with 22 global-route edges one track over the adjusted capacity, which detailed routing then clears (see Open items). The RTL is frozen at commit 57e03f8 (`runs/rtl_freeze.rst`). The power-virus IR report is `doc/ir_report.rst`.
 
 ## Targets and results
 
