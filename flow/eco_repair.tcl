@@ -1,0 +1,79 @@
+set corners {slow fast}
+source flow/load.tcl
+set ::clock_tree_built 1
+open_stage eco_1_cones
+
+set block [ord::get_db_block]
+
+# PARASITICS
+extract_for_timing eco_1_cones
+report_flop_skew
+write_stage_reports eco_1_cones
+
+# REPAIR
+# Start cells carry dont_touch from the cone stage, so repair sizes and
+# buffers only the new logic and the nets it loads.
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_design
+
+# A first pass mostly sizes the new cells, and the next ones buffer, so
+# setup repair runs again while it still gains.
+set worst [get_property [worst_path max slow] slack]
+for {set pass 1} {$pass <= 4 && $worst < $setup_margin} {incr pass} {
+  repair_timing -setup -setup_margin $setup_margin
+  set previous $worst
+  set worst [get_property [worst_path max slow] slack]
+  puts [format "eco: setup pass %d, worst slack %.1f ps" $pass $worst]
+  if {$worst <= $previous} {
+    break
+  }
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZE
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set changed [expr {[$net getWire] eq "NULL"}]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $placed $name]
+        || [dict get $placed $name] ne [list [[[$iterm getInst] getMaster] getName] {*}[[$iterm getInst] getLocation]]} {
+      set changed 1
+    }
+  }
+  if {$changed && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr touched
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: $touched nets to route"
+
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/reports/eco_2_repair.drc.rpt -verbose 1
+
+write_db $build/eco_2_repair.odb
