@@ -2,6 +2,7 @@
 # Release 1.1 is an ECO of release 1.0's routed databases. The patch is applied
 # to a copy of the tree, whose own build folder holds the ECO levels, so that
 # the released RTL, bench and databases stay as they are.
+ifeq ($(wildcard .patched),)
 ECO_TREE := build/eco/tree
 ECO_PATCH := eco/release_1_1.patch
 ECO_SOURCES := Makefile design.json $(sort $(shell find designs rtl tb constraints flow scripts tools tests eco -type f))
@@ -31,3 +32,20 @@ eco: eco-top
 # The own checks of the ECO levels run in the patched tree, on its layouts.
 eco-checks: eco-top
 	$(MAKE) --no-print-directory -C $(ECO_TREE) checks CHECK_STAGE=final
+
+# HAND-OFF VIEWS
+# The ECO levels' views come from the patched tree, with its bench's
+# power-virus activity and the ECO levels' sign-off runs.
+.PHONY: views-eco
+views-eco: eco-top
+	$(MAKE) --no-print-directory -C $(ECO_TREE) activity
+	$(MAKE) --no-print-directory -C $(ECO_TREE) views \
+	  VIEWS_SIGNOFF_mgb_slice=$(CURDIR)/build/signoff/mgb_slice_eco \
+	  VIEWS_SIGNOFF_hollow_mgb=$(CURDIR)/build/signoff/hollow_mgb_eco
+	@rm -rf build/views/release_1_1
+	@mkdir -p build/views
+	cp -r $(ECO_TREE)/build/views build/views/release_1_1
+	@echo "views: release 1.1 in build/views/release_1_1"
+
+views: views-eco
+endif

@@ -355,12 +355,64 @@ foreach entry $new_registers {
   puts "eco: [$inst getName] enters chain $chain at $position"
 }
 
+# Each flop inverts, and a chain ends on an inverter or a buffer so that it
+# shifts true. A chain that took an odd number of new flops gets one more
+# inverter in front of the cell that drives its port.
+set added {}
+foreach entry $new_registers {
+  foreach row $chains {
+    if {[lindex $row 5] eq [[lindex $entry 0] getName]} {
+      dict incr added [lindex $row 0]
+    }
+  }
+}
+foreach chain [dict keys $added] {
+  if {[dict get $added $chain] % 2 == 0} {
+    continue
+  }
+  set out_cell ""
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_cell [$iterm getInst]
+    }
+  }
+  set input [$out_cell findITerm A]
+  set chain_net [$input getNet]
+  dict set changed_nets [$chain_net getName] 1
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "eco_scan_invert_$chain"]
+  set inverted [odb::dbNet_create $block "eco_scan_inverted_$chain"]
+  [$inverter findITerm A] connect $chain_net
+  $input disconnect
+  $input connect $inverted
+  [$inverter findITerm Y] connect $inverted
+  $inverter setLocation {*}[$out_cell getLocation]
+  $inverter setPlacementStatus PLACED
+  lappend new_insts $inverter
+  puts "eco: chain $chain took [dict get $added $chain] new flops and an inverter at its end"
+}
+
 set listing [open $build/scan_chains.csv w]
 puts $listing $header
 foreach row $chains {
   puts $listing [join $row ,]
 }
 close $listing
+
+# SECOND LEGALIZATION
+# For the chain inverters, with every start cell held again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
 
 # ROUTING
 # Nets that lost or gained a pin lose their wires and are routed again.

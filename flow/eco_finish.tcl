@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage eco_2_repair
+open_stage eco_3_repair
 
 set block [ord::get_db_block]
 

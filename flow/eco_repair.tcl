@@ -1,14 +1,16 @@
 set corners {slow fast}
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage eco_1_cones
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+open_stage $from
 
 set block [ord::get_db_block]
 
 # PARASITICS
-extract_for_timing eco_1_cones
+extract_for_timing $from
 report_flop_skew
-write_stage_reports eco_1_cones
+write_stage_reports $from
 
 # REPAIR
 # Start cells carry dont_touch from the cone stage, so repair sizes and
@@ -24,7 +26,7 @@ repair_design
 # setup repair runs again while it still gains.
 set worst [get_property [worst_path max slow] slack]
 for {set pass 1} {$pass <= 4 && $worst < $setup_margin} {incr pass} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
   set previous $worst
   set worst [get_property [worst_path max slow] slack]
   puts [format "eco: setup pass %d, worst slack %.1f ps" $pass $worst]
@@ -32,9 +34,22 @@ for {set pass 1} {$pass <= 4 && $worst < $setup_margin} {incr pass} {
     break
   }
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 # LEGALIZE
+# Repair may still shift a start cell by a site, so every start cell goes
+# back to where it stood before the legalizer places the new ones.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isDoNotTouch] && [dict exists $placed $name]
+      && [lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
+    $inst setLocation {*}[lrange [dict get $placed $name] 1 2]
+    incr restored
+  }
+}
+puts "eco: $restored start cells put back"
+
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -74,6 +89,6 @@ puts "eco: $touched nets to route"
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/reports/eco_2_repair.drc.rpt -verbose 1
+  -output_drc $build/reports/$to.drc.rpt -verbose 1
 
-write_db $build/eco_2_repair.odb
+write_db $build/$to.odb

@@ -227,8 +227,10 @@ def swept(netlist, cut):
 
 
 # TCL
-def new_name(name):
-    return "eco" + name if name.startswith("_") else "eco_" + name
+def new_name(name, kind):
+    """Cells and nets of the new cones get names of their own kind, since a
+    netlist cannot give a cell and a net the same name."""
+    return f"eco_{kind}" + (name if name.startswith("_") else "_" + name)
 
 
 def quoted(text):
@@ -300,10 +302,10 @@ def main():
             raise SystemExit(f"net {net} of a new cone has no driver")
         cell, pin = driver
         if cell in cells:
-            return f"new {quoted(new_name(net))}"
+            return f"new {quoted(new_name(net, 'net'))}"
         key = register_key(cell)
         if key in new_registers:
-            return f"new {quoted(new_name(net))}"
+            return f"new {quoted(new_name(net, 'net'))}"
         if after.sequential(cell):
             return f"register {quoted(key)} {pin}"
         raise SystemExit(f"net {net} leaves the cones through {cell}")
@@ -332,7 +334,7 @@ def main():
     for cell in sorted(cells):
         master, connections = after.cells[cell]
         pins = " ".join(f"{pin} {quoted(reference(net))}" for pin, net in sorted(connections.items()))
-        lines.append(f"  {{{quoted(new_name(cell))} {master} {{{pins}}}}}")
+        lines.append(f"  {{{quoted(new_name(cell, 'cell'))} {master} {{{pins}}}}}")
     lines.append("}")
 
     # ENDPOINTS
