@@ -5,6 +5,8 @@ HOLLOW-MGB is handed to chip integration as one hard block, ``hollow_mgb``, 539.
 
 The block is signed off: release run rel-1, ``make signoff`` on a clean checkout of commit f4901d2 (layouts slice-10 and top-13), gave SIGNOFF PASS at both levels, and rel-2 repeated it with the release bars (run record Release 1.0). The top's global-route overflow stays listed as the project's own item. Every figure below names the run that made it or is marked as an estimate, and each is given once.
 
+Release 1.1 adds port discard, made as an ECO of the slice and the top on the release 1.0 layouts. A slice can drop its port's copies while the port's link is down, and a ``DRAIN`` write no longer waits for its marker (see Link loss and port discard). The slice keeps its pins, so the pins, bumps, clocks and port budgets below stay as they are. The figures in these notes are those of release 1.0.
+
 ``make views`` builds the hand-off views of both levels (see Hand-off views).
 
 Hand-off views
@@ -267,6 +269,29 @@ Register port
 
 The register port is a four-phase request and acknowledge handshake on ``reg_clk`` with a 16-bit word address and 32-bit data, specified in the HOLLOW-MGB interface (Register port). The host sets the address, write flag and data, raises ``reg_req`` and holds them all until it sees ``reg_ack`` high. It then lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. Read data is valid while ``reg_ack`` is high. An access takes a few ``reg_clk`` cycles and is not starved by traffic. Unmapped addresses are acknowledged, read as zero and ignore writes.
 
+In release 1.0 a ``DRAIN`` write is acknowledged only once its marker has entered the lookup pipeline, so a port that stops taking copies stalls the lookup and with it the register port. From release 1.1 the write is acknowledged once the number is stored. The marker waits in the core, and the register port stays free for the ``PORT`` write that lets the lookup move again.
+
+Link loss and port discard
+--------------------------
+
+From release 1.1 each slice has a ``PORT`` register (slice local address 0xC04) whose bit 0, ``DISCARD``, makes the slice drop its copies instead of offering them, and a ``DISCARDS`` counter (0xC05) of the copies dropped. A port whose link is down otherwise holds ``copyK_valid`` high, fills its slice and stalls the lookup for all eight ports. A discarding slice takes one copy per cycle from its walk, so the other seven ports run at their normal rate. The exact cycle behaviour is in the HOLLOW-MGB interface (Port discard).
+
+The MAC tells software of the link loss. On a link loss at port K, software:
+
+#. Writes a new number N to the top's ``DRAIN`` (0x0002). The write is acknowledged even while the lookup is stalled.
+#. Writes 1 to ``PORT`` of slice K (0x8000 + 0x1000K + 0xC04). From the next edge the slice drops the copy that waits on ``copyK``, unless the port takes it at that edge, and every copy after it. ``copyK_valid`` stays low.
+#. Waits until ``DRAIN`` of every slice (0x8000 + 0x1000K + 0xC03 for K = 0 to 7) reads N. Every header taken before step 1 has then passed every walk. Its copies for port K leave the slice within a few cycles, each either taken by the port and counted in ``COPIES`` or dropped and counted in ``DISCARDS``.
+#. Reads ``COPIES`` and ``DISCARDS`` of slice K if it keeps account of the copies lost.
+
+While port K is down its groups can be changed as usual, with the drain procedure of the HOLLOW-MGB interface (Where requests meet).
+
+When the link returns, software:
+
+#. Writes 0 to ``PORT`` of slice K. From the next edge the slice offers the next copy that its walk gives. No copy is offered twice, and none is lost without being counted.
+#. Reads ``DISCARDS`` of slice K, and writes 0 to it and to ``COPIES`` if it counts per link period. A copy that moves while a counter write is in progress may or may not be counted, so exact figures come from counters written while the slice is idle.
+
+A core reset clears ``PORT``, ``DISCARDS`` and a ``DRAIN`` marker that still waits, so after the reset software repeats step 2 of the link loss for every port that is still down. The number written to ``DRAIN`` in step 1 is lost with the marker, and a drain in progress is started again with a new write.
+
 Scan
 ----
 
@@ -370,6 +395,8 @@ Known limits
 * RAM contents are unknown at power-up. A row read before it is written returns unknown data, and traffic before the tables are written gives unknown copies.
 * Software must not build a loop of chain nodes. A looped chain holds its slice and, through the slice's flow control, the ingress.
 * A group index, node or template is reused safely only after the drain procedure.
+* From release 1.1 a drain marker waits while the lookup is stalled, so the drain procedure ends only when every port takes copies again or has its slice discarding.
+* While ``DISCARD`` is 1 the port's copies are lost, and only its slice's ``DISCARDS`` records how many.
 * Fields at byte 64 and beyond are not rewritten. With an Ethernet layout and a GRH, the DETH Q_Key lies there, and with VLAN tags also parts of the BTH. ICRC and FCS are recomputed downstream.
 * A key or MLID access costs the ingress two cycles, a chain head access stops launches for a few cycles, and a node or template access holds one slice for two cycles.
 * A register port reset can cut a request, which is then performed at most once with no acknowledge and loses its read data.

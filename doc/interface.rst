@@ -251,7 +251,10 @@ Copy metadata
 Handshakes, throughput and latency
 ----------------------------------
 
-Both data ports follow the usual valid/ready rules. ``in_valid`` and the header must stay stable until taken. Once ``copyK_valid`` is high, the copy stays unchanged until it is taken.
+Both data ports follow the usual valid/ready rules. ``in_valid`` and the header must stay stable until taken. Once ``copyK_valid`` is high, the copy stays unchanged until it is taken, with two exceptions in which ``copyK_valid`` falls without a transfer:
+
+* a core reset (see Resets),
+* from release 1.1, ``PORT.DISCARD`` of slice K set while the copy is offered with ``copyK_ready`` low (see Port discard).
 
 ``in_ready`` is low while ``CTRL.ENABLE`` is 0 and while the core is in reset. Otherwise it falls only when some slice is out of header buffer space, for a table access that needs the lookup pipeline (see below), for one cycle to insert a drain marker, or when the ingress buffer is full. With ``CTRL.ENABLE`` set and no register access in progress, the block guarantees:
 
@@ -260,10 +263,12 @@ Both data ports follow the usual valid/ready rules. ``in_valid`` and the header 
 * A header taken at edge 0 by an idle block is offered as a copy, on a port where the group has a member, after edge 10: ``copyK_valid`` is first high in the cycle that follows edge 10. The limit is 14.
 * Headers that cannot get buffer space are never dropped. ``in_ready`` stays low instead.
 
+The copy guarantees hold for a port whose slice has ``DISCARD`` at 0. From release 1.1 a slice with ``DISCARD`` at 1 offers no copy and counts as a port with ``copyK_ready`` always high for the ingress guarantees (see Port discard).
+
 Register port
 -------------
 
-The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``, and holds them all until it sees ``reg_ack`` high. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low. Every input is sampled on ``reg_clk``. An access takes a few ``reg_clk`` cycles. It is never starved by traffic.
+The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``, and holds them all until it sees ``reg_ack`` high. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. A write returns no data, and ``reg_rdata`` is then undefined. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low. Every input is sampled on ``reg_clk``. An access takes a few ``reg_clk`` cycles. It is never starved by traffic.
 
 Addresses that the map below does not name read as zero and ignore writes. They are still acknowledged.
 
@@ -292,7 +297,7 @@ Top registers
      - ``DRAIN``
      - RW
      - 0
-     - bits 7:0: a write launches a drain marker with this number (see below) and is acknowledged once the marker has entered the lookup pipeline. A read returns the last number written.
+     - bits 7:0: a write stores the number and asks for a drain marker that carries it (see Drain markers). In release 1.0 the write is acknowledged once the marker has entered the lookup pipeline. From release 1.1 it is acknowledged once the number is stored. A read returns the last number written.
    * - 0x0008
      - ``HEADERS``
      - RW
@@ -375,6 +380,18 @@ Slice registers
      - RO
      - 0
      - number of the last drain marker that has passed this slice
+   * - 0xC04
+     - ``PORT``
+     - RW
+     - 0
+     - from release 1.1. Bit 0 ``DISCARD``: the slice discards its copies instead of offering them (see Port discard). Other bits read as zero.
+   * - 0xC05
+     - ``DISCARDS``
+     - RW
+     - 0
+     - from release 1.1. Copies discarded at this slice, written and read like ``COPIES``
+
+In release 1.0 the local addresses 0xC04 and 0xC05 are not named, so they read as zero and ignore writes.
 
 Word ``w`` of a RAM row holds row bits ``32w+31 : 32w``.
 
@@ -456,6 +473,71 @@ Table access
 
 A RAM row is written whole. A write of any word but the last goes to a staging register, one for the top's RAMs and one in each slice. A write of the last word (7 for keys and templates, 3 for nodes, 1 for heads and MLIDs) writes the row from the staging words and the new word. Staging is kept until it is written again, so a row can be rewritten by its last word alone. A read returns the word from a fresh read of the row. RAM contents are unknown at power-up and survive every reset. Software writes every row before it sets ``CTRL.ENABLE``.
 
+Drain markers
+~~~~~~~~~~~~~
+
+A write to ``DRAIN`` stores its number and asks for one drain marker. The marker enters the lookup pipeline in the first cycle in which the ingress buffer can take it without a header transfer, so it lies behind every header taken before the write. It follows those headers through the lookup and through every slice, makes no copy and is counted nowhere. When it leaves a slice's walk, that slice's ``DRAIN`` takes its number.
+
+In release 1.0 the write is acknowledged once the marker has entered the lookup pipeline. A lookup stalled by a port that takes no copies then holds the register port as well. From release 1.1 the write is acknowledged once the number is stored, and the marker waits in the core until the ingress buffer can take it. The register port performs other accesses meanwhile, so software can set ``DISCARD`` on the stuck port's slice. The cases in which a waiting marker meets another request are listed below.
+
+Port discard
+~~~~~~~~~~~~
+
+From release 1.1 a slice can discard its copies instead of offering them, so that a port whose link is down no longer fills its slice and stalls the lookup for the other seven ports. ``PORT.DISCARD`` switches it and ``DISCARDS`` counts the copies dropped. Drain markers, ``HEADERS``, ``EMPTY``, the slice's ``DRAIN`` and the table accesses behave the same whatever ``DISCARD`` holds.
+
+A copy reaches the slice's output stage at an edge and is offered on ``copyK`` from the next cycle. A copy that reaches the output stage at an edge at which the offered copy is not taken waits behind it. At most one copy waits, and while one waits no other arrives.
+
+Setting ``DISCARD``. Let w be the edge that writes ``DISCARD`` = 1. It acts from edge w+1:
+
+* At edge w+1 the offered copy is transferred if ``copyK_ready`` is high and counts in ``COPIES`` as usual. Otherwise it is discarded. A copy that waits behind it, or that reaches the output stage at w+1, is discarded too. The table gives every case.
+* ``copyK_valid`` is low from edge w+1 on for as long as ``DISCARD`` is 1, and ``copyK_ready`` is ignored.
+* Every later copy is discarded at the edge at which it reaches the output stage. The walk gives one copy per edge, as with ``copyK_ready`` high, and ``slice_space`` follows the slice's places as in release 1.0. A discarding slice therefore never holds the lookup longer than a slice whose port takes every copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offered copy before edge w+1
+     - ``copyK_ready``
+     - copy waiting, or arriving at w+1
+     - added to ``COPIES``
+     - added to ``DISCARDS``
+   * - none
+     - any
+     - none
+     - 0
+     - 0
+   * - none
+     - any
+     - one
+     - 0
+     - 1
+   * - one
+     - 1
+     - none
+     - 1
+     - 0
+   * - one
+     - 1
+     - one
+     - 1
+     - 1
+   * - one
+     - 0
+     - none
+     - 0
+     - 1
+   * - one
+     - 0
+     - one
+     - 0
+     - 2
+
+Clearing ``DISCARD``. Let w be the edge that writes ``DISCARD`` = 0. A copy that reaches the output stage at w or earlier is discarded. From edge w+1 every copy that reaches the output stage is handled as in release 1.0, so the first of them is offered in the cycle after the edge at which it arrives. No copy is offered twice and none is lost without being counted.
+
+A write that sets or clears ``DISCARD`` acts before ``reg_ack`` rises for it. Writing the value that ``DISCARD`` already holds changes nothing.
+
+Counting. A copy transferred at edge e is added to ``COPIES`` at edge e+1, and the one or two copies discarded at edge e are added to ``DISCARDS`` at edge e+1. Over any interval that starts and ends with the slice idle and in which neither counter is written, ``COPIES`` + ``DISCARDS`` grows by exactly the number of copies that the walk gave, which is one for each valid member in the chains of the headers taken.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -463,6 +545,12 @@ Where requests meet
 * A write to the key, MLID or chain head RAM, or a read of them, may cost the ingress port a few cycles. A chain head access stops the lookup pipeline from launching headers until it is done.
 * A header inside the block can read, after a table write, a row that software changed for another group. To reuse a group index, node or template safely, software removes the old entry, writes ``DRAIN`` with a new number and waits until every slice's ``DRAIN`` reads that number. A marker follows every header taken before the write was performed through the lookup and through every slice. When a slice shows its number, no header taken before it will read any table of that slice or of the top again.
 * Counter write against a count in the same cycle: the written value wins. A counter read returns the value from before or after a count in the same cycle, the order is free.
+* ``COPIES`` or ``DISCARDS`` written at edge w: the copies transferred or discarded at edge w-1 are not counted, because their count falls at w, where the write wins. Copies transferred or discarded at w and later are added to the written value. A write to ``DISCARDS`` follows this rule at an edge with two discards as with one. Seen from the register port the edge w is not known, so a copy that moves while the write is in progress may or may not be counted.
+* ``PORT`` written during a table access: the register port performs one access at a time, and a slice ends the walk's hold for a node or template access before that access is acknowledged, so the two never overlap in a slice. A node or template access of a discarding slice holds the walk for its two edges as in release 1.0. No copy reaches the output stage in those edges, so none is discarded.
+* ``PORT`` written while a drain marker passes the slice: markers make no copy and never reach the output stage. The slice's ``DRAIN`` takes the marker's number when it leaves the walk, whether ``DISCARD`` is 0 or 1 or changes meanwhile. A marker that waits behind the copies of a port that takes none moves on once ``DISCARD`` is set.
+* ``DRAIN`` written while a marker waits (from release 1.1): the new number replaces the waiting one, so one marker carries the latest number. Software waits for that number in every slice.
+* ``DRAIN`` written at the edge at which the waiting marker enters the lookup pipeline (from release 1.1): that marker carries the older number, and a second marker follows with the new one. Every slice ends with the latest number.
+* A core reset while a marker waits drops the marker (see Resets). A register port reset leaves it waiting.
 * ``CTRL.ENABLE`` cleared: headers already taken still complete.
 
 Resets
@@ -478,7 +566,7 @@ Both resets are asynchronous inputs. Each is synchronized, for assertion and for
      - effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles, with ``core_clk`` running
-     - ``in_ready`` and every ``copyK_valid`` are low while asserted. Headers and copies inside the block are discarded. ``CTRL``, ``DRAIN`` and every counter, in the top and in the slices, return to zero. RAM contents and staging registers are kept. The register port is not disturbed: an access that has not been acknowledged waits, and is performed once the reset ends (again from the start if the reset cut it). An acknowledged access is never repeated.
+     - ``in_ready`` and every ``copyK_valid`` are low while asserted. Headers and copies inside the block are discarded. ``CTRL``, ``DRAIN`` and every counter, in the top and in the slices, return to zero. From release 1.1 ``PORT`` returns to zero as well, and a drain marker that waits is dropped. RAM contents and staging registers are kept. The register port is not disturbed: an access that has not been acknowledged waits, and is performed once the reset ends (again from the start if the reset cut it). An acknowledged access is never repeated.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, with ``core_clk`` running
      - ``reg_ack`` is low while asserted, and the request is dropped. A request that the reset cut is performed at most once, with no acknowledge, and its read data is lost. A ``reg_req`` that is still high when the reset ends is taken as a new request. Traffic and the core side are not disturbed.
