@@ -231,7 +231,9 @@ check_placement -verbose
 
 # CLOCK
 # A new register hangs on the nearest leaf of the tree that its clock feeds
-# ungated, or on its clock gate's own net.
+# ungated, or on its clock gate's own net. A leaf takes at most four new
+# registers, since each one delays the leaf's other sinks and eats the hold
+# margin of the paths into them.
 proc clock_source {net} {
   global clock_sources
   if {[dict exists $clock_sources [$net getName]]} {
@@ -276,6 +278,7 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+set leaf_added {}
 foreach entry $new_registers {
   lassign $entry inst clock
   lassign $clock kind name
@@ -287,7 +290,7 @@ foreach entry $new_registers {
   set best ""
   foreach {leaf_name leaf} $leaves {
     lassign $leaf net source x y
-    if {$source ne $wanted} {
+    if {$source ne $wanted || ([dict exists $leaf_added $leaf_name] && [dict get $leaf_added $leaf_name] >= 4)} {
       continue
     }
     set gap [distance [$inst getLocation] [list $x $y]]
@@ -300,6 +303,7 @@ foreach entry $new_registers {
     error "eco: no clock leaf of $wanted for [$inst getName]"
   }
   [$inst findITerm CLK] connect $best
+  dict incr leaf_added [$best getName]
   puts "eco: [$inst getName] on [$best getName], [expr {$best_gap / 1000.0}] um from its buffer"
 }
 
