@@ -736,3 +736,123 @@ The routed layouts close every path in one cycle. Figures through the RAMs rest 
      - rel-1 (``make checks``)
 
 The fallbacks were a relay register on the bus (latency 11, with the taller band) and a register on the flag. Neither has been needed.
+
+Release 1.1: port discard
+-------------------------
+
+Release 1.1 lets a slice drop its port's copies while the port's link is down, so that a stuck ``copyK_ready`` no longer fills the slice and stalls the lookup for the other seven ports, and it acknowledges a ``DRAIN`` write once its number is stored, so that the register port stays free while the lookup is stalled. The HOLLOW-MGB interface (Port discard, Drain markers, Where requests meet) gives the behaviour at the ports and registers, and the integration notes give software's sequence on a link loss.
+
+Both changes are made as ECOs on the release 1.0 layouts. The released RTL, testbench and layout scripts stay as they are, and ``make`` still builds release 1.0 from them. The RTL and bench changes are one patch, ``eco/release_1_1.patch``, which make applies to a copy of the tree in ``build/eco/tree``. A patch that no longer applies stops the build.
+
+RTL changes
+~~~~~~~~~~~
+
+The slice keeps its ports, so its LEF pins, the top's floorplan, grid and the routing between the slices do not change. In the top only the register engine changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - register
+     - bits
+     - change
+   * - slice
+     - ``u_out.copy_valid``, ``u_out.skid_valid``
+     - 2
+     - ``DISCARD`` frees the output stage through the valid flops, as if ``copy_ready`` were high, and clears ``copy_valid``
+   * - slice
+     - ``u_config.cfg_rdata``
+     - 32
+     - one more read branch for ``PORT`` and ``DISCARDS``
+   * - slice
+     - ``u_config.discard`` (new)
+     - 1
+     - ``PORT.DISCARD``
+   * - slice
+     - ``u_config.discard_event`` (new)
+     - 2
+     - copies discarded at the last edge, 0 to 2
+   * - slice
+     - ``u_config.discards`` (new)
+     - 32
+     - the ``DISCARDS`` counter
+   * - top
+     - ``u_reg_engine.state``
+     - 3
+     - a ``DRAIN`` write passes ``MARKER`` for one cycle instead of waiting for the marker
+   * - top
+     - ``u_reg_engine.done``
+     - 1
+     - acknowledges the ``DRAIN`` write from ``MARKER``
+   * - top
+     - ``u_reg_engine.marker_request``
+     - 1
+     - a flop of its own, set by the write and cleared when the marker enters the lookup
+
+``PORT`` and ``DISCARDS`` have a decode of their own, so the three counters' decode and read mux keep their release 1.0 logic, and the new words join the read data only at the ``cfg_rdata`` flops. The data registers of the output stage and the skid entry keep their clock gates and enables. ``copy_ready`` reaches the valid flops and the two count event flops (``copy_event``, as in release 1.0, and ``discard_event``). ``DISCARDS`` takes an odd count in bit 0 and steps bits 31:1 by one for a pair or a carry, so its carry chain is no longer than that of ``COPIES``. In the top the read data register keeps its load condition, so its cone of about 540 cells stays in place. The interface leaves ``reg_rdata`` undefined on a write acknowledge for this reason.
+
+ECO method
+~~~~~~~~~~
+
+The patched RTL is synthesized with the release 1.0 synthesis script. ``eco/LEVEL.changed`` lists the registers whose next-state logic the patch changes, and the registers that synthesis gives the patched RTL alone are added to them. ``scripts/eco_cones.py`` takes each of these registers' fan-in cones from the new netlist, down to registers, macros and ports, and counts what the edit will do to the release 1.0 routed netlist before any layout step runs. The released cells that only fed the old cones are removed, and their names go into ``signoff/LEVEL_eco.removed.toml`` for sign-off's frozen check, which also compares the committed list with the one built.
+
+The stage scripts then work on the released routed database. Every start cell keeps its place, its size and its wiring unless one of its nets changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - ``eco_0_start``
+     - (copy)
+     - release 1.0's ``final.odb``, synthesis and routed netlists and scan chain list
+   * - ``eco_1_cones``
+     - ``flow/eco_cones.tcl``
+     - new cones and scan flops created and connected, dead cells removed, new cells placed at the mean of their neighbours and legalized with the start cells locked, new flops clocked from the nearest leaf of their clock and stitched into the nearest chain, incremental routing
+   * - ``eco_2_repair``, ``eco_3_repair``
+     - ``flow/eco_repair.tcl``
+     - two rounds of design, setup and hold repair on extracted parasitics, limited to the new cells and the nets that changed, then incremental routing
+   * - ``final``
+     - ``flow/eco_finish.tcl``
+     - fill, checks, DEF, netlist and parasitics; the slice's views are written as for release 1.0
+
+A new flop enters its chain just ahead of the nearest flop of its clock. Every scan flop inverts, and release 1.0 ends each chain on an inverter or a buffer so that it shifts true, so a chain that takes an odd number of new flops gets one more inverter in front of the cell that drives its port. Chains stay under the specification's 300 flops.
+
+Each ECO level has its own sign-off configuration, ``signoff/LEVEL_eco.toml``. It includes the level's locked limits unchanged, reads the patched tree's RTL and bench, and starts its ``[frozen]`` table from the release 1.0 DEF: ports, pins and their order, the outline, and the place of every start cell but the removed ones, with the layers that carry only the power grid (V6 and M7 in the slice, V7 to M9 at the top). The top's configuration reads the ECO slice's views and its sign-off report.
+
+ECO targets
+~~~~~~~~~~~
+
+The count of the changed cones in the release 1.0 netlists set each level's ECO targets before the ECO ran. A quarter is added to the new cells and nets for repair buffers and for the neighbours that the router moves. The run record Release 1.1 ECO gives the measured figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice count
+     - slice target
+     - top count
+     - top target
+   * - cells added (new cones and flops)
+     - 692
+     - 865
+     - 48
+     - 60
+   * - released cells removed
+     - 298
+     - 298
+     - 16
+     - 16
+   * - start cells moved or resized
+     - 0
+     - 0
+     - 0
+     - 0
+   * - nets rerouted (released nets touched and new nets)
+     - 2,174
+     - 2,717
+     - 116
+     - 145
+
+The power virus runs with ``DISCARD`` at 0, so the IR analysis of both ECO levels uses the same workload as release 1.0.
