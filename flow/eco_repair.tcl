@@ -23,10 +23,13 @@ global_route -start_incremental
 repair_design
 
 # A first pass mostly sizes the new cells, and the next ones buffer, so
-# setup repair runs again while it still gains.
+# setup repair runs again while it still gains. The ECO keeps 5 ps in hand
+# rather than the flow's 10, since sign-off has read setup 3 to 6 ps better
+# than the flow on every routed layout of both levels.
+set eco_setup_margin 5
 set worst [get_property [worst_path max slow] slack]
-for {set pass 1} {$pass <= 4 && $worst < $setup_margin} {incr pass} {
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+for {set pass 1} {$pass <= 4 && $worst < $eco_setup_margin} {incr pass} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   set previous $worst
   set worst [get_property [worst_path max slow] slack]
   puts [format "eco: setup pass %d, worst slack %.1f ps" $pass $worst]

@@ -5,6 +5,7 @@ counts the cells that the edits add and the released cells that they leave
 dead."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -360,20 +361,37 @@ def main():
                      "# they only fed the changed registers' old cones.\n[frozen]\nexcept = [\n")
         frozen.writelines(f'  "{name.replace(chr(92), chr(92) * 2)}",\n' for name in dead_names)
         frozen.write("]\n")
+    # TARGETS
+    # The ECO adds the synthesized cones and the new registers, and the
+    # repeaters that the cones' distances need, which the released cones of
+    # the same registers show. It reroutes the released nets that gain or lose
+    # a pin, the new cones' nets and one net for each repeater. A quarter more
+    # allows for repair and for the neighbours that the router moves.
     touched = set()
     for cell in dead:
         touched.update(routed.cells[cell][1].values())
     for cell, pin in cut:
         touched.add(routed.cells[cell][1][pin])
-    added_registers = len(new_registers)
+    for net in nets:
+        driver = after.driver.get(net)
+        if net in after.inputs or (driver and driver[0] not in cells and register_key(driver[0]) not in new_registers):
+            touched.add(net)
+    released_cone = cone(routed, [routed.cells[cell][1][pin] for cell, pin in cut])
+    repeaters = [cell for cell in released_cone if re.match(r"^(BUF|HB)", routed.cells[cell][0])]
+    added = len(cells) + len(new_registers) + len(repeaters)
+    rerouted = len(touched) + len(nets) + len(repeaters)
     rows = [
         ("changed register and macro inputs", len([end for end in changed if end[0] not in new_registers])),
-        ("new registers", added_registers),
-        ("new register inputs", len([end for end in changed if end[0] in new_registers])),
+        ("new registers", len(new_registers)),
         ("cells of the new cones", len(cells)),
-        ("cells of the released layout left dead", len(dead)),
-        ("nets of the released layout touched", len(touched)),
         ("nets of the new cones", len(nets)),
+        ("cells of the changed registers' released cones", len(released_cone)),
+        ("repeaters in those cones", len(repeaters)),
+        ("released cells left dead", len(dead)),
+        ("released nets that gain or lose a pin", len(touched)),
+        ("target: cells added", math.ceil(1.25 * added)),
+        ("target: cells removed", len(dead)),
+        ("target: nets rerouted", math.ceil(1.25 * rerouted)),
     ]
     with open(options.report, "w") as report:
         for label, value in rows:
