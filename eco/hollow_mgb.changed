@@ -1,0 +1,3 @@
+u_reg_engine.state[*]
+u_reg_engine.done
+u_reg_engine.marker_request
