@@ -48,4 +48,12 @@ views-eco: eco-top
 	@echo "views: release 1.1 in build/views/release_1_1"
 
 views: views-eco
+
+# The ECO slice's layout picture.
+.PHONY: picture-eco
+picture-eco: eco-slice
+	@mkdir -p doc/images
+	cd $(ECO_TREE) && LEVEL=mgb_slice PICTURE=$(CURDIR)/doc/images/mgb_slice_eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > build/mgb_slice/reports/picture.log 2>&1 \
+	  || { tail -20 build/mgb_slice/reports/picture.log; exit 1; }
 endif
