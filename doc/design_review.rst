@@ -171,3 +171,43 @@ A review of the built design against the requirements and the plan found the fau
      - high
      - Two bench runs now keep the key table hitting and every port copying in every cycle, and sign-off analyses the one that draws more (``workload_single``, 364.5 mW against 249.1 mW). The top's M6 runs at 5.4 um over its own cells, its M9 straps are 2 um wide, and the slice's M7 pins stand four times as close.
      - sign-off ``power`` and ``ir`` at both levels on slice-10 and top-13, and ``make workloads`` (run record Power-virus IR drop)
+
+Review of release 1.1
+---------------------
+
+The plan for release 1.1 (port discard) was reviewed before the ECO, by reading it against the requirements and the released specification and interface. Each fault keeps its failing case, and the last column gives the run or check that covers the fix. The ``discard`` and ``discard_reset`` runs belong to the release 1.1 bench, which runs on the patched tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - Port 3's ready stays low, slice 3 fills and the lookup stalls, so the ingress skid entry stays full. A ``DRAIN`` write waits for its marker to enter the lookup, so ``reg_ack`` never rises and software can never write slice 3's ``PORT``. Only a core reset clears it.
+     - high
+     - A ``DRAIN`` write is acknowledged once its number is stored. The marker request waits in a flop of its own and is taken when the skid entry is free, and a second write replaces the waiting number. ECO of the top's register engine.
+     - ``discard``: port held until the lookup stalls, two ``DRAIN`` writes and the ``PORT`` write all acknowledged, the latest number in every slice's ``DRAIN``, the other seven ports copying, and the ingress rate with the held port discarding equal to that with every port ready (``FIGURE discard_ingress_rate_pct`` against ``ready_ingress_rate_pct``)
+   * - E-2
+     - At the edge after the write the offered copy is transferred with ready high and also counted as discarded with the skid copy, so the counters rise by three for two copies. A one-per-cycle counter loses two discards at one edge. Counters cleared 70 cycles apart never sum to the copies given.
+     - medium
+     - The offered copy counts in ``COPIES`` if taken and in ``DISCARDS`` otherwise. ``discard_event`` carries 0 to 2 discards to the counter, which adds both. The sum is stated over an interval that starts and ends idle with neither counter written.
+     - ``discard``: ``DISCARD`` set and cleared with a copy offered and ready low, with the skid entry full (two at one edge), with a transfer at the same edge, and at random phases on random ports, ``COPIES`` and ``DISCARDS`` checked against the model; both counters written while copies go and are dropped
+   * - E-3
+     - The new words change the D input of every ``cfg_rdata`` flop, whose cone holds the whole read mux, and a widened counter decode would change the old counters' cones too. The ECO would be twice the size planned.
+     - medium
+     - ``PORT`` and ``DISCARDS`` are decoded apart from the counters and join at the ``cfg_rdata`` flops. The ECO's targets come from a count of the changed cones in the release 1.0 netlists, made before the edits.
+     - the ECO sign-off's ``frozen`` check and its targets (``goals``), run record Release 1.1 ECO
+   * - E-4
+     - In release 1.0 only ``count_copies`` runs between ``slice_out`` and ``slice_config``, so ``DISCARD`` has no path to the output stage.
+     - medium
+     - ``mgb_slice`` changes too, with internal wires only, and the slice keeps its ports.
+     - the ECO slice's ``frozen`` check (ports, pins and their order against the release 1.0 DEF) and the top's sign-off with the ECO slice's LEF
+   * - E-5
+     - The plan called ``DISCARD`` the only case of ``copyK_valid`` falling without a transfer. A core reset in mid-traffic with a copy offered and ready low pulls it low too, so a checker written from the plan fails on correct hardware.
+     - medium
+     - The interface names the core reset and ``DISCARD`` as the two exceptions of the valid/ready rules, and the bench's checker allows exactly these.
+     - ``reset_traffic`` (unchanged), and ``discard_reset``: core reset in mid-traffic with ``DISCARD`` at 1 and at 0, ``PORT`` writes met by a core reset, the register-port reset alone while a marker waits, and an access in the first cycle after each reset
