@@ -566,7 +566,7 @@ Both resets are asynchronous inputs. Each is synchronized, for assertion and for
      - effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles, with ``core_clk`` running
-     - ``in_ready`` and every ``copyK_valid`` are low while asserted. Headers and copies inside the block are discarded. ``CTRL``, ``DRAIN`` and every counter, in the top and in the slices, return to zero. From release 1.1 ``PORT`` returns to zero as well, and a drain marker that waits is dropped. RAM contents and staging registers are kept. The register port is not disturbed: an access that has not been acknowledged waits, and is performed once the reset ends (again from the start if the reset cut it). An acknowledged access is never repeated.
+     - ``in_ready`` and every ``copyK_valid`` are low while asserted. Headers and copies inside the block are discarded. ``CTRL``, ``DRAIN`` and every counter, in the top and in the slices, return to zero. From release 1.1 ``PORT`` returns to zero as well, and a drain marker that waits is dropped. RAM contents and staging registers are kept. The register port is not disturbed: an access that the core has not performed yet waits, and is performed once the reset ends (again from the start if the reset cut it). An access that the core performed before or during the reset is acknowledged once the reset ends and is not repeated, so a write to a register that the reset clears may be lost and the register then reads zero. An acknowledged access is never repeated.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, with ``core_clk`` running
      - ``reg_ack`` is low while asserted, and the request is dropped. A request that the reset cut is performed at most once, with no acknowledge, and its read data is lost. A ``reg_req`` that is still high when the reset ends is taken as a new request. Traffic and the core side are not disturbed.

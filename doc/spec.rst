@@ -119,7 +119,7 @@ The lookup stages (ingress output, GID map, key read and compare) hold together 
 
 * The core is in reset.
 * ``CTRL.ENABLE`` is 0. While a write to ``CTRL`` is in progress on the register port, either value may apply.
-* A drain marker is inserted. This costs one cycle per ``DRAIN`` write, while the write is in progress.
+* A drain marker is inserted. This costs one cycle per marker. In release 1.0 it falls while the ``DRAIN`` write is in progress. From release 1.1 it can fall after the write is acknowledged, in the first cycle with the ingress skid entry free.
 * The skid entry is full because the lookup was stalled in the previous cycle, by one of:
 
   * a key, MLID or chain head access (see Table access and drain),
