@@ -83,3 +83,35 @@ and the mutated term implies ``pop`` and with it ``leaving_one``. The mutated te
 only where ``fits_one && leaving_one`` already is, and ``space_next`` never changes. It survives
 for the reason that mutant 99 does: sign-off draws mutants with the assertions removed. It stays
 listed. This is reasoning from the RTL; no probe run was made for it.
+
+Release 1.1 bench
+-----------------
+
+The release 1.1 bench runs on the patched tree with the configurations ``mgb_slice_eco`` and
+``hollow_mgb_eco``. Its twelve runs keep every release 1.0 check: ``line_rate`` runs with
+``latency`` and ``reset_min`` with ``reset_handshake`` in one simulation each, so that ``discard``
+and ``discard_reset`` fit the list of twelve. The figures below are those of the CI run on commit
+460fe06 (``.ci/run``, 946 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``mgb_slice_eco``
+     - ``hollow_mgb_eco``
+   * - bench
+     - 15 of 15
+     - 16 of 16
+   * - mutants, all (bar 26 of 30)
+     - 29 of 30 (survivor 17)
+     - 29 of 30 (survivor 25)
+   * - mutants, control (bar 14 of 20)
+     - 19 of 20 (survivor 99)
+     - 20 of 20
+
+Slice survivor 17 is release 1.0's mutant 16 (the node row's word select), renumbered by the new
+expressions in ``slice_config``, and 99 and the top's 25 are the release 1.0 survivors above, with
+the same reasons. Two survivors of earlier draws on the patched RTL, a ``PORT`` decode stuck at
+its region bit and a ``DISCARDS`` address bit in one slice, are caught now that every slice's
+``PORT`` and ``DISCARDS`` are written and read through addresses that share their low bits with RAM
+words.
