@@ -6,6 +6,10 @@ SYNTH = gatesyn tools/synth.tcl
 # LEVEL in the environment, one Tcl script as argument
 PNR = laypnr -exit -no_init -no_splash -threads 8
 
+# laypnr's repair_timing also moves cells, start cells with dont_touch among
+# them, which an ECO must leave where they stand.
+ECO_REPAIR_OPTIONS = -skip_cell_moves
+
 # SIMULATION
 SIM = poppy sim --threads 4
 
