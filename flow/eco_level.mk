@@ -76,8 +76,8 @@ build/$1/eco_cones.data build/$1/eco_removed.toml &: build/$1/stamps/eco_cones
 
 # LAYOUT
 $$(eval $$(call content_stamp,build/$1/stamps/eco_1_cones,build/$1/eco_0_start.odb build/$1/eco_cones.data flow/eco_cones.tcl flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
-$$(eval $$(call content_stamp,build/$1/stamps/eco_2_repair,build/$1/eco_1_cones.odb flow/eco_repair.tcl flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
-$$(eval $$(call content_stamp,build/$1/stamps/eco_3_repair,build/$1/eco_2_repair.odb flow/eco_repair.tcl flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
+$$(eval $$(call content_stamp,build/$1/stamps/eco_2_repair,build/$1/eco_1_cones.odb flow/eco_repair.tcl tools/tools.mk flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
+$$(eval $$(call content_stamp,build/$1/stamps/eco_3_repair,build/$1/eco_2_repair.odb flow/eco_repair.tcl tools/tools.mk flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
 $$(eval $$(call content_stamp,build/$1/stamps/eco_final,build/$1/eco_3_repair.odb flow/eco_finish.tcl flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
 $$(eval $$(call content_stamp,build/$1/stamps/eco_gds,build/$1/final.def flow/stream.py $$(filter build/%,$$(GDS_$1) $$(LEFS_$1))))
 
@@ -86,10 +86,10 @@ build/$1/eco_1_cones.odb build/$1/scan_chains.csv &: build/$1/stamps/eco_1_cones
 
 # Two rounds of timing repair, each on the parasitics of the last route.
 build/$1/eco_2_repair.odb: build/$1/stamps/eco_2_repair
-	$$(call eco_step,$1,flow/eco_repair.tcl,eco_2_repair,ECO_FROM=eco_1_cones ECO_TO=eco_2_repair)
+	$$(call eco_step,$1,flow/eco_repair.tcl,eco_2_repair,ECO_FROM=eco_1_cones ECO_TO=eco_2_repair ECO_REPAIR_OPTIONS="$$(ECO_REPAIR_OPTIONS)")
 
 build/$1/eco_3_repair.odb: build/$1/stamps/eco_3_repair
-	$$(call eco_step,$1,flow/eco_repair.tcl,eco_3_repair,ECO_FROM=eco_2_repair ECO_TO=eco_3_repair)
+	$$(call eco_step,$1,flow/eco_repair.tcl,eco_3_repair,ECO_FROM=eco_2_repair ECO_TO=eco_3_repair ECO_REPAIR_OPTIONS="$$(ECO_REPAIR_OPTIONS)")
 
 build/$1/final.odb build/$1/final.def build/$1/final.v build/$1/9_route.spef &: build/$1/stamps/eco_final
 	$$(call eco_step,$1,flow/eco_finish.tcl,eco_final)

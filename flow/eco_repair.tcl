@@ -29,7 +29,7 @@ repair_design
 set eco_setup_margin 5
 set worst [get_property [worst_path max slow] slack]
 for {set pass 1} {$pass <= 4 && $worst < $eco_setup_margin} {incr pass} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$::env(ECO_REPAIR_OPTIONS)
   set previous $worst
   set worst [get_property [worst_path max slow] slack]
   puts [format "eco: setup pass %d, worst slack %.1f ps" $pass $worst]
@@ -37,7 +37,7 @@ for {set pass 1} {$pass <= 4 && $worst < $eco_setup_margin} {incr pass} {
     break
   }
 }
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_REPAIR_OPTIONS)
 
 # LEGALIZE
 # Repair may still shift a start cell by a site, so every start cell goes
