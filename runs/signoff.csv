@@ -18,6 +18,27 @@ hollow_mgb,setup_slack_ns,0.049873
 hollow_mgb,synth_cells,11918
 hollow_mgb,timed_endpoints,37752
 hollow_mgb,wire_length_um,657043
+hollow_mgb_eco,bench_copy_rate_pct,100
+hollow_mgb_eco,bench_discard_ingress_rate_pct,82.1
+hollow_mgb_eco,bench_first_copy_cycles,10
+hollow_mgb_eco,bench_ingress_rate_pct,100
+hollow_mgb_eco,bench_ready_ingress_rate_pct,82.1
+hollow_mgb_eco,bench_traffic_end_ns,155779
+hollow_mgb_eco,bench_traffic_start_ns,140735
+hollow_mgb_eco,bench_workload_ingress_rate_pct,100
+hollow_mgb_eco,cell_area_um2,4112.86
+hollow_mgb_eco,core_area_um2,138939
+hollow_mgb_eco,die_area_um2,139744
+hollow_mgb_eco,excepted_endpoints,340
+hollow_mgb_eco,exceptions,14
+hollow_mgb_eco,hold_slack_ns,0.009886
+hollow_mgb_eco,max_delays_ns,0.833
+hollow_mgb_eco,period_ns,0.833
+hollow_mgb_eco,power_mw,365.512
+hollow_mgb_eco,setup_slack_ns,0.023635
+hollow_mgb_eco,synth_cells,11890
+hollow_mgb_eco,timed_endpoints,37752
+hollow_mgb_eco,wire_length_um,660129
 mgb_slice,bench_copy_rate_pct,100
 mgb_slice,bench_first_copy_cycles,10
 mgb_slice,bench_ingress_rate_pct,100
@@ -36,3 +57,23 @@ mgb_slice,setup_slack_ns,0.01731
 mgb_slice,synth_cells,15801
 mgb_slice,timed_endpoints,27290
 mgb_slice,wire_length_um,178026
+mgb_slice_eco,bench_copy_rate_pct,100
+mgb_slice_eco,bench_discard_ingress_rate_pct,82.1
+mgb_slice_eco,bench_first_copy_cycles,10
+mgb_slice_eco,bench_ingress_rate_pct,100
+mgb_slice_eco,bench_ready_ingress_rate_pct,82.1
+mgb_slice_eco,bench_traffic_end_ns,155779
+mgb_slice_eco,bench_traffic_start_ns,140735
+mgb_slice_eco,bench_workload_ingress_rate_pct,100
+mgb_slice_eco,cell_area_um2,3714.08
+mgb_slice_eco,core_area_um2,11362.6
+mgb_slice_eco,die_area_um2,11570.7
+mgb_slice_eco,excepted_endpoints,0
+mgb_slice_eco,exceptions,2
+mgb_slice_eco,hold_slack_ns,0.003875
+mgb_slice_eco,period_ns,0.833
+mgb_slice_eco,power_mw,37.9415
+mgb_slice_eco,setup_slack_ns,0.016971
+mgb_slice_eco,synth_cells,16162
+mgb_slice_eco,timed_endpoints,27430
+mgb_slice_eco,wire_length_um,185786
