@@ -249,6 +249,48 @@ The level figures are sign-off's ``slack`` check in rel-1. The flat figures come
 on rel-1's layouts (flat timing and flat skew, both routed netlists with the flow's extracted parasitics),
 run after the floorplan check was corrected in commit c3e777f. Every check passed.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the slice and the top by an ECO (HOLLOW-MGB specification, Release 1.1),
+which leaves the power grid, the bumps and the slice's M7 pins as they are. Sign-off analysed
+both ECO levels again in release run rel11-1 (commit 460fe06), with the same power virus
+(``workload_single``, in which ``DISCARD`` stays 0) and the same sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - share at virus power
+   * - slice, release 1.0 (rel-1)
+     - 37.75
+     - 0.577%
+     - 0.554%
+     - 0.8%
+   * - slice, release 1.1 (rel11-1)
+     - 37.94
+     - 0.578% (4.04 mV)
+     - 0.557%
+     - 0.8%
+   * - top, release 1.0 (rel-1)
+     - 364.0
+     - 1.532%
+     - 1.433%
+     - 1.6%
+   * - top, release 1.1 (rel11-1)
+     - 365.5
+     - 1.53% (10.7 mV)
+     - 1.43% (10.0 mV)
+     - 1.6%
+
+The two levels add to 2.11% on VDD at virus power, 2.64% at 1.25 times, against the 3% limit.
+The slice's worst VDD spot is release 1.0's, at ``clkbuf_leaf_3__06716_`` (31.644, 6.21 um), now
+4.04 mV against 4.042 mV. The worst-ten tables above were not made again for release 1.1. The
+top's margin under its share stays at 0.07 points.
+
 What was not run
 ----------------
 

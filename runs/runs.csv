@@ -36,3 +36,5 @@ slice-10,mgb_slice,routed,synthesis of 24-chain RTL,M7 pins every 2.16 um a pair
 top-13a,hollow_mgb,routed,synthesis of 24-chain RTL,M6 at 5.4 um over the top's cells and M8 and M9 2.0 um wide,539.136 x 259.200,,34.56,42.4,0.0,6.4,41,2,,47789,7.1,,ir_drop.rst
 top-13,hollow_mgb,routed,synthesis of 24-chain RTL,M6 at 5.4 um over the top's cells and M9 2.0 um wide,539.136 x 259.200,,34.56,45.7,0.0,11.7,22,0,103305,42171,7.3,,ir_drop.rst
 top-13c,hollow_mgb,routed,synthesis of 24-chain RTL,M6 at 10.8 um and M5 0.216 um over the top's cells and M9 2.0 um wide,539.136 x 259.200,,34.56,43.4,0.0,9.1,54,0,103591,45405,7.3,,ir_drop.rst
+slice-10e,mgb_slice,ECO routed,synthesis of the release 1.1 RTL,ECO of slice-10 (release 1.1),107.136 x 108.000,55.8,,8.6,0.0,8.3,,0,,,0.8,,release_1_1_eco.rst
+top-13e,hollow_mgb,ECO routed,synthesis of the release 1.1 RTL,ECO of top-13 with slice-10e views (release 1.1),539.136 x 259.200,,34.56,17.8,0.0,9.7,,0,,,10.2,,release_1_1_eco.rst
