@@ -824,7 +824,7 @@ Each ECO level has its own sign-off configuration, ``signoff/LEVEL_eco.toml``. I
 ECO targets
 ~~~~~~~~~~~
 
-The count of the changed cones in the release 1.0 netlists set each level's ECO targets before the ECO ran. A quarter is added to the new cells and nets for repair buffers and for the neighbours that the router moves. The run record Release 1.1 ECO gives the measured figures.
+The count of the changed cones in the release 1.0 netlists sets each level's ECO targets. The ECO adds the new cones and registers and as many repeaters as the changed registers' released cones hold, since the new cones span the same distances, and it reroutes the released nets that gain or lose a pin, the new cones' nets and one net for each repeater. A quarter more allows for repair and for the neighbours that the router moves. The run record Release 1.1 ECO gives the measured figures and an earlier count that left the repeaters out.
 
 .. list-table::
    :header-rows: 1
@@ -834,11 +834,11 @@ The count of the changed cones in the release 1.0 netlists set each level's ECO 
      - slice target
      - top count
      - top target
-   * - cells added (new cones and flops)
-     - 692
-     - 865
-     - 48
-     - 60
+   * - cells added (new cones, new registers, repeaters)
+     - 657 + 35 + 14
+     - 883
+     - 48 + 0 + 26
+     - 93
    * - released cells removed
      - 298
      - 298
@@ -849,10 +849,10 @@ The count of the changed cones in the release 1.0 netlists set each level's ECO 
      - 0
      - 0
      - 0
-   * - nets rerouted (released nets touched and new nets)
-     - 2,174
-     - 2,717
-     - 116
-     - 145
+   * - nets rerouted (touched, new, repeaters)
+     - 1,046 + 1,300 + 14
+     - 2,950
+     - 62 + 67 + 26
+     - 194
 
 The power virus runs with ``DISCARD`` at 0, so the IR analysis of both ECO levels uses the same workload as release 1.0.
