@@ -41,7 +41,7 @@ views-eco: eco-top
 	$(MAKE) --no-print-directory -C $(ECO_TREE) activity
 	$(MAKE) --no-print-directory -C $(ECO_TREE) views \
 	  VIEWS_SIGNOFF_mgb_slice=$(CURDIR)/build/signoff/mgb_slice_eco \
-	  VIEWS_SIGNOFF_hollow_mgb=$(CURDIR)/build/signoff/hollow_mgb_eco
+	  VIEWS_SIGNOFF_hollow_mgb=$(CURDIR)/build/signoff/hollow_mgb_eco VIEWS_NAMED_AS=$(ECO_TREE)/
 	@rm -rf build/views/release_1_1
 	@mkdir -p build/views
 	cp -r $(ECO_TREE)/build/views build/views/release_1_1

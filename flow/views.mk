@@ -17,6 +17,9 @@ VIEWS_LAYOUT_mgb_slice ?= build/mgb_slice
 VIEWS_LAYOUT_hollow_mgb ?= build/hollow_mgb
 VIEWS_SIGNOFF_mgb_slice ?= build/signoff/mgb_slice
 VIEWS_SIGNOFF_hollow_mgb ?= build/signoff/hollow_mgb
+# The folder that sign-off's report puts before the layout's paths, where the
+# views are made in another tree than the one sign-off ran from.
+VIEWS_NAMED_AS ?=
 
 VIEW_ACTIVITY := build/activity
 VIEW_IR_REPORT := doc/ir_report.rst
@@ -46,7 +49,7 @@ define view_rules
 # rewritten when the verdict or a file changes.
 $(VIEWS_DIR)/$1/signoff.txt: FORCE
 	@mkdir -p $$(@D)
-	@python3 scripts/signed_off.py --report $(VIEWS_SIGNOFF_$1)/report.json \
+	@python3 scripts/signed_off.py --report $(VIEWS_SIGNOFF_$1)/report.json --named-as "$(VIEWS_NAMED_AS)" \
 	  $(VIEWS_LAYOUT_$1)/final.def $(VIEWS_LAYOUT_$1)/final.gds > $$@.new \
 	  || { cat $$@.new; rm -f $$@.new; exit 1; }
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@

@@ -15,7 +15,8 @@ def sha256(path):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True, help="report.json of the sign-off run")
-parser.add_argument("files", nargs="+", help="paths as the sign-off configuration names them")
+parser.add_argument("--named-as", default="", help="folder that the sign-off configuration puts before each path")
+parser.add_argument("files", nargs="+", help="paths of the signed-off files")
 arguments = parser.parse_args()
 
 try:
@@ -28,12 +29,13 @@ inputs = report.get("inputs", {})
 failed = False
 print(f"sign-off {report.get('name')}: {report.get('verdict')}")
 for path in arguments.files:
-    if path not in inputs:
-        print(f"FAIL: sign-off did not read {path}")
+    named = arguments.named_as + path
+    if named not in inputs:
+        print(f"FAIL: sign-off did not read {named}")
         failed = True
-    elif sha256(path) != inputs[path]:
+    elif sha256(path) != inputs[named]:
         print(f"FAIL: {path} has changed since sign-off ran; run sign-off on this layout first")
         failed = True
     else:
-        print(f"{path} {inputs[path]}")
+        print(f"{named} {inputs[named]}")
 sys.exit(1 if failed else 0)
