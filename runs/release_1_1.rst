@@ -102,4 +102,16 @@ What was not run
 ----------------
 
 * No release run with ``--release`` and the recorded figures was made for release 1.1.
-* The hand-off views of the ECO levels: @VIEWS@
+* ``make signoff-1.0`` was not run again: release 1.0's layouts and configurations are those of
+  rel-1 to rel-3.
+
+Hand-off views
+--------------
+
+``make views-eco`` in the same clone, brought to d1fc12a, built the ECO levels' views into
+``build/views/release_1_1``: 39 files listed in its MANIFEST, every SDC read back at both corners
+with the committed constraints' unconstrained endpoints, and the activity of ``workload_single`` on
+the ECO netlists (header toggle 0.498 per bit and cycle, copy rate 0.997). Bringing the clone
+forward made its ECO repair stages run again after the router option moved into the tool layer;
+the views' own check then found the final DEF and GDS of both levels byte for byte as sign-off
+had read them.
