@@ -7,7 +7,7 @@ The block is signed off: release run rel-1, ``make signoff`` on a clean checkout
 
 Release 1.1 adds port discard, made as an ECO of the slice and the top on the release 1.0 layouts. A slice can drop its port's copies while the port's link is down, and a ``DRAIN`` write no longer waits for its marker (see Link loss and port discard). The slice keeps its pins, so the pins, bumps, clocks and port budgets below stay as they are. The figures in these notes are those of release 1.0.
 
-``make views`` builds the hand-off views of both levels (see Hand-off views).
+``make views`` builds the hand-off views of both levels (see Hand-off views). Release 1.1's views come from its ECO levels and their own sign-off runs, in ``build/views/release_1_1`` (``make views-eco``, run record Release 1.1).
 
 Hand-off views
 --------------
