@@ -35,8 +35,7 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=line_rate +seed=1",
-      "+test=latency +seed=1",
+      "+test=line_rate+latency +seed=1",
       "+test=workload +seed=1",
       "+test=backpressure +seed=1",
       "+test=table_traffic +seed=1",
@@ -44,9 +43,10 @@
       "+test=long_chain +seed=1",
       "+test=mixed +seed=1",
       "+test=reset_traffic +seed=1",
-      "+test=reset_min +seed=1",
-      "+test=reset_handshake +seed=1",
-      "+test=drain +seed=1"
+      "+test=reset_min+reset_handshake +seed=1",
+      "+test=drain +seed=1",
+      "+test=discard +seed=1",
+      "+test=discard_reset +seed=1"
     ],
     "seconds": 15
   },

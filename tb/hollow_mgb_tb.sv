@@ -242,6 +242,7 @@ module hollow_mgb_tb;
   logic [511:0] previous_header [PORTS];
   logic [63:0] previous_meta [PORTS];
   bit unexpected_reported [PORTS];
+  int withdrawn_copies [PORTS];
 
   // COPY READY DRIVE
   typedef enum int {
@@ -322,18 +323,44 @@ module hollow_mgb_tb;
   // COPY PORT CHECK
   // Once a header has started on a port, its further copies follow at every edge with
   // ready high. A register access may hold the stages, and a node without members may
-  // cost an edge, so those are let through.
+  // cost an edge, so those are let through. A copy may fall without a transfer only in
+  // a core reset and once while a write that sets DISCARD is in flight.
   function automatic void check_port(int k);
     copy_t want;
     bit reset_near;
+    bit skip;
     reset_near = !core_rst_n || core_asserted || core_seen != 2'b11;
 
-    if (copy_ready[k] && copy_valid[k] !== 1'b1 && expected[k].size() != 0 && expected[k][0].index != 0
-        && !expected[k][0].after_empty_node && !reset_near && cycle - last_register_cycle > 8)
+    if (model.port_strict(k) && copy_ready[k] && copy_valid[k] !== 1'b1 && expected[k].size() != 0
+        && expected[k][0].index != 0 && !expected[k][0].after_empty_node && !reset_near
+        && cycle - last_register_cycle > 8)
       fail($sformatf("port %0d idle inside the chain of header %0d before copy %0d of %0d", k,
                      expected[k][0].serial, expected[k][0].index, expected[k][0].count));
 
-    if (copy_valid[k] === 1'b1) begin
+    skip = 0;
+    if (copy_valid[k] === 1'b1 && (model.discard_phase[k] == DISCARD_ON || model.discard_withdrawn[k])) begin
+      if (!unexpected_reported[k])
+        fail($sformatf("copy offered on port %0d after DISCARD took effect (meta %016h)", k, copy_meta[k]));
+      unexpected_reported[k] = 1;
+      skip = 1;
+    end else if (copy_valid[k] === 1'b1 && model.discard_unsure[k] && !reset_near) begin
+      model.problem = "";
+      if (!model.resolve_offer(k, copy_header[k], copy_meta[k], expected[k])) begin
+        if (!unexpected_reported[k])
+          fail($sformatf("copy offered on port %0d after DISCARD was cleared is none of the copies due (meta %016h)",
+                         k, copy_meta[k]));
+        unexpected_reported[k] = 1;
+        skip = 1;
+      end
+      if (model.problem != "")
+        fail(model.problem);
+    end
+
+    if (copy_valid[k] !== 1'b1) begin
+      unexpected_reported[k] = 0;
+      if (first_copy[k] >= 0)
+        idle_run[k]++;
+    end else if (!skip) begin
       if (expected[k].size() == 0) begin
         if (!unexpected_reported[k])
           fail($sformatf("copy offered on port %0d with none expected (meta %016h)", k, copy_meta[k]));
@@ -370,14 +397,15 @@ module hollow_mgb_tb;
       end else if (!copy_ready[k]) begin
         blocked_edges[k]++;
       end
-    end else begin
-      unexpected_reported[k] = 0;
-      if (first_copy[k] >= 0)
-        idle_run[k]++;
     end
 
     if (previous_valid[k] && !previous_ready[k] && !reset_near) begin
-      if (copy_valid[k] !== 1'b1)
+      if (copy_valid[k] !== 1'b1 && model.withdraw_allowed(k)) begin
+        model.discard_withdrawn[k] = 1;
+        withdrawn_copies[k]++;
+        if (expected[k].size() != 0)
+          model.discard_copy(k, expected[k].pop_front());
+      end else if (copy_valid[k] !== 1'b1)
         fail($sformatf("copy on port %0d withdrawn before it was taken", k));
       else if (copy_header[k] !== previous_header[k] || copy_meta[k] !== previous_meta[k])
         fail($sformatf("copy on port %0d changed while waiting for ready", k));
@@ -467,11 +495,14 @@ module hollow_mgb_tb;
     if (flow_active) begin
       if (in_ready === 1'b1 && flow.skid != null)
         report_flow("in_ready high while the counted ingress skid entry is full");
+      // A discarding port counts as ready and offers nothing
       for (int k = 0; k < PORTS; k++) begin
-        ready[k] = copy_ready[k];
-        if ((copy_valid[k] === 1'b1) != flow.copy_valid[k])
+        bit discarding;
+        discarding = model.discard_phase[k] == DISCARD_ON;
+        ready[k] = copy_ready[k] || discarding;
+        if ((copy_valid[k] === 1'b1) != (flow.copy_valid[k] && !discarding))
           report_flow($sformatf("copy%0d_valid %0b where the count gives %0b", k, copy_valid[k] === 1'b1,
-                                flow.copy_valid[k]));
+                                flow.copy_valid[k] && !discarding));
       end
       flow_cycles++;
       flow_stalls += int'(!flow.all_space());
@@ -697,6 +728,8 @@ module hollow_mgb_tb;
     end
     if (raised_in_reset && core_asserted)
       fail($sformatf("access to %04h acknowledged while the core is in reset", address));
+    if (write && port_address(address))
+      model.finish_port_write(int'(address[14:12]), data[0], serial);
     read_data = reg_rdata;
     #1;
     reg_req = 1'b0;
@@ -754,13 +787,20 @@ module hollow_mgb_tb;
   access_result_t host_result;
 
   // Table RAMs hold the lookup or the walk, and a drain write inserts a marker. Unnamed
-  // addresses among the tables are taken as table accesses too.
+  // addresses among the tables are taken as table accesses too. A PORT write changes the
+  // output stage at an edge that the bench cannot see.
   function automatic bit holds_traffic(bit write, bit [15:0] address);
     if (address == ADDRESS_DRAIN)
+      return write;
+    if (address >= SLICE_BASE && address[11:0] == SLICE_PORT)
       return write;
     if (address >= SLICE_BASE)
       return address[11:0] < SLICE_COPIES;
     return address >= KEY_A_BASE;
+  endfunction
+
+  function automatic bit port_address(bit [15:0] address);
+    return address >= SLICE_BASE && address[11:0] == SLICE_PORT;
   endfunction
 
   task automatic serve(host_request_t request);
@@ -775,6 +815,8 @@ module hollow_mgb_tb;
     end
     ctrl_writing = write && request.address == ADDRESS_CTRL;
     traffic_access = holds_traffic(write, request.address);
+    if (write && port_address(request.address))
+      model.start_port_write(int'(request.address[14:12]), request.data[0]);
     register_access(write, request.address, request.data, data, result);
     ctrl_writing = 0;
     traffic_access = 0;
@@ -1032,25 +1074,65 @@ module hollow_mgb_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // Copies due on ports that take them in order, and on ports that may have discarded them
+  function automatic int strict_outstanding();
+    int count;
+    count = 0;
+    for (int k = 0; k < PORTS; k++)
+      if (model.port_strict(k))
+        count += expected[k].size();
+    return count;
+  endfunction
+
+  function automatic int unsure_outstanding();
+    return outstanding_copies() - strict_outstanding();
+  endfunction
+
+  function automatic void flush_discards();
+    for (int k = 0; k < PORTS; k++)
+      if (!model.port_strict(k)) begin
+        model.problem = "";
+        model.flush_port(k, expected[k]);
+        if (model.problem != "")
+          fail(model.problem);
+      end
+  endfunction
+
+  // A discarding port shows nothing, so its copies are counted as discarded once its walk
+  // has had two cycles for each of them.
   task automatic drain_traffic(int limit);
     int waited;
+    int extra;
+    bit stuck;
     waited = 0;
-    while (ingress_queue.size() != 0 || presented || outstanding_copies() != 0) begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > limit) begin
-        string text;
-        text = "";
-        for (int k = 0; k < PORTS; k++)
-          text = {text, $sformatf(" %0d", expected[k].size())};
-        fail($sformatf("traffic did not drain: %0d headers waiting, copies outstanding per port:%s",
-                       ingress_queue.size() + int'(presented), text));
-        for (int k = 0; k < PORTS; k++)
-          expected[k].delete();
-        ingress_queue.delete();
-        break;
+    stuck = 0;
+    forever begin
+      while (ingress_queue.size() != 0 || presented || strict_outstanding() != 0) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > limit) begin
+          string text;
+          text = "";
+          for (int k = 0; k < PORTS; k++)
+            text = {text, $sformatf(" %0d", expected[k].size())};
+          fail($sformatf("traffic did not drain: %0d headers waiting, copies outstanding per port:%s",
+                         ingress_queue.size() + int'(presented), text));
+          for (int k = 0; k < PORTS; k++)
+            expected[k].delete();
+          ingress_queue.delete();
+          stuck = 1;
+          break;
+        end
       end
+      if (stuck || unsure_outstanding() == 0)
+        break;
+      extra = 2 * unsure_outstanding() + 64;
+      wait_cycles(extra);
+      waited += extra;
+      if (strict_outstanding() == 0)
+        break;
     end
+    flush_discards();
     wait_cycles(40);
   endtask
 
@@ -1874,7 +1956,7 @@ module hollow_mgb_tb;
     register_expect(ADDRESS_DRAIN, 32'h0000_00A5);
 
     unnamed = '{16'h0003, 16'h0007, 16'h000B, 16'h0FFF, 16'h2200, 16'h7FFF,
-                slice_address(1, 12'h200), slice_address(2, 12'hA00), slice_address(3, 12'hC04),
+                slice_address(1, 12'h200), slice_address(2, 12'hA00), slice_address(3, 12'hC06),
                 slice_address(7, 12'hFFF)};
     foreach (unnamed[i]) begin
       register_write(unnamed[i], random32());
@@ -2241,6 +2323,8 @@ module hollow_mgb_tb;
       register_expect(slice_address(k, SLICE_HEADERS), 0);
       register_expect(slice_address(k, SLICE_EMPTY), 0);
       register_expect(slice_address(k, SLICE_DRAIN), 0);
+      register_expect(slice_address(k, SLICE_PORT), 0);
+      register_expect(slice_address(k, SLICE_DISCARDS), 0);
     end
   endtask
 
@@ -2568,6 +2652,655 @@ module hollow_mgb_tb;
     check_counters();
   endtask
 
+  // PORT DISCARD HELPERS
+  task automatic check_port_counters();
+    for (int k = 0; k < PORTS; k++) begin
+      register_check(slice_address(k, SLICE_COPIES));
+      register_check(slice_address(k, SLICE_DISCARDS));
+      register_check(slice_address(k, SLICE_PORT));
+    end
+  endtask
+
+  task automatic set_discard(int slice, bit value);
+    register_write(slice_address(slice, SLICE_PORT), {31'd0, value});
+  endtask
+
+  // The lookup has stalled once in_ready stays low for 40 cycles with a header waiting.
+  task automatic wait_stall(int limit);
+    int low;
+    int waited;
+    low = 0;
+    waited = 0;
+    while (low < 40) begin
+      @(posedge core_clk);
+      low = (in_ready !== 1'b1 && presented) ? low + 1 : 0;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("the lookup did not stall within %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_offered(int k, int limit);
+    int waited;
+    waited = 0;
+    while (copy_valid[k] !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no copy offered on port %0d within %0d cycles", k, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_copies(int k, int count, int limit);
+    int waited;
+    waited = 0;
+    while (port_copies[k] < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d took %0d copies in %0d cycles, %0d expected", k, port_copies[k], limit, count));
+        break;
+      end
+    end
+  endtask
+
+  // DISCARD set while a copy waits with ready low must make that copy fall.
+  task automatic set_discard_on_offer(int slice);
+    int fallen;
+    fallen = withdrawn_copies[slice];
+    if (copy_valid[slice] !== 1'b1)
+      fail($sformatf("no copy waiting on port %0d before DISCARD is set", slice));
+    set_discard(slice, 1);
+    if (withdrawn_copies[slice] != fallen + 1)
+      fail($sformatf("the waiting copy on port %0d did not fall when DISCARD was set", slice));
+  endtask
+
+  // PORT after a write that a core reset met reads 1 or 0, and the model takes it.
+  task automatic resolve_port(input int slice, output bit value);
+    bit [31:0] data;
+    access_result_t result;
+    register_read(slice_address(slice, SLICE_PORT), data, result);
+    if (result != ACCESS_DONE || data > 1)
+      fail($sformatf("slice %0d PORT read %08h after a write met by a core reset", slice, data));
+    value = data[0];
+    if (value != model.slice_discard[slice]) begin
+      model.start_port_write(slice, value);
+      model.finish_port_write(slice, value, serial);
+      model.write_register(slice_address(slice, SLICE_PORT), data);
+    end
+  endtask
+
+  task automatic poll_slice_drains(bit [7:0] number, bit [7:0] replaced);
+    bit [31:0] data;
+    access_result_t result;
+    for (int k = 0; k < PORTS; k++) begin
+      int polls;
+      polls = 0;
+      do begin
+        register_read(slice_address(k, SLICE_DRAIN), data, result);
+        if (data[7:0] == replaced && replaced != number)
+          fail($sformatf("slice %0d shows drain number %02h, which a later write replaced", k, replaced));
+        polls++;
+      end while (data[7:0] != number && polls < 30);
+      if (data != {24'd0, number})
+        fail($sformatf("slice %0d DRAIN read %08h, expected %02h", k, data, number));
+    end
+  endtask
+
+  task automatic measure_rate(input stimulus_t items [$], output real rate);
+    reset_port_statistics();
+    ingress_log.delete();
+    log_ingress = 1;
+    foreach (items[i])
+      send(items[i]);
+    wait_idle(8000);
+    log_ingress = 0;
+    rate = ingress_rate(40);
+  endtask
+
+  // DISCARDS is written while the target slice discards a stream that the proxy slice
+  // walks in step with it and transfers. A copy that the target discards at edge e is
+  // transferred by the proxy at e + 1, and its count falls at e + 1 as well, so a write at
+  // edge w loses exactly the discards matched by the proxy's transfers up to w. Those
+  // before the request and up to the acknowledge bound them.
+  task automatic write_discards_in_stream(input int target, input int proxy, input int stream_start,
+                                          input bit [31:0] value, output int lost_low, output int lost_high);
+    lost_low = port_copies[proxy] - stream_start;
+    host(HOST_RAW_WRITE, slice_address(target, SLICE_DISCARDS), value);
+    lost_high = port_copies[proxy] - stream_start;
+    model.write_register(slice_address(target, SLICE_DISCARDS), value);
+  endtask
+
+  task automatic check_discards_window(int target, int lost_low, int lost_high);
+    bit [31:0] data;
+    bit [31:0] want;
+    access_result_t result;
+    want = model.slice_discards[target];
+    register_read(slice_address(target, SLICE_DISCARDS), data, result);
+    if (want - data < 32'(lost_low) || want - data > 32'(lost_high))
+      fail($sformatf("slice %0d DISCARDS read %08h after a write under discards, expected %08h to %08h", target,
+                     data, want - 32'(lost_high), want - 32'(lost_low)));
+    model.write_register(slice_address(target, SLICE_DISCARDS), data);
+  endtask
+
+  // PORT DISCARD
+  // The rotating pairs of run mixed give an ingress rate that slice space decides. While
+  // DISCARD is 1 the output stage acts as if ready were high, so the same headers meet the
+  // same flags in the same cycles, and the held port discarding must give exactly the
+  // rate of every port ready. The bound is therefore zero.
+  localparam real DISCARD_RATE_BOUND = 0.0;
+
+  task automatic test_discard();
+    int held;
+    int target;
+    int proxy;
+    int sets [3];
+    int rotating [8];
+    int one_member;
+    int six_members;
+    int long_group;
+    int single [PORTS];
+    int pair [PORTS];
+    int spare_template;
+    int spare_node;
+    int copies_before [PORTS];
+    int start;
+    int proxy_start;
+    int lost_low;
+    int lost_high;
+    bit [31:0] copies_slack;
+    bit [7:0] first_number;
+    bit [7:0] number;
+    real ready_rate;
+    real discard_rate;
+    bit [31:0] low_words;
+    stimulus_t rotation [$];
+    member_t slots [$];
+
+    held = random_below(PORTS);
+    target = random_below(PORTS);
+    proxy = (target + 1 + random_below(PORTS - 1)) % PORTS;
+    $display("discard: port %0d held, port %0d discards in step with port %0d", held, target, proxy);
+    tables.make_templates(1);
+    low_words = random32();
+    for (int s = 0; s < 3; s++)
+      sets[s] = tables.next_set();
+    for (int g = 0; g < 8; g++)
+      rotating[g] = tables.add_group(2'(g % 3), sets[g / 4], g % 4);
+    one_member = tables.add_group(2'd0, sets[2], 0);
+    six_members = tables.add_group(2'd1, sets[2], 1);
+    long_group = tables.add_group(2'd2, sets[2], 2);
+    for (int k = 0; k < PORTS; k++) begin
+      single[k] = tables.take_node(k);
+      pair[k] = tables.take_node(k);
+      tables.set_node(k, single[k], tables.new_member(k), tables.no_member(), 0, 1);
+      tables.set_node(k, pair[k], tables.new_member(k), tables.new_member(k), 0, 1);
+      for (int g = 0; g < 8; g++)
+        tables.set_head(k, rotating[g], 1, g == k ? pair[k] : single[k]);
+      tables.set_head(k, one_member, 1, single[k]);
+      if (k == target) begin
+        slots.delete();
+        repeat (6)
+          slots.push_back(tables.new_member(k));
+        tables.build_chain(k, six_members, slots);
+      end else begin
+        tables.set_head(k, six_members, 1, pair[k]);
+      end
+      // Words 0 and 2 are the same in every node of the long chain, so each node costs two
+      // writes.
+      if (k == target || k == proxy) begin
+        int chain [8];
+        for (int i = 0; i < 8; i++)
+          chain[i] = tables.take_node(k);
+        for (int i = 0; i < 8; i++) begin
+          member_t first;
+          member_t second;
+          first.valid = 1;
+          first.lid = low_words[15:0];
+          first.qp = {8'(2 * i), low_words[31:16]};
+          first.template_index = 6'(tables.template_index[0]);
+          second = first;
+          second.qp = {8'(2 * i + 1), low_words[31:16]};
+          tables.set_node(k, chain[i], first, second, (i < 7) ? chain[i + 1] : 0, i == 7);
+        end
+        tables.set_head(k, long_group, 1, chain[0]);
+      end
+    end
+    spare_node = tables.take_node(target);
+    spare_template = tables.spare_template();
+    load_tables();
+    enable_traffic();
+    all_ready(READY_HIGH, 100);
+
+    // Ingress rate with every port ready
+    for (int round = 0; round < 60; round++)
+      for (int g = 0; g < 8; g++)
+        rotation.push_back(tables.make_header(rotating[g], -1));
+    measure_rate(rotation, ready_rate);
+    $display("FIGURE ready_ingress_rate_pct %0.2f", ready_rate);
+
+    // Port held until the lookup stalls
+    ready_hold_low[held] = 1;
+    traffic_groups.delete();
+    for (int g = 0; g < 8; g++)
+      traffic_groups.push_back(rotating[g]);
+    traffic_miss_percent = 0;
+    traffic_on = 1;
+    wait_stall(4000);
+
+    // Drain writes are acknowledged while the marker waits, and the second replaces the first
+    first_number = 8'(random_between(1, 127));
+    number = first_number + 8'd128;
+    register_write(ADDRESS_DRAIN, {24'd0, first_number});
+    register_expect(ADDRESS_DRAIN, {24'd0, first_number});
+    register_write(ADDRESS_DRAIN, {24'd0, number});
+    register_expect(ADDRESS_DRAIN, {24'd0, number});
+    for (int k = 0; k < PORTS; k++)
+      register_expect(slice_address(k, SLICE_DRAIN), 0);
+    if (in_ready === 1'b1)
+      fail("the lookup resumed before the held port was set to discard");
+
+    // Discard on the held port, then the lookup goes on and the marker reaches every slice
+    for (int k = 0; k < PORTS; k++)
+      copies_before[k] = port_copies[k];
+    set_discard_on_offer(held);
+    poll_slice_drains(number, first_number);
+    wait_cycles(300);
+    for (int k = 0; k < PORTS; k++)
+      if (k != held && port_copies[k] == copies_before[k])
+        fail($sformatf("port %0d took no copy after port %0d was set to discard", k, held));
+    traffic_on = 0;
+    wait_idle(6000);
+    check_port_counters();
+
+    // The same headers with the held port discarding
+    measure_rate(rotation, discard_rate);
+    $display("FIGURE discard_ingress_rate_pct %0.2f", discard_rate);
+    if (discard_rate < ready_rate - DISCARD_RATE_BOUND)
+      fail($sformatf("ingress rate %0.2f%% with port %0d discarding, %0.2f%% with every port ready", discard_rate,
+                     held, ready_rate));
+
+    // Cleared and set again under traffic, with copies resuming in order. A drain write
+    // follows each set, so it may meet a waiting marker or one that enters the lookup.
+    ready_hold_low[held] = 0;
+    ready_mode[held] = READY_RANDOM;
+    ready_percent[held] = 60;
+    traffic_groups.push_back(one_member);
+    traffic_groups.push_back(six_members);
+    ingress_gap_percent = 10;
+    traffic_on = 1;
+    for (int round = 0; round < 4; round++) begin
+      int taken;
+      wait_cycles(random_between(50, 300));
+      taken = port_copies[held];
+      set_discard(held, 0);
+      wait_cycles(random_between(100, 300));
+      if (port_copies[held] == taken)
+        fail($sformatf("no copy on port %0d after DISCARD was cleared under traffic", held));
+      set_discard(held, 1);
+      number++;
+      register_write(ADDRESS_DRAIN, {24'd0, number});
+    end
+    wait_cycles(200);
+    set_discard(held, 0);
+    wait_cycles(300);
+    traffic_on = 0;
+    ingress_gap_percent = 0;
+    all_ready(READY_HIGH, 100);
+    wait_idle(6000);
+    for (int k = 0; k < PORTS; k++)
+      register_expect(slice_address(k, SLICE_DRAIN), {24'd0, number});
+    check_port_counters();
+
+    // PORT and DISCARDS of every slice answer at their own addresses only, though staging
+    // words of the three RAMs share their low address bits. PORT bits other than DISCARD
+    // read as zero. DISCARDS starts just below its wrap so that the discards carry through
+    // every byte.
+    for (int k = 0; k < PORTS; k++) begin
+      register_write(slice_address(k, SLICE_PORT), 32'hFFFF_FFFE);
+      register_write(slice_address(k, SLICE_DISCARDS), 32'hFFFF_FFFF - random_below(4));
+      register_write(head_address(k, 2, 0), clear_reserved(RAM_HEAD, 0, 32'hFFFF_FFFF));
+      register_write(node_address(k, 1, 0), 32'hFFFF_FFFF);
+      register_write(node_address(k, 1, 1), clear_reserved(RAM_NODE, 1, random32()));
+      register_write(template_address(k, 0, 4), 32'hFFFF_FFFF);
+      register_write(template_address(k, 0, 5), random32());
+      register_expect(slice_address(k, SLICE_PORT), 0);
+      register_check(slice_address(k, SLICE_DISCARDS));
+    end
+
+    // Set on every port while a lone copy waits with ready low. Writing the value that
+    // DISCARD holds first must leave the copy as it is.
+    for (int k = 0; k < PORTS; k++)
+      ready_hold_low[k] = 1;
+    send_group(one_member);
+    for (int k = 0; k < PORTS; k++)
+      wait_offered(k, 100);
+    wait_cycles(8);
+    for (int k = 0; k < PORTS; k++) begin
+      register_write(slice_address(k, SLICE_PORT), 32'h8000_0000);
+      set_discard_on_offer(k);
+    end
+    register_write(slice_address(target, SLICE_PORT), 32'hFFFF_FFFF);
+    register_expect(slice_address(target, SLICE_PORT), 1);
+    all_ready(READY_HIGH, 100);
+    wait_idle(2000);
+
+    // Cleared while idle, so the next copy is offered
+    for (int k = 0; k < PORTS; k++) begin
+      set_discard(k, 0);
+      ready_hold_low[k] = 1;
+    end
+    send_group(one_member);
+    for (int k = 0; k < PORTS; k++)
+      wait_offered(k, 100);
+    all_ready(READY_HIGH, 100);
+    wait_idle(2000);
+
+    // Set on every port with the output register and the skid entry full, so two copies go
+    // at one edge
+    for (int k = 0; k < PORTS; k++)
+      ready_hold_low[k] = 1;
+    send_group(six_members);
+    for (int k = 0; k < PORTS; k++)
+      wait_offered(k, 100);
+    wait_cycles(20);
+    for (int k = 0; k < PORTS; k++)
+      set_discard_on_offer(k);
+    all_ready(READY_HIGH, 100);
+    wait_idle(2000);
+    check_port_counters();
+    for (int k = 0; k < PORTS; k++)
+      if (k != target)
+        set_discard(k, 0);
+
+    // Cleared while a stream is discarded with ready low: the next copy waits, the skid fills
+    ready_hold_low[target] = 1;
+    start = port_copies[proxy];
+    repeat (12)
+      send_group(long_group);
+    wait_copies(proxy, start + 24, 400);
+    set_discard(target, 0);
+    wait_offered(target, 200);
+    wait_cycles(30);
+    ready_hold_low[target] = 0;
+    wait_idle(4000);
+    register_check(slice_address(target, SLICE_DISCARDS));
+    register_check(slice_address(target, SLICE_COPIES));
+
+    // Set and then cleared on every port while one copy goes out on each at every edge
+    for (int pass = 0; pass < 2; pass++) begin
+      repeat (2000)
+        send_group(one_member);
+      wait_cycles(60);
+      for (int k = 0; k < PORTS; k++) begin
+        copies_before[k] = port_copies[k];
+        set_discard(k, pass == 0);
+      end
+      wait_cycles(20);
+      if (pass == 1)
+        for (int k = 0; k < PORTS; k++)
+          if (port_copies[k] == copies_before[k])
+            fail($sformatf("port %0d took no copy after DISCARD was cleared at line rate", k));
+      wait_idle(4000);
+    end
+    check_port_counters();
+
+    // Set while a copy is taken at every edge, so the offered copy goes out at that edge.
+    // Then both counters are written while the target discards and the proxy transfers at
+    // every edge.
+    start = port_copies[target];
+    proxy_start = port_copies[proxy];
+    repeat (40)
+      send_group(long_group);
+    wait_copies(target, start + 16, 400);
+    set_discard(target, 1);
+    write_discards_in_stream(target, proxy, proxy_start + (port_copies[target] - start), random32(), lost_low,
+                             lost_high);
+    write_counter_in_traffic(slice_address(proxy, SLICE_COPIES), random32(), copies_slack);
+    if (port_copies[proxy] >= proxy_start + 40 * 16)
+      fail("the stream ended before both counters were written");
+    wait_idle(4000);
+    check_discards_window(target, lost_low, lost_high);
+    check_counter_window(slice_address(proxy, SLICE_COPIES), copies_slack);
+
+    // Cleared while a stream is discarded with ready high: copies resume at once
+    start = port_copies[proxy];
+    repeat (12)
+      send_group(long_group);
+    wait_copies(proxy, start + 16, 400);
+    start = port_copies[target];
+    set_discard(target, 0);
+    wait_cycles(20);
+    if (port_copies[target] == start)
+      fail($sformatf("port %0d took no copy after DISCARD was cleared in a stream", target));
+    wait_idle(4000);
+
+    // A marker passes the slice while DISCARD is set and cleared
+    set_discard(target, 1);
+    start = port_copies[proxy];
+    repeat (8)
+      send_group(long_group);
+    wait_copies(proxy, start + 8, 400);
+    number ^= 8'(random_between(1, 255));
+    register_write(ADDRESS_DRAIN, {24'd0, number});
+    set_discard(target, 0);
+    set_discard(target, 1);
+    poll_slice_drains(number, number);
+    wait_idle(4000);
+
+    // Table accesses while the slice discards
+    start = port_copies[proxy];
+    repeat (12)
+      send_group(long_group);
+    wait_copies(proxy, start + 8, 400);
+    check_row(RAM_NODE, target, single[target]);
+    register_check(template_address(target, tables.template_index[0], random_below(8)));
+    write_row(RAM_TEMPLATE, target, spare_template, tables.random_template(), 1);
+    write_row(RAM_NODE, target, spare_node, clear_reserved_row(RAM_NODE, 256'(random128())), 1);
+    set_discard(target, 0);
+    register_check(node_address(target, spare_node, random_below(4)));
+    set_discard(target, 1);
+    register_check(template_address(target, spare_template, random_below(8)));
+    wait_idle(4000);
+    check_port_counters();
+
+    // Phases at random on random ports, with ready at random
+    all_ready(READY_RANDOM, 50);
+    for (int round = 0; round < 12; round++) begin
+      int slice;
+      slice = random_below(PORTS);
+      send_group(long_group);
+      send_group(six_members);
+      send_group(one_member);
+      wait_cycles(random_between(1, 60));
+      set_discard(slice, !model.slice_discard[slice]);
+    end
+    for (int k = 0; k < PORTS; k++)
+      set_discard(k, 0);
+    all_ready(READY_HIGH, 100);
+    wait_idle(6000);
+    check_counters();
+    check_port_counters();
+  endtask
+
+  // PORT DISCARD AND RESETS
+  task automatic test_discard_reset();
+    int held;
+    int sets [2];
+    int single [PORTS];
+    int pair [PORTS];
+    int lost;
+    bit kept;
+    bit [7:0] number;
+    bit [31:0] data;
+    access_result_t result;
+
+    held = random_below(PORTS);
+    $display("discard_reset: port %0d", held);
+    tables.make_templates(1);
+    for (int s = 0; s < 2; s++)
+      sets[s] = tables.next_set();
+    for (int k = 0; k < PORTS; k++) begin
+      single[k] = tables.take_node(k);
+      pair[k] = tables.take_node(k);
+      tables.set_node(k, single[k], tables.new_member(k), tables.no_member(), 0, 1);
+      tables.set_node(k, pair[k], tables.new_member(k), tables.new_member(k), 0, 1);
+    end
+    for (int g = 0; g < 8; g++) begin
+      int group;
+      group = tables.add_group(2'(g % 3), sets[g / 4], g % 4);
+      for (int k = 0; k < PORTS; k++)
+        tables.set_head(k, group, 1, g == k ? pair[k] : single[k]);
+    end
+    load_tables();
+    enable_traffic();
+    start_random_traffic();
+    wait_cycles(800);
+
+    // Core reset in the middle of traffic with DISCARD at 1 on every port
+    for (int k = 0; k < PORTS; k++)
+      set_discard((held + k) % PORTS, 1);
+    wait_cycles(random_between(200, 600));
+    start_core_reset(0, random_between(8, 30), 0, 0);
+    while (!core_asserted)
+      @(posedge core_clk);
+    traffic_on = 0;
+    ingress_queue.delete();
+    wait_pulses();
+    wait_core_release();
+    register_expect(slice_address(held, SLICE_PORT), 0);
+    check_after_core_reset();
+
+    // The port offers its copies again
+    enable_traffic();
+    start_random_traffic();
+    wait_cycles(800);
+
+    // Core reset in the middle of traffic with DISCARD at 0 and a copy waiting
+    all_ready(READY_HIGH, 100);
+    ready_hold_low[held] = 1;
+    wait_offered(held, 400);
+    wait_cycles(random_between(1, 100));
+    start_core_reset(0, random_between(8, 30), 0, 0);
+    while (!core_asserted)
+      @(posedge core_clk);
+    traffic_on = 0;
+    ingress_queue.delete();
+    wait_pulses();
+    wait_core_release();
+    register_read(slice_address(held, SLICE_DISCARDS), data, result);
+    if (result != ACCESS_DONE || data != 0)
+      fail($sformatf("DISCARDS read %08h right after the core reset", data));
+    register_expect(ADDRESS_CTRL, 0);
+    register_expect(slice_address(held, SLICE_COPIES), 0);
+    ready_hold_low[held] = 0;
+
+    // PORT writes met by a core reset at each point of the access. A write that the core
+    // has not performed yet is performed once the reset ends. One that it has performed is
+    // cleared by the reset and is not repeated, since its done level survives the reset.
+    lost = 0;
+    for (int delay = 0; delay < 48; delay += 4) begin
+      start_core_reset(delay, 8, 1, 0);
+      set_discard(held, 1);
+      wait_pulses();
+      wait_core_release();
+      resolve_port(held, kept);
+      lost += int'(!kept);
+      set_discard(held, 0);
+    end
+    $display("discard_reset: %0d of 12 PORT writes met by a core reset were cleared by it", lost);
+
+    // Register reset alone while a drain marker waits for the stalled lookup
+    enable_traffic();
+    start_random_traffic();
+    all_ready(READY_HIGH, 100);
+    ready_hold_low[held] = 1;
+    wait_stall(4000);
+    number = 8'(random_between(1, 254));
+    register_write(ADDRESS_DRAIN, {24'd0, number});
+    start_reg_reset(random_between(0, 4), random_between(8, 20), 0);
+    wait_pulses();
+    wait_reg_release();
+    register_expect(ADDRESS_DRAIN, {24'd0, number});
+    register_expect(ADDRESS_CTRL, 1);
+    register_expect(slice_address(held, SLICE_DRAIN), 0);
+    register_expect(slice_address((held + 1) % PORTS, SLICE_DRAIN), 0);
+    set_discard_on_offer(held);
+    poll_slice_drains(number, number);
+    traffic_on = 0;
+    wait_idle(6000);
+    check_port_counters();
+
+    // A core reset clears a waiting marker
+    set_discard(held, 0);
+    traffic_on = 1;
+    wait_stall(4000);
+    number = ~number;
+    register_write(ADDRESS_DRAIN, {24'd0, number});
+    start_core_reset(0, random_between(8, 30), 0, 0);
+    while (!core_asserted)
+      @(posedge core_clk);
+    traffic_on = 0;
+    ingress_queue.delete();
+    ready_hold_low[held] = 0;
+    wait_pulses();
+    wait_core_release();
+    register_expect(ADDRESS_DRAIN, 0);
+    register_expect(ADDRESS_CTRL, 0);
+    enable_traffic();
+    for (int i = 0; i < 100; i++)
+      send_group(random_below(tables.groups.size()));
+    wait_idle(4000);
+    for (int k = 0; k < PORTS; k++)
+      register_expect(slice_address(k, SLICE_DRAIN), 0);
+    check_counters();
+    check_port_counters();
+  endtask
+
+  // RUN SEQUENCE
+  task automatic run_test(string name);
+    case (name)
+      "line_rate": test_line_rate();
+      "latency": test_latency();
+      "workload": test_workload();
+      "workload_shared": test_workload_shared();
+      "workload_single": test_workload_single();
+      "backpressure": test_backpressure();
+      "table_traffic": test_table_traffic();
+      "table_update": test_table_update();
+      "long_chain": test_long_chain();
+      "mixed": test_mixed();
+      "reset_traffic": test_reset_traffic();
+      "reset_min": test_reset_min();
+      "reset_handshake": test_reset_handshake();
+      "drain": test_drain();
+      "discard": test_discard();
+      "discard_reset": test_discard_reset();
+      default: fail({"unknown run ", name});
+    endcase
+  endtask
+
+  // The next run of a joined list starts from an idle block after a core reset, with
+  // tables of its own. RAM rows of the run before stay as they are.
+  task automatic next_test();
+    traffic_on = 0;
+    all_ready(READY_HIGH, 100);
+    ingress_gap_percent = 0;
+    wait_idle(20000);
+    start_core_reset(0, 16, 0, 0);
+    wait_pulses();
+    wait_core_release();
+    tables.clear();
+    reset_port_statistics();
+    ingress_log.delete();
+    log_ingress = 0;
+    measure_latency = 0;
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -2695,23 +3428,23 @@ module hollow_mgb_tb;
     power_up();
     register_expect(ADDRESS_ID, BLOCK_ID);
 
-    case (test_name)
-      "line_rate": test_line_rate();
-      "latency": test_latency();
-      "workload": test_workload();
-      "workload_shared": test_workload_shared();
-      "workload_single": test_workload_single();
-      "backpressure": test_backpressure();
-      "table_traffic": test_table_traffic();
-      "table_update": test_table_update();
-      "long_chain": test_long_chain();
-      "mixed": test_mixed();
-      "reset_traffic": test_reset_traffic();
-      "reset_min": test_reset_min();
-      "reset_handshake": test_reset_handshake();
-      "drain": test_drain();
-      default: fail({"unknown run ", test_name});
-    endcase
+    // Runs joined by "+" share one simulation
+    begin
+      string part;
+      bit first;
+      first = 1;
+      part = "";
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == "+") begin
+          if (!first)
+            next_test();
+          run_test(part);
+          first = 0;
+          part = "";
+        end else begin
+          part = {part, test_name.substr(i, i)};
+        end
+    end
 
     if (outstanding_copies() != 0)
       fail($sformatf("%0d copies never arrived", outstanding_copies()));

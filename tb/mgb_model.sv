@@ -24,6 +24,8 @@ package mgb_model;
   localparam bit [11:0] SLICE_HEADERS = 12'hC01;
   localparam bit [11:0] SLICE_EMPTY = 12'hC02;
   localparam bit [11:0] SLICE_DRAIN = 12'hC03;
+  localparam bit [11:0] SLICE_PORT = 12'hC04;
+  localparam bit [11:0] SLICE_DISCARDS = 12'hC05;
 
   localparam bit [31:0] BLOCK_ID = 32'h4D474201;
 
@@ -365,6 +367,16 @@ package mgb_model;
     longint taken_cycle;
   } copy_t;
 
+  // PORT.DISCARD AS SEEN AT THE PORT
+  // A write of PORT acts at a core edge that the bench cannot see, somewhere between
+  // its request and its acknowledge, so a write in flight has a phase of its own.
+  typedef enum int {
+    DISCARD_OFF,
+    DISCARD_SETTING,
+    DISCARD_ON,
+    DISCARD_CLEARING
+  } discard_phase_t;
+
   // REFERENCE MODEL
   class mgb_reference;
 
@@ -397,6 +409,14 @@ package mgb_model;
     bit [31:0] slice_copies [PORTS];
     bit [31:0] slice_headers [PORTS];
     bit [31:0] slice_empty [PORTS];
+    bit slice_discard [PORTS];                  // PORT.DISCARD
+    bit [31:0] slice_discards [PORTS];
+
+    // Copy ports
+    discard_phase_t discard_phase [PORTS];
+    bit discard_withdrawn [PORTS];              // the offered copy fell when DISCARD took effect
+    bit discard_unsure [PORTS];                 // copies at the head of the queue may be gone unseen
+    int unsigned resume_serial [PORTS];         // first header taken after DISCARD was known clear
 
     // Last prediction
     copy_t predicted [PORTS][$];
@@ -451,6 +471,12 @@ package mgb_model;
         slice_copies[k] = '0;
         slice_headers[k] = '0;
         slice_empty[k] = '0;
+        slice_discard[k] = 0;
+        slice_discards[k] = '0;
+        discard_phase[k] = DISCARD_OFF;
+        discard_withdrawn[k] = 0;
+        discard_unsure[k] = 0;
+        resume_serial[k] = '1;
       end
     endfunction
 
@@ -567,6 +593,8 @@ package mgb_model;
           SLICE_COPIES: slice_copies[slice] = data;
           SLICE_HEADERS: slice_headers[slice] = data;
           SLICE_EMPTY: slice_empty[slice] = data;
+          SLICE_PORT: slice_discard[slice] = data[0];
+          SLICE_DISCARDS: slice_discards[slice] = data;
           default: ;
         endcase
         return;
@@ -604,6 +632,8 @@ package mgb_model;
           SLICE_HEADERS: data = slice_headers[slice];
           SLICE_EMPTY: data = slice_empty[slice];
           SLICE_DRAIN: return 0;
+          SLICE_PORT: data = {31'd0, slice_discard[slice]};
+          SLICE_DISCARDS: data = slice_discards[slice];
           default: ;
         endcase
         return 1;
@@ -761,6 +791,76 @@ package mgb_model;
 
     function void count_copy(int port);
       slice_copies[port]++;
+    endfunction
+
+    // PORT DISCARD
+    // While a set is in flight the port still transfers in order, and the offered copy
+    // may fall once, at the edge at which DISCARD takes effect. From then on, every copy
+    // that reaches the output stage is discarded until a clear acts. The port shows that
+    // moment only by offering a copy again, so every copy due before that one was
+    // discarded. A copy of a header taken after the clear was acknowledged reaches the
+    // output stage after the clear acted, so it can never be among them.
+    function void start_port_write(int port, bit value);
+      if (value && discard_phase[port] == DISCARD_OFF) begin
+        discard_phase[port] = DISCARD_SETTING;
+        discard_withdrawn[port] = 0;
+        resume_serial[port] = '1;
+      end else if (!value && discard_phase[port] == DISCARD_ON) begin
+        discard_phase[port] = DISCARD_CLEARING;
+      end
+    endfunction
+
+    function void finish_port_write(int port, bit value, int unsigned next_serial);
+      if (value) begin
+        discard_phase[port] = DISCARD_ON;
+        discard_unsure[port] = 1;
+      end else begin
+        if (discard_phase[port] != DISCARD_OFF)
+          resume_serial[port] = next_serial;
+        discard_phase[port] = DISCARD_OFF;
+      end
+      discard_withdrawn[port] = 0;
+    endfunction
+
+    function bit withdraw_allowed(int port);
+      return discard_phase[port] == DISCARD_SETTING && !discard_withdrawn[port];
+    endfunction
+
+    // Copies leave strictly in order, with none skipped
+    function bit port_strict(int port);
+      return !discard_unsure[port] && discard_phase[port] != DISCARD_ON;
+    endfunction
+
+    function void discard_copy(int port, copy_t copy);
+      if (copy.serial >= resume_serial[port] && problem == "")
+        problem = $sformatf("copy %0d of header %0d discarded on port %0d, though DISCARD was clear before the header was taken",
+                            copy.index, copy.serial, port);
+      slice_discards[port]++;
+    endfunction
+
+    // The first copy offered after DISCARD was set. Returns 0 when no copy due matches it.
+    function bit resolve_offer(int port, bit [511:0] header, bit [63:0] meta, ref copy_t due [$]);
+      int found;
+      found = -1;
+      for (int i = 0; i < due.size(); i++)
+        if (due[i].header == header && due[i].meta == meta) begin
+          found = i;
+          break;
+        end
+      if (found < 0)
+        return 0;
+      for (int i = 0; i < found; i++)
+        discard_copy(port, due.pop_front());
+      discard_unsure[port] = 0;
+      return 1;
+    endfunction
+
+    // Copies that were due and never offered, once the walk has had time to give them
+    function void flush_port(int port, ref copy_t due [$]);
+      while (due.size() != 0)
+        discard_copy(port, due.pop_front());
+      if (discard_phase[port] == DISCARD_OFF)
+        discard_unsure[port] = 0;
     endfunction
 
   endclass

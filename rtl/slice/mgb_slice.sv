@@ -90,6 +90,8 @@ module mgb_slice
 
   // CONFIGURATION AND COUNTS
   logic count_copies;
+  logic [1:0] count_discards;
+  logic discard;
   logic count_headers;
   logic count_empty;
   logic head_access;
@@ -270,7 +272,9 @@ module mgb_slice
     .copy_ready(copy_ready),
     .copy_header(copy_header),
     .copy_meta(copy_meta),
-    .count_copies(count_copies)
+    .discard(discard),
+    .count_copies(count_copies),
+    .count_discards(count_discards)
   );
 
   slice_config u_config (
@@ -284,10 +288,12 @@ module mgb_slice
     .cfg_done(cfg_done),
     .cfg_rdata(cfg_rdata),
     .count_copies(count_copies),
+    .count_discards(count_discards),
     .count_headers(count_headers),
     .count_empty(count_empty),
     .drain_event(drain_event),
     .drain_number(drain_number),
+    .discard(discard),
     .head_access_allowed(head_access_allowed),
     .head_access(head_access),
     .node_access(node_access),

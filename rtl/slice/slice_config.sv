@@ -12,10 +12,12 @@ module slice_config
   output logic cfg_done,
   output logic [31:0] cfg_rdata,
   input  logic count_copies,
+  input  logic [1:0] count_discards,
   input  logic count_headers,
   input  logic count_empty,
   input  logic drain_event,
   input  logic [NODE_BITS-1:0] drain_number,
+  output logic discard,                         // PORT.DISCARD
   input  logic head_access_allowed,
   output logic head_access,
   output logic node_access,
@@ -57,6 +59,15 @@ module slice_config
   logic copy_event;
   logic header_event;
   logic empty_event;
+  logic port_select;
+  logic discards_select;
+  logic discard_write;
+  logic discards_write;
+  logic discard_read;
+  logic [31:0] discard_word;
+  logic [31:0] discards;
+  logic [1:0] discard_event;                    // copies discarded a cycle ago, 0 to 2
+  logic discards_step;
 
   // COMMAND
   // The command stays in these flops until the next select, because one command is outstanding at a time.
@@ -91,6 +102,15 @@ module slice_config
   assign staging_write = request && access_write && (head_region || node_region || template_region) && !row_last;
   assign counter_write = request && access_write && counter_region;
   assign counter_read = request && !access_write && counter_region;
+
+  // PORT AND DISCARDS DECODE
+  // PORT and DISCARDS have a decode of their own, which keeps them out of the counters' cones.
+  assign port_select = region == 2'd3 && access_address[9:0] == 10'h004;
+  assign discards_select = region == 2'd3 && access_address[9:0] == 10'h005;
+  assign discard_write = request && access_write && port_select;
+  assign discards_write = request && access_write && discards_select;
+  assign discard_read = request && !access_write && (port_select || discards_select);
+  assign discard_word = port_select ? {31'd0, discard} : discards;
 
   // RAM ACCESS SEQUENCE
   // The walk, template and rewrite stages hold at the access edge and at the next one, while their rows are read again.
@@ -143,6 +163,8 @@ module slice_config
         cfg_rdata <= ram_word;
       end else if (counter_read) begin
         cfg_rdata <= counter_word;
+      end else if (discard_read) begin
+        cfg_rdata <= discard_word;
       end else begin
         cfg_rdata <= '0;
       end
@@ -207,6 +229,37 @@ module slice_config
       end
       if (drain_event) begin
         drain <= drain_number;
+      end
+    end
+  end
+
+  // PORT
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      discard <= 1'b0;
+    end else if (discard_write) begin
+      discard <= access_wdata[0];
+    end
+  end
+
+  // DISCARDS COUNTER
+  // Two discards can arrive at once. Bit 0 takes an odd count, and the upper bits step by one
+  // for a pair or a carry out of bit 0, so their increment is no longer than that of COPIES.
+  assign discards_step = discard_event[1] || (discard_event[0] && discards[0]);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      discard_event <= 2'd0;
+      discards <= '0;
+    end else begin
+      discard_event <= count_discards;
+      if (discards_write) begin
+        discards <= access_wdata;
+      end else begin
+        discards[0] <= discards[0] ^ discard_event[0];
+        if (discards_step) begin
+          discards[31:1] <= discards[31:1] + 1'b1;
+        end
       end
     end
   end

@@ -18,7 +18,9 @@ module slice_out
   input  logic copy_ready,
   output logic [HEADER_BITS-1:0] copy_header,
   output logic [COPY_META_BITS-1:0] copy_meta,
-  output logic count_copies
+  input  logic discard,                         // PORT.DISCARD
+  output logic count_copies,
+  output logic [1:0] count_discards
 );
 
   localparam int L2_TOP = 8 * REWRITE_L2_BYTES - 1;
@@ -31,6 +33,7 @@ module slice_out
   logic [HEADER_BITS-1:0] restored;
   logic incoming;
   logic out_take;
+  logic out_free;
   logic out_load;
   logic skid_load;
   logic skid_valid;
@@ -38,6 +41,9 @@ module slice_out
   logic [COPY_META_BITS-1:0] skid_meta;
   logic out_clk;
   logic skid_clk;
+  logic discard_output;
+  logic discard_skid;
+  logic discard_incoming;
 
   // IPV4 CHECKSUM
   // The end-around carry is taken by forming both sums and letting the carry out pick one.
@@ -64,8 +70,11 @@ module slice_out
 
   // HANDSHAKE
   // Only the output register and the skid valid see copy_ready, and the stages behind see the registered out_ready.
+  // DISCARD frees the output stage through the valid flops alone. The data registers keep their
+  // gates, since their contents do not matter once both valids are low.
   assign incoming = walk_enable && rewrite_valid;
   assign out_take = !copy_valid || copy_ready;
+  assign out_free = out_take || discard;
   assign out_load = out_take && (skid_valid || incoming);
   assign skid_load = !out_take && incoming;
   assign out_ready = !skid_valid;
@@ -76,16 +85,24 @@ module slice_out
       copy_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (out_take) begin
-        copy_valid <= skid_valid || incoming;
+      if (out_free) begin
+        copy_valid <= (skid_valid || incoming) && !discard;
       end
-      if (out_take) begin
+      if (out_free) begin
         skid_valid <= 1'b0;
       end else if (incoming) begin
         skid_valid <= 1'b1;
       end
     end
   end
+
+  // DISCARDS
+  // At the first edge with DISCARD set, the held copy can be dropped together with the skid copy
+  // or the incoming one, so up to two are counted at one edge.
+  assign discard_output = discard && copy_valid && !copy_ready;
+  assign discard_skid = discard && skid_valid;
+  assign discard_incoming = discard && incoming;
+  assign count_discards = 2'(discard_output) + 2'(discard_skid) + 2'(discard_incoming);
 
   // OUTPUT REGISTER
   mgb_clock_gate u_out_gate (
@@ -128,6 +145,7 @@ module slice_out
   always_ff @(posedge core_clk) begin
     if (core_rst_n && reset_cycles == 2'd3) begin
       skid_overflow: assert (!(incoming && skid_valid));
+      discard_limit: assert (!(discard_output && discard_skid && discard_incoming));
     end
   end
 

@@ -54,6 +54,7 @@ module mgb_reg_engine
   logic         start;
   logic         complete;
   logic         cut;
+  logic         drain_stored;
   logic [31:0]  complete_rdata;
 
   logic         command_write;
@@ -177,7 +178,6 @@ module mgb_reg_engine
       lookup_hold <= 1'b0;
       table_access <= 1'b0;
       table_write <= 3'd0;
-      marker_request <= 1'b0;
       cfg_select <= 8'd0;
     end else begin
       cfg_select <= 8'd0;
@@ -202,7 +202,6 @@ module mgb_reg_engine
             cfg_select[command_addr[14:12]] <= 1'b1;
           end else if (drain_write) begin
             state <= MARKER;
-            marker_request <= 1'b1;
           end else begin
             state <= IDLE;
           end
@@ -217,10 +216,7 @@ module mgb_reg_engine
           lookup_hold <= 1'b0;
         end
         MARKER: begin
-          if (marker_taken) begin
-            state <= IDLE;
-            marker_request <= 1'b0;
-          end
+          state <= IDLE;
         end
         SLICE: begin
           if (response_done) begin
@@ -237,6 +233,10 @@ module mgb_reg_engine
 
   // DONE AND READ DATA
   // An access whose request fell while it ran is finished but never acknowledged.
+  // A DRAIN write is acknowledged from MARKER whether or not its marker has gone in. MARKER keeps
+  // its completion on marker_taken only so that the read data flops keep their logic.
+  assign drain_stored = state == MARKER;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       cut <= 1'b0;
@@ -248,7 +248,7 @@ module mgb_reg_engine
   end
 
   always_ff @(posedge core_clk) begin
-    done <= request_sync & (done | (complete & ~cut));
+    done <= request_sync & (done | ((complete | drain_stored) & ~cut));
   end
 
   always_ff @(posedge core_clk) begin
@@ -269,6 +269,19 @@ module mgb_reg_engine
       if (select_drain) begin
         marker_number <= command_wdata[7:0];
       end
+    end
+  end
+
+  // DRAIN MARKER
+  // The request waits here for the ingress skid entry, so a stalled lookup never holds the
+  // register port. A write at the edge that inserts the pending marker asks for one more.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      marker_request <= 1'b0;
+    end else if (register_write & drain_write) begin
+      marker_request <= 1'b1;
+    end else if (marker_taken) begin
+      marker_request <= 1'b0;
     end
   end
 
