@@ -91,6 +91,71 @@ module hollow_mgb_tb;
     .scan_out     (scan_out)
   );
 
+  // STAND-ALONE SLICE
+  // The block's register port hides behind its clock crossing the core edge at
+  // which a slice performs a write. This slice of the bench's own is driven at
+  // its ports, where the edge that raises cfg_done performs the write. Its clock
+  // runs only while it is tested.
+  logic edge_clock_on = 1'b0;
+  wire edge_clk = core_clk && edge_clock_on;
+  logic [1:0] edge_reset_sync = 2'b00;
+  logic edge_reset_hold = 1'b0;
+  logic edge_rst_n = 1'b0;
+  logic edge_bcast_valid = 1'b0;
+  logic [9:0] edge_bcast_group = '0;
+  logic [511:0] edge_bcast_header = '0;
+  logic [23:0] edge_bcast_meta = '0;
+  wire edge_space;
+  logic edge_cfg_select = 1'b0;
+  logic edge_cfg_write = 1'b0;
+  logic [11:0] edge_cfg_addr = '0;
+  logic [31:0] edge_cfg_wdata = '0;
+  wire edge_cfg_done;
+  wire [31:0] edge_cfg_rdata;
+  wire edge_copy_valid;
+  logic edge_copy_ready = 1'b1;
+  wire [511:0] edge_copy_header;
+  wire [63:0] edge_copy_meta;
+  wire [23:0] edge_scan_out;
+  int edge_transfers;
+
+  mgb_slice edge_slice (
+    .core_clk     (edge_clk),
+    .core_rst_n   (edge_rst_n),
+    .bcast_valid  (edge_bcast_valid),
+    .bcast_marker (1'b0),
+    .bcast_group  (edge_bcast_group),
+    .bcast_header (edge_bcast_header),
+    .bcast_meta   (edge_bcast_meta),
+    .slice_space  (edge_space),
+    .cfg_select   (edge_cfg_select),
+    .cfg_write    (edge_cfg_write),
+    .cfg_addr     (edge_cfg_addr),
+    .cfg_wdata    (edge_cfg_wdata),
+    .cfg_done     (edge_cfg_done),
+    .cfg_rdata    (edge_cfg_rdata),
+    .copy_valid   (edge_copy_valid),
+    .copy_ready   (edge_copy_ready),
+    .copy_header  (edge_copy_header),
+    .copy_meta    (edge_copy_meta),
+    .scan_en      (1'b0),
+    .scan_in      (24'd0),
+    .scan_out     (edge_scan_out)
+  );
+
+  // It takes the block's core reset through two flops, as the slices of the block do.
+  always @(posedge core_clk) begin
+    edge_reset_sync <= {edge_reset_sync[0], core_rst_n};
+    edge_rst_n <= edge_reset_sync[1] && !edge_reset_hold;
+  end
+
+  always @(posedge edge_clk) begin
+    if (!edge_rst_n)
+      edge_transfers = 0;
+    else if (edge_copy_valid === 1'b1 && edge_copy_ready)
+      edge_transfers++;
+  end
+
   mgb_reference model;
 
   // RANDOM NUMBERS AND TABLES
@@ -3125,6 +3190,170 @@ module hollow_mgb_tb;
     wait_idle(6000);
     check_counters();
     check_port_counters();
+
+    // The edge at which a DISCARD write acts
+    check_discard_edges();
+  endtask
+
+  // DISCARD EDGES ON THE STAND-ALONE SLICE
+  // The stand-alone slice is driven and read at falling edges, so that no input
+  // changes in the time step of a rising edge. A command returns at the falling edge
+  // after the rising edge that performed it, where the copy port still shows the
+  // state before DISCARD acts.
+  localparam int EDGE_NODES = 32;
+  localparam int EDGE_SET = 5;
+  localparam int EDGE_WAY = 2;
+
+  task automatic edge_wait(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic edge_command(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              output bit [31:0] read_data);
+    int waited;
+    @(negedge core_clk);
+    edge_cfg_select = 1'b1;
+    edge_cfg_write = write;
+    edge_cfg_addr = address;
+    edge_cfg_wdata = data;
+    @(negedge core_clk);
+    edge_cfg_select = 1'b0;
+    waited = 0;
+    while (edge_cfg_done !== 1'b1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 20) begin
+        fail($sformatf("stand-alone slice: no cfg_done for the command at %03h", address));
+        break;
+      end
+    end
+    read_data = edge_cfg_rdata;
+  endtask
+
+  task automatic edge_write_row(bit [11:0] base, int words, bit [255:0] row);
+    bit [31:0] unused;
+    for (int w = 0; w < words; w++)
+      edge_command(1, base + 12'(w), row[32 * w +: 32], unused);
+  endtask
+
+  task automatic edge_send();
+    @(negedge core_clk);
+    while (edge_space !== 1'b1)
+      @(negedge core_clk);
+    edge_bcast_valid = 1'b1;
+    edge_bcast_group = {8'(EDGE_SET), 2'(EDGE_WAY)};
+    edge_bcast_header = numbers.window();
+    edge_bcast_meta = {16'(random32()), 8'h00};
+    @(negedge core_clk);
+    edge_bcast_valid = 1'b0;
+  endtask
+
+  task automatic edge_wait_offered();
+    int waited;
+    waited = 0;
+    while (edge_copy_valid !== 1'b1 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (edge_copy_valid !== 1'b1)
+      fail("stand-alone slice: no copy offered");
+  endtask
+
+  // A set acts at the edge after its write: the offered copy is still there before
+  // that edge and gone after it.
+  task automatic edge_set(string phase);
+    bit [31:0] unused;
+    edge_command(1, SLICE_PORT, 32'd1, unused);
+    if (edge_copy_valid !== 1'b1)
+      fail($sformatf("stand-alone slice, %s: the offered copy fell at the edge that wrote DISCARD", phase));
+    @(negedge core_clk);
+    if (edge_copy_valid !== 1'b0)
+      fail($sformatf("stand-alone slice, %s: copy still offered at the first edge after the DISCARD write", phase));
+  endtask
+
+  // A clear acts at the edge after its write. The walk gives a copy at every edge
+  // while the slice discards, so a copy that arrives at that edge is offered.
+  task automatic edge_clear(string phase);
+    bit [31:0] unused;
+    edge_command(1, SLICE_PORT, 32'd0, unused);
+    if (edge_copy_valid !== 1'b0)
+      fail($sformatf("stand-alone slice, %s: copy offered at the edge that cleared DISCARD", phase));
+    @(negedge core_clk);
+    if (edge_copy_valid !== 1'b1)
+      fail($sformatf("stand-alone slice, %s: no copy offered at the first edge after DISCARD was cleared", phase));
+  endtask
+
+  task automatic check_discard_edges();
+    bit [255:0] row;
+    bit [31:0] copies;
+    bit [31:0] discards;
+    int sent;
+
+    // Reset and tables: one group with a chain of two members per node
+    @(negedge core_clk);
+    edge_clock_on = 1'b1;
+    edge_reset_hold = 1'b1;
+    edge_wait(12);
+    edge_reset_hold = 1'b0;
+    edge_wait(4);
+    row = '0;
+    row[16 * EDGE_WAY +: 16] = {1'b1, 7'd0, 8'd1};
+    edge_write_row(HEAD_BASE + 12'(2 * EDGE_SET), 2, row);
+    for (int n = 1; n <= EDGE_NODES; n++) begin
+      row = '0;
+      row[127:0] = {1'b1, 17'd0, 6'd0, 24'(random32()), 16'(random32()),
+                    1'b1, 6'd0, n == EDGE_NODES, 8'(n + 1), 2'd0, 6'd0, 24'(random32()), 16'(random32())};
+      edge_write_row(NODE_BASE + 12'(4 * n), 4, row);
+    end
+    edge_write_row(TEMPLATE_BASE, 8, tables.random_template());
+    sent = 0;
+
+    // Set with a copy offered and one in the skid entry, ready low
+    edge_copy_ready = 1'b0;
+    edge_send();
+    sent++;
+    edge_wait_offered();
+    edge_wait(10);
+    edge_set("ready low");
+    edge_wait(2 * EDGE_NODES + 20);
+
+    // Cleared in the middle of a discarded chain, ready high
+    edge_copy_ready = 1'b1;
+    edge_send();
+    sent++;
+    edge_wait(24);
+    edge_clear("ready high");
+    edge_wait(2 * EDGE_NODES + 20);
+
+    // Set while a copy is taken at every edge
+    edge_send();
+    sent++;
+    edge_wait_offered();
+    edge_wait(10);
+    edge_set("ready high");
+    edge_wait(2 * EDGE_NODES + 20);
+
+    // Cleared in the middle of a discarded chain, ready low
+    edge_copy_ready = 1'b0;
+    edge_send();
+    sent++;
+    edge_wait(24);
+    edge_clear("ready low");
+    edge_wait(10);
+    if (edge_copy_valid !== 1'b1)
+      fail("stand-alone slice: the first copy after the clear was not held for ready");
+    edge_copy_ready = 1'b1;
+    edge_wait(2 * EDGE_NODES + 20);
+
+    // Every copy is transferred or discarded, and counted once
+    edge_command(0, SLICE_COPIES, 0, copies);
+    edge_command(0, SLICE_DISCARDS, 0, discards);
+    if (copies != 32'(edge_transfers) || copies + discards != 32'(2 * EDGE_NODES * sent))
+      fail($sformatf("stand-alone slice: COPIES %0d and DISCARDS %0d, with %0d copies transferred of %0d given",
+                     copies, discards, edge_transfers, 2 * EDGE_NODES * sent));
+    $display("discard edges: %0d copies transferred and %0d discarded on the stand-alone slice", copies, discards);
+    @(negedge core_clk);
+    edge_clock_on = 1'b0;
   endtask
 
   // PORT DISCARD AND RESETS
