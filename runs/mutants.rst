@@ -115,3 +115,115 @@ the same reasons. Two survivors of earlier draws on the patched RTL, a ``PORT`` 
 its region bit and a ``DISCARDS`` address bit in one slice, are caught now that every slice's
 ``PORT`` and ``DISCARDS`` are written and read through addresses that share their low bits with RAM
 words.
+
+Release 2.0
+-----------
+
+Release 2.0 carries release 1.1's RTL and bench in ``rtl/`` and ``tb/``, and both design
+descriptions list its twelve runs. We ran ``make bench-slice`` and then ``make bench-top``
+(``signoff run ... --only lock,design,bench,coverage,mutants -j 4``) on commit ebe8486, and again
+after the bench gained the ``DISCARD`` edge check of commit 10d00fc. The RTL is the same in both,
+so the draws hold the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice, ebe8486
+     - slice, 10d00fc
+     - top, ebe8486
+     - top, 10d00fc
+   * - bench
+     - 15 of 15
+     - 15 of 15
+     - 16 of 16
+     - 16 of 16
+   * - line coverage
+     - 357 of 358
+     - 357 of 358
+     - 664 of 667
+     - 664 of 667
+   * - branch coverage
+     - 165 of 166
+     - 165 of 166
+     - 300 of 302
+     - 300 of 302
+   * - mutants, all (bar 26 of 30)
+     - 29 of 30 (survivor 17)
+     - 29 of 30 (survivor 17)
+     - 29 of 30 (survivor 25)
+     - 29 of 30 (survivor 25)
+   * - mutants, control (bar 14 of 20)
+     - 19 of 20 (survivor 99)
+     - 19 of 20 (survivor 99)
+     - 20 of 20
+     - 20 of 20
+   * - twelve runs, sum of the simulator's wall times
+     - 31.5 s
+     - 33.9 s
+     - 31.5 s
+     - 28.3 s
+
+The survivors are the ones listed above, with the same reasons: slice 17 is the node row's word
+select, whose negative index the bench's simulator folds back to the right word, 99 is the
+redundant ``fits_two`` term, and top 25 is the ``leaving_two`` term that ``wanted_in_reach`` makes
+redundant. The uncovered lines are two ``default`` arms that no input reaches from the block's
+ports. The L3 kind case of ``slice_rewrite`` (line 112) needs L3 kind 3, and the top drops such
+a header as a miss before any slice sees it. The state case of ``mgb_reg_engine`` (lines 227 and
+228) needs a state code that the engine never assigns.
+
+The run times were taken on a shared machine under a load of 10 to 18, and they move by several
+seconds between runs of the same binary. The stand-alone slice below adds work to every run, even
+though its clock stops outside its own test: on run ``drain``, callgrind counted 3.58 G
+instructions against 3.14 G before (14% more). The twelve runs stayed under the 40 s aim in both
+sign-off runs above, but one ``--only design,bench`` run of the slice took 40.2 s and printed
+``note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow``, and so did the
+clean bench of the slice's fault check, which runs beside the faulted one.
+
+DISCARD edge check
+~~~~~~~~~~~~~~~~~~
+
+The release 1.1 bench could not see the core edge at which a ``PORT`` write acts, because the
+register port crosses into the core through a synchronizer whose latency the interface does not
+fix. We confirmed the gap with a scratch copy of ``slice_out`` in which ``DISCARD`` reaches the
+output stage through one more flop, so that a set or a clear at edge w acts from w + 2. All
+twelve runs ended with ``BENCH PASS`` on it.
+
+The first check was an assertion module bound into ``slice_config``, which holds ``PORT``. It read
+the output stage by an upward name and compared ``copy_valid``, the skid entry and both count
+events at every edge with what ``DISCARD`` before that edge gives. It caught the scratch copy in
+runs ``discard`` and ``discard_reset``::
+
+   %Error: discard_edge_check.sv:48: Assertion failed in hollow_mgb_tb.dut.u_slice1.u_config.u_discard_edge_check.report: DISCARD edge check: copy offered with DISCARD in effect (DISCARD before the edge 1, valid 1 ready 0 skid 1 arriving 0, then valid 1)
+
+Sign-off's design check refuses every ``bind`` in the bench, into the slice's units, into
+``mgb_slice`` and into ``hollow_mgb`` alike::
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/discard_edge_check.sv:126 bind slice_config
+
+The check was therefore rebuilt at slice ports. The bench now holds a slice of its own,
+``edge_slice``, next to ``dut``. Run ``discard`` loads a 32-node chain into it through its
+configuration bus, sends four headers on its broadcast inputs and sets and clears ``DISCARD`` once
+each with ``copy_ready`` low and high. The edge that raises ``cfg_done`` for the write is edge w.
+Each set must leave the offered copy in place after w and remove it after w + 1. Each clear falls
+in the middle of a discarded chain, where the walk gives a copy at every edge, so no copy may be
+offered after w and one must be offered after w + 1. ``COPIES`` must equal the transfers seen and
+``COPIES`` + ``DISCARDS`` the 256 copies given. The slice's inputs change at falling edges only. A
+first version drove ``copy_ready`` from a task right after a rising edge, and the simulator then
+counted a transfer that the valid flops had not taken (``COPIES`` 97 + ``DISCARDS`` 160 of 256).
+
+The scratch copy is kept as the sign-off fault ``tests/faults/discard_one_edge_late.patch``,
+listed in both configurations with ``fails = "bench:run/test=discard,seed=1"``. ``signoff run
+signoff/mgb_slice.toml --only faults`` and the same for ``hollow_mgb.toml`` both passed the fault
+check, with run ``discard`` failing at all four writes (``BENCH FAIL with 4 errors``) after::
+
+   ERROR cycle 122435 (101988355): stand-alone slice, ready low: copy still offered at the first edge after the DISCARD write
+
+A copy in which only the clear acts late, built and run by hand, failed at the two clears::
+
+   ERROR cycle 122957 (102423181): stand-alone slice, ready high: no copy offered at the first edge after DISCARD was cleared
+
+With the check in place, both draws gave the same verdicts as before, so the survivors above
+stay listed. No gate-level run (sign-off's ``gatesim``) was made with the new bench, since no
+netlist was built for this work. The stand-alone slice uses the slice's ports alone, so a slice
+netlist can stand in for it there.
