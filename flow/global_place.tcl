@@ -1,5 +1,5 @@
 source flow/load.tcl
-open_stage 3_scan
+open_stage 3_spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -66,7 +66,8 @@ define layout_inputs
 INPUTS_$1_1_floorplan := $$(NETLIST_$1) $$(FUNC_SDC_$1) $$(call stage_scripts,$1,flow/floorplan.tcl flow/$1/floorplan.tcl)
 INPUTS_$1_2_power := build/$1/1_floorplan.odb $$(call stage_scripts,$1,flow/power.tcl flow/$1/grid.tcl)
 INPUTS_$1_3_scan := build/$1/2_power.odb $$(call stage_scripts,$1,flow/scan_swap.tcl)
-INPUTS_$1_4_global := build/$1/3_scan.odb $$(call stage_scripts,$1,flow/global_place.tcl)
+INPUTS_$1_3_spares := build/$1/3_scan.odb $$(call stage_scripts,$1,flow/spares.tcl)
+INPUTS_$1_4_global := build/$1/3_spares.odb $$(call stage_scripts,$1,flow/global_place.tcl)
 INPUTS_$1_5_stitch := build/$1/4_global.odb $$(call stage_scripts,$1,flow/scan_stitch.tcl)
 INPUTS_$1_6_placed := build/$1/5_stitch.odb $$(call stage_scripts,$1,flow/detail_place.tcl)
 INPUTS_$1_7_clock := build/$1/6_placed.odb $$(call stage_scripts,$1,flow/clock_tree.tcl $$(wildcard flow/$1/trunk.tcl))
@@ -79,7 +80,7 @@ INPUTS_$1_eco_gds := build/$1/eco/final.def flow/stream.py $$(filter build/%,$$(
 INPUTS_$1_check := build/$1/1_floorplan.odb build/$1/6_placed.odb flow/$1/setup.tcl scripts/check_floorplan.tcl
 endef
 
-LAYOUT_STAMPS := 1_floorplan 2_power 3_scan 4_global 5_stitch 6_placed 7_clock 8_global_route 9_route final gds eco eco_gds check
+LAYOUT_STAMPS := 1_floorplan 2_power 3_scan 3_spares 4_global 5_stitch 6_placed 7_clock 8_global_route 9_route final gds eco eco_gds check
 
 define layout_rules
 $$(foreach stamp,$$(LAYOUT_STAMPS),$$(eval $$(call content_stamp,build/$1/stamps/$$(stamp),$$(INPUTS_$1_$$(stamp)))))
@@ -92,6 +93,9 @@ build/$1/2_power.odb: build/$1/stamps/2_power
 
 build/$1/3_scan.odb: build/$1/stamps/3_scan
 	$$(call layout_step,$1,flow/scan_swap.tcl,3_scan)
+
+build/$1/3_spares.odb: build/$1/stamps/3_spares
+	$$(call layout_step,$1,flow/spares.tcl,3_spares)
 
 build/$1/4_global.odb: build/$1/stamps/4_global
 	$$(call layout_step,$1,flow/global_place.tcl,4_global)

@@ -102,10 +102,11 @@ proc centre {inst} {
 }
 
 # FLOPS BY CLOCK
+# Spare flops stay off the chains, with their scan inputs tied.
 set domain_flops {}
 set clock_name {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set clock [clock_of [$inst findITerm CLK]]
     if {[lsearch -exact $scan_clocks $clock] < 0} {
       error "[$inst getName] is clocked from '$clock', which has no chains"

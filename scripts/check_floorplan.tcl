@@ -363,11 +363,12 @@ if {$stage eq "6_placed"} {
     return [expr {$kind eq "port" ? [$object getName] : ""}]
   }
 
+  # Spare flops hold SE low and stay off the chains.
   set scan_flops {}
   set gates {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] && ![string match spare_* [$inst getName]]} {
       lappend scan_flops $inst
     } elseif {[string match ICG* $master]} {
       lappend gates $inst

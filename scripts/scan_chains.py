@@ -43,6 +43,8 @@ def read_chains(path, first, count):
             # Every scan flop has only QN, so a flop's output is inverted at odd positions.
             if inverted != position % 2:
                 raise SystemExit(f"{path}:{line}: inversion {inverted} at position {position}")
+            if instance.startswith("spare_"):
+                raise SystemExit(f"{path}:{line}: spare flop {instance} on chain {chain}")
             chains[chain].append((instance.replace("\\", ""), inverted))
     for chain, flops in chains.items():
         if not 0 < len(flops) <= CHAIN_LIMIT:

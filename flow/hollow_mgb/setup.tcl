@@ -16,6 +16,20 @@ set scan_clocks {reg_clk core_clk}       ;# chain 0 is the reg_clk chain
 set reset_ports {core_rst_n reg_rst_n}
 set chain_limit 300
 
+# SPARES
+# RVT at the sizes that the netlists use most, and the scan twin of their
+# usual flop, as in the slice.
+set spare_cells {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+                 NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+                 AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R}
+set spare_flop {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_reach 30.0                     ;# um, Manhattan, in the bay, spine band and register interface
+set spare_strip_pitch 50.0               ;# um along each pin strip, groups without flops
+set spare_band_keepout 6.48              ;# um of the band beside each slice row, left to the spine's repeaters
+set spare_area_cap 0.03                  ;# of the top's own standard-cell area
+
 # PLACEMENT
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -21,19 +21,28 @@ set head [dict get $ram_of fakeram_256x64]
 set node [dict get $ram_of fakeram_256x128]
 set template [dict get $ram_of fakeram7_64x256]
 
+# SPARE ROOM
+# The spare groups are placed after the scan swap, so the outline keeps room
+# for them up to their cap.
+set spare_area [expr {$spare_area_cap * $cell_area}]
+odb::dbDoubleProperty_create $block cell_area_um2 $cell_area
+odb::dbDoubleProperty_create $block spare_room_um2 $spare_area
+
 # OUTLINE
 # Square unless the east column, head RAM under template RAM, needs more height.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The width is rounded down, so the utilization lands at or just above the
+# target and never costs a column of sites over it.
+set core_area [expr {($cell_area + $spare_area + $macro_area) / $utilization}]
 set column [expr {[height_of $head] + [height_of $template] + 4 * $macro_halo}]
 set height [snap [expr {max(sqrt($core_area), $column) + 2 * $margin_y}] $y_step]
-set width [snap [expr {$core_area / ($height - 2 * $margin_y) + 2 * $margin_x}] $x_step]
+set width [format %.3f [expr {floor(($core_area / ($height - 2 * $margin_y) + 2 * $margin_x) / $x_step + 1e-6) * $x_step}]]
 set core_low_x $margin_x
 set core_low_y $margin_y
 set core_high_x [expr {$width - $margin_x}]
 set core_high_y [expr {$height - $margin_y}]
-puts [format "outline %.3f x %.3f um, cells %.0f um2, RAMs %.0f um2, utilization %.1f%%" \
-  $width $height $cell_area $macro_area \
-  [expr {100 * ($cell_area + $macro_area) / ($core_high_x - $core_low_x) / ($core_high_y - $core_low_y)}]]
+puts [format "outline %.3f x %.3f um, cells %.0f um2, spare room %.0f um2, RAMs %.0f um2, utilization %.1f%%" \
+  $width $height $cell_area $spare_area $macro_area \
+  [expr {100 * ($cell_area + $spare_area + $macro_area) / ($core_high_x - $core_low_x) / ($core_high_y - $core_low_y)}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $core_low_x $core_low_y $core_high_x $core_high_y] -site asap7sc7p5t

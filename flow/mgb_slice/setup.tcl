@@ -11,6 +11,18 @@ set scan_clocks {core_clk}
 set reset_ports {}                       ;# the slice reset is synchronous
 set chain_limit 300
 
+# SPARES
+# RVT at the sizes that the netlist uses most, and the scan twin of its
+# usual flop, so an ECO cell matches its neighbours in drive and leakage.
+set spare_cells {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+                 NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+                 AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R}
+set spare_flop {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_reach 15.0                     ;# um, Manhattan, from any cell to a group
+set spare_area_cap 0.02                  ;# of the standard-cell area
+
 # PLACEMENT
 set signal_layers M2-M6
 set clock_layers M4-M6
