@@ -64,7 +64,8 @@ proc take_out {x_low y_low x_high y_high} {
 
 # KEEP-OUTS
 # Macros with their halos first. What is left is where a cell may stand,
-# sampled every 1.08 um, and every region must reach those samples. Then the
+# sampled every 1.08 um. A cell centre can lie 1.08 um (Manhattan) from its
+# nearest sample, so the samples are covered with that much less reach. Then the
 # hold-buffer room in front of each RAM's pin edge (as global placement keeps
 # it), every cell placed so far (taps, synchronizers) and every placement
 # blockage are taken out for the spares.
@@ -208,68 +209,17 @@ set groups {}
 set flop_clock {}
 
 proc place_group {x y bounds with_flops} {
-  global block db groups spare_tie_high spare_tie_low row_height row_orient spare_flop
-  lassign [group_rows $with_flops] rows width
-  set tie_width [[$db findMaster $spare_tie_high] getWidth]
-  set spot [free_spot $x $y [expr {$width + $tie_width}] $bounds]
+  global db groups spare_tie_high
+  set width [expr {[lindex [group_rows $with_flops] 1] + [[$db findMaster $spare_tie_high] getWidth]}]
+  set spot [free_spot $x $y $width $bounds]
   if {$spot eq ""} {
     return ""
   }
   lassign $spot bottom left
-  set number [llength $groups]
-  set name spare_$number
-
-  set high [odb::dbNet_create $block ${name}_high]
-  set low [odb::dbNet_create $block ${name}_low]
-  set placed {}
-  foreach level {high low} master [list $spare_tie_high $spare_tie_low] row {0 1} {
-    set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_tie_$level]
-    foreach pin [$inst getITerms] {
-      if {[$pin isOutputSignal]} {
-        $pin connect [set $level]
-      }
-    }
-    lappend placed [list $inst $row $left]
-  }
-
-  set counts {}
-  foreach cells $rows row {0 1 2} {
-    set at [expr {$left + $tie_width}]
-    foreach master $cells {
-      regexp {^([A-Z]+[0-9]*)} $master -> kind
-      set kind [string tolower $kind]
-      dict incr counts $kind
-      set index [dict get $counts $kind]
-      set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_${kind}_$index]
-      foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal] && [$pin getSigType] eq "SIGNAL" && [[$pin getMTerm] getName] ne "CLK"} {
-          $pin connect [set [tie_level $master]]
-        }
-      }
-      lappend placed [list $inst $row $at]
-      set at [expr {$at + [[$inst getMaster] getWidth]}]
-    }
-  }
-
-  # Combinational cells and ties are held against repair. The flops are
-  # left free, since the tree builder stops on a sink that it may not touch.
-  foreach item $placed {
-    lassign $item inst row at
-    set y [expr {$bottom + $row * $row_height}]
-    $inst setOrient [dict get $row_orient $y]
-    $inst setLocation $at $y
-    $inst setPlacementStatus FIRM
-    if {[lsearch -exact $spare_flop [[$inst getMaster] getName]] < 0} {
-      $inst setDoNotTouch 1
-    }
-  }
-  foreach net [list $high $low] {
-    $net setDoNotTouch 1
-  }
-
-  set right [expr {$left + $width + $tie_width}]
-  take_out $left $bottom $right [expr {$bottom + 3 * $row_height}]
-  lappend groups [list $name $left $bottom $right [expr {$bottom + 3 * $row_height}] $with_flops]
+  set top [expr {$bottom + 3 * $::row_height}]
+  take_out $left $bottom [expr {$left + $width}] $top
+  set name spare_[llength $groups]
+  lappend groups [list $name $left $bottom [expr {$left + $width}] $top $with_flops]
   return $name
 }
 
@@ -294,48 +244,46 @@ proc reached {x y reach} {
 # COVER A REGION
 # Group centres stand on a checkerboard of pitch equal to the reach, whose
 # diamonds of that radius tile the plane. Each centre goes to the nearest
-# free spot, and any sample still out of reach gets a group of its own.
-proc cover {bounds reach with_flops} {
-  global samples
+# free spot, and a sample still out of reach gets a group at the middle of
+# the samples around it that are out of reach too. A region narrower than
+# the reach gets one line of groups along it instead.
+proc cover_from {bounds reach with_flops offset} {
+  global samples groups
   lassign $bounds x_low y_low x_high y_high
-  set pitch $reach
+  lassign $offset x_offset y_offset
   set inside [lmap sample $samples {
     lassign $sample x y
-    expr {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high ? $sample : [continue]}
+    expr {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high && ![reached $x $y $reach] ? $sample : [continue]}
   }]
   set width [expr {$x_high - $x_low}]
   set height [expr {$y_high - $y_low}]
   set points {}
-  if {$width < $pitch} {
-    # A region narrower than the reach gets one line of groups along it.
-    set spacing [expr {2 * $pitch - $width}]
-    set count [expr {int(ceil(double($height) / $spacing))}]
+  if {$width < $reach} {
+    set count [expr {int(ceil(double($height) / (2 * $reach - $width)))}]
     for {set index 0} {$index < $count} {incr index} {
       lappend points [list [expr {$x_low + $width / 2}] [expr {$y_low + ($index + 0.5) * $height / $count}]]
     }
   } else {
-    set columns [expr {int(ceil(double($width) / $pitch))}]
-    set lines [expr {int(ceil(double($height) / $pitch))}]
-    set x_start [expr {$x_low + ($width - ($columns - 1) * $pitch) / 2}]
-    set y_start [expr {$y_low + ($height - ($lines - 1) * $pitch) / 2}]
+    set columns [expr {int(ceil(double($width) / $reach))}]
+    set lines [expr {int(ceil(double($height) / $reach))}]
+    set x_start [expr {$x_low + ($width - ($columns - 1) * $reach) / 2 + $x_offset * $reach}]
+    set y_start [expr {$y_low + ($height - ($lines - 1) * $reach) / 2 + $y_offset * $reach}]
     for {set line 0} {$line < $lines} {incr line} {
       for {set column [expr {$line % 2}]} {$column < $columns} {incr column 2} {
-        lappend points [list [expr {$x_start + $column * $pitch}] [expr {$y_start + $line * $pitch}]]
+        lappend points [list [expr {$x_start + $column * $reach}] [expr {$y_start + $line * $reach}]]
       }
     }
   }
   foreach point $points {
     lassign $point x y
     foreach sample $inside {
-      if {abs([lindex $sample 0] - $x) + abs([lindex $sample 1] - $y) <= $pitch} {
+      if {abs([lindex $sample 0] - $x) + abs([lindex $sample 1] - $y) <= $reach} {
         place_group $x $y $bounds $with_flops
         break
       }
     }
   }
 
-  # A sample out of reach gets a group at the middle of the samples around it
-  # that are still out of reach, so one group closes the whole gap.
   set missed [lmap sample $inside {expr {[reached {*}$sample $reach] ? [continue] : $sample}}]
   while {[llength $missed] > 0} {
     lassign [lindex $missed 0] x y
@@ -344,16 +292,62 @@ proc cover {bounds reach with_flops} {
     }]
     set centre_x [expr {[tcl::mathop::+ {*}[lmap sample $near {lindex $sample 0}]] / [llength $near]}]
     set centre_y [expr {[tcl::mathop::+ {*}[lmap sample $near {lindex $sample 1}]] / [llength $near]}]
-    if {[place_group $centre_x $centre_y $bounds $with_flops] eq ""} {
+    set half [expr {$reach / 2}]
+    set best ""
+    set most 0
+    foreach target [list [list $centre_x $centre_y] [list $x $y] \
+                      [list [expr {$x + $half}] [expr {$y + $half}]] [list [expr {$x + $half}] [expr {$y - $half}]] \
+                      [list [expr {$x - $half}] [expr {$y + $half}]] [list [expr {$x - $half}] [expr {$y - $half}]]] {
+      set width [expr {[lindex [group_rows $with_flops] 1] + [[$::db findMaster $::spare_tie_high] getWidth]}]
+      set spot [free_spot {*}$target $width $bounds]
+      if {$spot eq ""} {
+        continue
+      }
+      lassign $spot bottom left
+      set box [list {} $left $bottom [expr {$left + $width}] [expr {$bottom + 3 * $::row_height}]]
+      if {[reach_of $x $y $box] > $reach} {
+        continue
+      }
+      set count [llength [lmap sample $missed {expr {[reach_of {*}$sample $box] <= $reach ? 1 : [continue]}}]]
+      if {$count > $most} {
+        set best $target
+        set most $count
+      }
+    }
+    set added [llength $groups]
+    if {$best eq "" || [place_group {*}$best $bounds $with_flops] eq ""} {
       error [format "no room for a spare group near (%.2f, %.2f)" [microns $x] [microns $y]]
     }
-    set group [lindex $::groups end]
-    if {[reach_of $x $y $group] > $reach && [place_group $x $y $bounds $with_flops] eq ""} {
-      error [format "no room for a spare group near (%.2f, %.2f)" [microns $x] [microns $y]]
-    }
-    set missed [lmap sample $missed {expr {[reach_of {*}$sample [lindex $::groups end]] <= $reach
-                                          || [reach_of {*}$sample [lindex $::groups end-1]] <= $reach ? [continue] : $sample}}]
+    set new [lrange $groups $added end]
+    set missed [lmap sample $missed {
+      lassign $sample x y
+      foreach group $new {
+        if {[reach_of $x $y $group] <= $reach} {
+          set x ""
+          break
+        }
+      }
+      expr {$x eq "" ? [continue] : $sample}
+    }]
   }
+}
+
+# Of eight placements of the checkerboard, half a pitch apart, the one that
+# needs the fewest groups is kept.
+proc cover {bounds reach with_flops} {
+  global free groups
+  set best ""
+  foreach offset {{0 0} {0.5 0} {1 0} {1.5 0} {0 0.5} {0.5 0.5} {1 0.5} {1.5 0.5}} {
+    set saved [list $free $groups]
+    cover_from $bounds $reach $with_flops $offset
+    set count [expr {[llength $groups] - [llength [lindex $saved 1]]}]
+    lassign $saved free groups
+    if {$best eq "" || $count < $fewest} {
+      set best $offset
+      set fewest $count
+    }
+  }
+  cover_from $bounds $reach $with_flops $best
 }
 
 # REGIONS
@@ -370,7 +364,7 @@ foreach inst [$block getInsts] {
 }
 
 if {[llength $slice_boxes] == 0} {
-  cover [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] [dbu $spare_reach] 1
+  cover [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] [expr {[dbu $spare_reach] - $step}] 1
 } else {
   set west [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
   set east [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
@@ -403,10 +397,66 @@ if {[llength $slice_boxes] == 0} {
     }
   }
 
-  set reach [dbu $spare_reach]
-  cover [list [$core xMin] [$core yMin] $west [$core yMax]] $reach 1
+  # The band and the register interface first, since their groups also
+  # reach into the bay.
+  set reach [expr {[dbu $spare_reach] - $step}]
   cover [list $west $band_low $east $band_high] $reach 1
   cover [list $east [$core yMin] [$core xMax] [$core yMax]] $reach 1
+  cover [list [$core xMin] [$core yMin] $west [$core yMax]] $reach 1
+}
+
+# BUILD
+# The tie cells stand at the left end of the bottom two rows.
+foreach group $groups {
+  lassign $group name left bottom right top with_flops
+  lassign [group_rows $with_flops] rows
+  set tie_width [[$db findMaster $spare_tie_high] getWidth]
+  set high [odb::dbNet_create $block ${name}_high]
+  set low [odb::dbNet_create $block ${name}_low]
+  set placed {}
+  foreach level {high low} master [list $spare_tie_high $spare_tie_low] row {0 1} {
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_tie_$level]
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        $pin connect [set $level]
+      }
+    }
+    lappend placed [list $inst $row $left]
+  }
+
+  set counts {}
+  foreach cells $rows row {0 1 2} {
+    set at [expr {$left + $tie_width}]
+    foreach master $cells {
+      regexp {^([A-Z]+[0-9]*)} $master -> kind
+      set kind [string tolower $kind]
+      dict incr counts $kind
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_${kind}_[dict get $counts $kind]]
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getSigType] eq "SIGNAL" && [[$pin getMTerm] getName] ne "CLK"} {
+          $pin connect [set [tie_level $master]]
+        }
+      }
+      lappend placed [list $inst $row $at]
+      set at [expr {$at + [[$inst getMaster] getWidth]}]
+    }
+  }
+
+  # Combinational cells and ties are held against repair. The flops are
+  # left free, since the tree builder stops on a sink that it may not touch.
+  foreach item $placed {
+    lassign $item inst row at
+    set y [expr {$bottom + $row * $row_height}]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $at $y
+    $inst setPlacementStatus FIRM
+    if {[lsearch -exact $spare_flop [[$inst getMaster] getName]] < 0} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [list $high $low] {
+    $net setDoNotTouch 1
+  }
 }
 
 # CLOCKS

@@ -22,8 +22,9 @@ set node [dict get $ram_of fakeram_256x128]
 set template [dict get $ram_of fakeram7_64x256]
 
 # SPARE ROOM
-# The spare groups are placed after the scan swap, so the outline keeps room
-# for them up to their cap.
+# The spare groups are placed after the scan swap. The outline keeps room for
+# them at their cap of the synthesized cell area, and the floorplan check
+# measures the utilization again with the groups as placed.
 set spare_area [expr {$spare_area_cap * $cell_area}]
 odb::dbDoubleProperty_create $block cell_area_um2 $cell_area
 odb::dbDoubleProperty_create $block spare_room_um2 $spare_area
