@@ -524,6 +524,247 @@ foreach first [$block getInsts] {
 }
 check "synchronizer count" [expr {$synchronizers == $synchronizer_count}] "$synchronizers of $synchronizer_count"
 
+# SPARES
+# Groups by name (spare_N_...), each with its full set of cells, fixed, every
+# input held by a spare tie cell, outputs open, and the flops clocked with
+# scan enable low and free of dont_touch. Reach is measured from each
+# standard cell's centre to the nearest group's outline.
+if {$stage in {6_placed final}} {
+  set spare_cap [dict get {mgb_slice 0.02 hollow_mgb 0.03} $level]
+  set reach_limit [dict get {mgb_slice 15.0 hollow_mgb 30.0} $level]
+  set strip_limit 50.0
+
+  proc standard_cell {master} {
+    set type [$master getType]
+    return [expr {![$master isBlock] && [string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER}}]
+  }
+
+  proc driver_master {net} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        return "[[$pin getInst] getName] [[[$pin getInst] getMaster] getName]"
+      }
+    }
+    return ""
+  }
+
+  set wanted {}
+  foreach name [concat $spare_cells [list $spare_tie_high $spare_tie_low]] {
+    dict incr wanted $name
+  }
+  set group_box {}
+  set group_masters {}
+  set group_flops {}
+  set loose {}
+  set untied {}
+  set driven {}
+  set held_flops {}
+  set unclocked {}
+  set spare_area 0.0
+  set cell_area 0.0
+  set cell_points {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![standard_cell $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+      set cell_area [expr {$cell_area + $area}]
+      lappend cell_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
+      continue
+    }
+    set spare_area [expr {$spare_area + $area}]
+    if {[dict exists $group_box $number]} {
+      lassign [dict get $group_box $number] x_low y_low x_high y_high
+      dict set group_box $number [list [expr {min($x_low, [$box xMin])}] [expr {min($y_low, [$box yMin])}] \
+        [expr {max($x_high, [$box xMax])}] [expr {max($y_high, [$box yMax])}]]
+    } else {
+      dict set group_box $number [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict lappend group_masters $number [$master getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend loose [$inst getName]
+    }
+    set flop [string match SDF* [$master getName]]
+    if {$flop} {
+      dict incr group_flops $number
+      if {[$inst isDoNotTouch]} {
+        lappend held_flops [$inst getName]
+      }
+      if {[clock_source [$inst findITerm CLK]] in {unconnected undriven}} {
+        lappend unclocked [$inst getName]
+      }
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin getSigType] ne "SIGNAL" || ($flop && [[$pin getMTerm] getName] eq "CLK")} {
+        continue
+      }
+      if {[$pin isInputSignal]} {
+        set tie [lindex [driver_master [$pin getNet]] 1]
+        set level_wanted [expr {[[$pin getMTerm] getName] eq "SE" ? $spare_tie_low : "$spare_tie_high $spare_tie_low"}]
+        if {[lsearch -exact $level_wanted $tie] < 0 || ![string match spare_* [lindex [driver_master [$pin getNet]] 0]]} {
+          lappend untied "[$inst getName]/[[$pin getMTerm] getName]"
+        }
+      } elseif {[$pin isOutputSignal] && ![regexp {^TIE} [$master getName]]} {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend driven "[$inst getName]/[[$pin getMTerm] getName]"
+        }
+      }
+    }
+  }
+
+  set incomplete {}
+  dict for {number masters} $group_masters {
+    set counts {}
+    foreach name $masters {
+      dict incr counts $name
+    }
+    set expected $wanted
+    if {[dict exists $group_flops $number]} {
+      foreach name $spare_flop {
+        dict incr expected $name
+      }
+    }
+    if {[lsort -stride 2 -index 0 $counts] ne [lsort -stride 2 -index 0 $expected]} {
+      lappend incomplete spare_$number
+    }
+  }
+  set full [dict size $group_flops]
+  check "spare groups" [expr {[dict size $group_box] > 0 && [llength $incomplete] == 0}] \
+    "[dict size $group_box] groups, $full with flops, incomplete: [lrange $incomplete 0 2]"
+  check "spares fixed" [expr {[llength $loose] == 0}] "[llength $loose] not fixed [lrange $loose 0 2]"
+  check "spare inputs tied" [expr {[llength $untied] == 0}] "[llength $untied] [lrange $untied 0 2]"
+  check "spare outputs open" [expr {[llength $driven] == 0}] "[llength $driven] [lrange $driven 0 2]"
+  check "spare flops clocked" [expr {[llength $unclocked] == 0}] "[llength $unclocked] [lrange $unclocked 0 2]"
+  check "spare flops free of dont_touch" [expr {[llength $held_flops] == 0}] "[llength $held_flops] [lrange $held_flops 0 2]"
+  set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 1.0}]
+  check "spare area" [expr {$share <= $spare_cap}] [format "%.1f um2, %.2f%% of %.1f um2 of standard cells (cap %.0f%%)" \
+    $spare_area [expr {100 * $share}] $cell_area [expr {100 * $spare_cap}]]
+
+  # The slice's outline was sized with room for the spares (floorplan
+  # properties), so its starting utilization counts the spares placed.
+  set planned [odb::dbDoubleProperty_find $block cell_area_um2]
+  if {$level eq "mgb_slice"} {
+    set macro_area 0.0
+    foreach inst $macros {
+      set box [$inst getBBox]
+      set macro_area [expr {$macro_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    if {$planned eq "NULL"} {
+      check "starting utilization with spares" 0 "no cell_area_um2 in the database"
+    } else {
+      set measured [expr {([$planned getValue] + $spare_area + $macro_area) / $core_area}]
+      check "starting utilization with spares" [expr {abs($measured - $utilization_target) <= $utilization_tolerance}] \
+        [format "%.2f%% (target %.0f%%)" [expr {100 * $measured}] [expr {100 * $utilization_target}]]
+    }
+  }
+
+  # Regions: the slice is one. At the top the slices' outline gives the bay
+  # (west), the register interface (east), the spine band between the slice
+  # rows, the pin strips north and south of them, and the channels.
+  set slice_boxes [lmap inst $macros {expr {[lsearch -exact $blocks [[$inst getMaster] getName]] >= 0 ? [$inst getBBox] : [continue]}}]
+  if {[llength $slice_boxes] > 0} {
+    set west [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+    set east [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set band_low [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box yMax] < $middle ? [$box yMax] : [continue]}}]]
+    set band_high [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box yMin] > $middle ? [$box yMin] : [continue]}}]]
+    set south_edge [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+    set north_edge [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMax}]]
+  }
+  proc region_of {x y} {
+    global slice_boxes west east band_low band_high south_edge north_edge
+    if {[llength $slice_boxes] == 0} {
+      return slice
+    } elseif {$x < $west} {
+      return bay
+    } elseif {$x > $east} {
+      return "register interface"
+    } elseif {$y >= $band_low && $y <= $band_high} {
+      return "spine band"
+    } elseif {$y < $south_edge} {
+      return "south strip"
+    } elseif {$y > $north_edge} {
+      return "north strip"
+    }
+    return channel
+  }
+
+  set worst {}
+  foreach point $cell_points {
+    lassign $point x y name
+    set region [region_of $x $y]
+    if {$region ni {slice bay "register interface" "spine band"}} {
+      continue
+    }
+    set best inf
+    dict for {number box} $group_box {
+      lassign $box x_low y_low x_high y_high
+      set distance [expr {($x < $x_low ? $x_low - $x : ($x > $x_high ? $x - $x_high : 0))
+                          + ($y < $y_low ? $y_low - $y : ($y > $y_high ? $y - $y_high : 0))}]
+      if {$distance < $best} {
+        set best $distance
+      }
+    }
+    if {![dict exists $worst $region] || $best > [lindex [dict get $worst $region] 0]} {
+      dict set worst $region [list $best $name]
+    }
+  }
+  foreach region {slice bay "spine band" "register interface"} {
+    if {![dict exists $worst $region]} {
+      continue
+    }
+    lassign [dict get $worst $region] distance name
+    set distance [expr {$distance eq "inf" ? $distance : $distance / double($dbu)}]
+    check "spare reach $region" [expr {$distance <= $reach_limit}] \
+      [format "worst %s um at %s (limit %.0f um)" $distance $name $reach_limit]
+  }
+
+  # Along each pin strip, the longest stretch without a group, the strip's
+  # ends included.
+  if {[llength $slice_boxes] > 0} {
+    foreach strip {"south strip" "north strip"} {
+      set centres {}
+      set with_flops 0
+      dict for {number box} $group_box {
+        lassign $box x_low y_low x_high y_high
+        if {[region_of [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]] eq $strip} {
+          lappend centres [expr {($x_low + $x_high) / 2}]
+          if {[dict exists $group_flops $number]} {
+            incr with_flops
+          }
+        }
+      }
+      set longest [expr {$east - $west}]
+      if {[llength $centres] > 0} {
+        set centres [lsort -integer $centres]
+        set longest [expr {max([lindex $centres 0] - $west, $east - [lindex $centres end])}]
+        for {set index 1} {$index < [llength $centres]} {incr index} {
+          set longest [expr {max($longest, [lindex $centres $index] - [lindex $centres [expr {$index - 1}]])}]
+        }
+      }
+      check "spare spacing $strip" [expr {$longest <= $strip_limit * $dbu && $with_flops == 0}] \
+        [format "%d groups, %d with flops, longest stretch without one %.3f um (limit %.0f um)" \
+          [llength $centres] $with_flops [microns $longest] $strip_limit]
+    }
+    set in_channel {}
+    dict for {number box} $group_box {
+      lassign $box x_low y_low x_high y_high
+      if {[region_of [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]] eq "channel"} {
+        lappend in_channel spare_$number
+      }
+    }
+    check "no spares in channels" [expr {[llength $in_channel] == 0}] $in_channel
+  }
+}
+
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

@@ -128,7 +128,7 @@ check-flat-timing:
 	exit $$status
 
 # FLOORPLAN
-# Utilization, channels, pins, macros, chains and synchronizers, by the
+# Utilization, channels, pins, macros, chains, synchronizers and spares, by the
 # layout's own check, on the starting floorplan and the placed design of each
 # level, and on the routed design with CHECK_STAGE=final.
 FLOORPLAN_STAGES := 1_floorplan 6_placed $(filter final,$(CHECK_STAGE))
@@ -184,3 +184,6 @@ check-cases: check-reset-x check-scan-shift-mgb_slice
 	@LEVEL=hollow_mgb $(PNR) tests/cases/synchronizer_other_clock.tcl > $(CHECKS)/cases/synchronizer_other_clock_build.log 2>&1 \
 	  || { tail -5 $(CHECKS)/cases/synchronizer_other_clock_build.log; echo "FAIL: the bad input was not made"; exit 1; }
 	$(call expect_failure,LEVEL=hollow_mgb STAGE=final DATABASE=$(CHECKS)/cases/synchronizer_other_clock.odb $(PNR) scripts/check_floorplan.tcl,core reset synchronizer second stage on reg_clk,synchronizer_other_clock,FAIL synchronizer u_reset.u_core_sync)
+	@LEVEL=mgb_slice $(PNR) tests/cases/spare_group_removed.tcl > $(CHECKS)/cases/spare_group_removed_build.log 2>&1 \
+	  || { tail -5 $(CHECKS)/cases/spare_group_removed_build.log; echo "FAIL: the bad input was not made"; exit 1; }
+	$(call expect_failure,LEVEL=mgb_slice STAGE=6_placed DATABASE=$(CHECKS)/cases/spare_group_removed.odb $(PNR) scripts/check_floorplan.tcl,spare group nearest the core centre taken out of the placed slice,spare_group_removed,FAIL spare reach slice)
