@@ -258,7 +258,9 @@ proc cover_from {bounds reach with_flops offset} {
   set width [expr {$x_high - $x_low}]
   set height [expr {$y_high - $y_low}]
   set points {}
-  if {$width < $reach} {
+  if {$offset eq "gaps"} {
+    # no lattice, only the samples still out of reach
+  } elseif {$width < $reach} {
     set count [expr {int(ceil(double($height) / (2 * $reach - $width)))}]
     for {set index 0} {$index < $count} {incr index} {
       lappend points [list [expr {$x_low + $width / 2}] [expr {$y_low + ($index + 0.5) * $height / $count}]]
@@ -332,6 +334,48 @@ proc cover_from {bounds reach with_flops offset} {
   }
 }
 
+# Greedy cover: a group goes where it reaches the most samples still out of
+# reach, judged on a coarser sample grid to keep the search short, until the
+# coarse grid is covered. The fine samples that are left go to cover_from.
+proc cover_greedy {bounds reach with_flops} {
+  global samples groups
+  lassign $bounds x_low y_low x_high y_high
+  set coarse [expr {3 * $::step}]
+  set open {}
+  foreach sample $samples {
+    lassign $sample x y
+    if {$x < $x_low || $x >= $x_high || $y < $y_low || $y >= $y_high || [reached $x $y $reach]} {
+      continue
+    }
+    dict set open [list [expr {$x / $coarse}] [expr {$y / $coarse}]] $sample
+  }
+  set open [dict values $open]
+  while {[llength $open] > 0} {
+    set best ""
+    set most 0
+    foreach candidate $open {
+      lassign $candidate x y
+      set count 0
+      foreach sample $open {
+        if {abs([lindex $sample 0] - $x) + abs([lindex $sample 1] - $y) <= $reach} {
+          incr count
+        }
+      }
+      if {$count > $most} {
+        set best $candidate
+        set most $count
+      }
+    }
+    set added [llength $groups]
+    if {[place_group {*}$best $bounds $with_flops] eq ""} {
+      error [format "no room for a spare group near (%.2f, %.2f)" [microns [lindex $best 0]] [microns [lindex $best 1]]]
+    }
+    set group [lindex $groups $added]
+    set open [lmap sample $open {expr {[reach_of {*}$sample $group] <= $reach ? [continue] : $sample}}]
+  }
+  cover_from $bounds $reach $with_flops gaps
+}
+
 # Of eight placements of the checkerboard, half a pitch apart, the one that
 # needs the fewest groups is kept.
 proc cover {bounds reach with_flops} {
@@ -402,7 +446,29 @@ if {[llength $slice_boxes] == 0} {
   set reach [expr {[dbu $spare_reach] - $step}]
   cover [list $west $band_low $east $band_high] $reach 1
   cover [list $east [$core yMin] [$core xMax] [$core yMax]] $reach 1
-  cover [list [$core xMin] [$core yMin] $west [$core yMax]] $reach 1
+
+  # The bay's RAMs leave columns free over the core's full height, the
+  # ingress logic west of them and the compare logic east of them. A lattice
+  # over the whole bay lands mostly on the RAMs and took twice the groups, so
+  # each column gets one line of groups, and only what those leave out of
+  # reach gets more.
+  set columns [list [list [$core xMin] $west]]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [lsearch -exact $blocks [$master getName]] >= 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set west_halo [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+    set east_halo [expr {$halo eq "NULL" ? 0 : [$halo xMax]}]
+    set columns [cut $columns [expr {[$box xMin] - $west_halo}] [expr {[$box xMax] + $east_halo}]]
+  }
+  foreach column $columns {
+    lassign $column low high
+    cover_from [list $low [$core yMin] $high [$core yMax]] $reach 1 {0 0}
+  }
+  cover_greedy [list [$core xMin] [$core yMin] $west [$core yMax]] $reach 1
 }
 
 # BUILD
