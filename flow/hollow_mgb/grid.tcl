@@ -51,6 +51,20 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset \
   -number_of_straps $m8_pairs
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$mesh_pitch / 2 - $m9_width}] -pitch $mesh_pitch -offset $m9_offset
+
+# INGRESS COLUMN
+# The column between the west edge and the MLID and key RAMs lies 13 to 56 um
+# from the VDD bumps of the column at x = 25 um, and beside the MLID RAM its
+# cells east of the M5 pair at 6.1 um were fed by the rails alone, since the
+# RAM's halo cuts the next pair. M5 runs at 2.7 um there, a second M7 pair
+# feeds M6 at the column's middle, and a VDD M9 strap stands in the place
+# left free west of the first mesh pair. The generator drops that strap when
+# it is wider than 1 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {0.3 + 5.4 / 2}] -number_of_straps 2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset [expr {1.0 + 10.8 / 2}] -number_of_straps 1
+add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch $mesh_pitch -offset [expr {$m9_offset - $mesh_pitch / 2}] \
+  -number_of_straps 1 -nets VDD
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -93,6 +93,63 @@ foreach iterm $top_loads {
   $iterm connect $top_net
 }
 
+# INGRESS COLUMN
+# The column west of the key RAMs lies under the bump column at x = 25 um,
+# whose VDD bumps stand every 100 um, so its stretches midway between them
+# are up to 56 um from VDD. The tree's buffers there move towards the nearer
+# VDD bump to half their distance in y, which puts every one within 25 um of
+# it and keeps their order. The RAM clock buffers stay by their pins.
+set bump_pitch 50.0
+set first_bump 25.0
+set reach 25.0
+
+set column_east ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set west [expr {double([[$inst getBBox] xMin]) / $dbu - $macro_halo}]
+    if {$column_east eq "" || $west < $column_east} {
+      set column_east $west
+    }
+  }
+}
+
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set vdd_rows {}
+for {set y $first_bump} {$y < $die_height} {set y [expr {$y + 2 * $bump_pitch}]} {
+  lappend vdd_rows $y
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst] || [string match clkbuf_ram* [$inst getName]]} {
+    continue
+  }
+  set output [output_net $inst]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {double($x) / $dbu >= $column_east} {
+    continue
+  }
+  set centre [expr {(double($y) + [[$inst getMaster] getHeight] / 2.0) / $dbu}]
+  set bump ""
+  foreach row $vdd_rows {
+    if {$bump eq "" || abs($row - $centre) < abs($bump - $centre)} {
+      set bump $row
+    }
+  }
+  if {abs($centre - $bump) <= $reach} {
+    continue
+  }
+  set target [expr {$bump + ($centre - $bump) / 2}]
+  $inst setLocation $x [expr {round($target * $dbu - [[$inst getMaster] getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  puts [format "%s moved from y %.1f to %.1f um, VDD bump at %.0f um" [$inst getName] $centre $target $bump]
+  incr moved
+}
+puts [format "ingress column (x < %.1f um): %d clock buffers moved towards the VDD bumps" $column_east $moved]
+
 # INSERTION DELAY
 # Mean latency inside a slice at its clock pin, from the slice view's clock
 # tree paths, midway between early and late, at the slew the pin sees.
