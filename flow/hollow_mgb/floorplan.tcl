@@ -42,7 +42,12 @@ foreach mterm [$master getMTerms] {
 # SPINE BAND
 # Every net on a slice's spine edge runs along the band, shared nets once,
 # and the clock trunk takes one more track. The band is as tall as keeps
-# them within the allowed share of the M4 and M6 tracks.
+# them within the allowed share of the M4 and M6 tracks that the grid leaves
+# free for a wire running the band's length. The M6 straps over the top's
+# cells, a pair every 5.4 um, take the M6 tracks under them and within
+# spacing of them. The via stacks from the rails up to each M5 strap put a
+# pad on every rail, and the M5 straps stand every 5.4 um along the band, so
+# the M4 tracks beside a rail are taken over the band's whole length.
 set spine_nets {}
 foreach slice $slices {
   foreach pin $spine_pins {
@@ -52,15 +57,31 @@ foreach slice $slices {
     }
   }
 }
+set spine_wires [expr {[dict size $spine_nets] + 1}]
+
+set strap_pitch 5.4
+set strap_pair [expr {2 * 0.288 + 0.096}]
+set row_height 0.27
 set tech [[ord::get_db] getTech]
 set tracks_per_um 0.0
+set free_tracks_per_um 0.0
 foreach layer {M4 M6} {
-  set tracks_per_um [expr {$tracks_per_um + double($dbu) / [[$tech findLayer $layer] getPitch]}]
+  set tech_layer [$tech findLayer $layer]
+  set pitch [expr {double([$tech_layer getPitch]) / $dbu}]
+  set clearance [expr {2.0 * ([$tech_layer getSpacing] + [$tech_layer getWidth] / 2.0) / $dbu}]
+  if {$layer eq "M4"} {
+    set taken [expr {round(([$tech_layer getWidth] / double($dbu) + $clearance) / $pitch) * $pitch / $row_height}]
+  } else {
+    set taken [expr {round(($strap_pair + $clearance) / $pitch) * $pitch / $strap_pitch}]
+  }
+  set tracks_per_um [expr {$tracks_per_um + 1.0 / $pitch}]
+  set free_tracks_per_um [expr {$free_tracks_per_um + (1.0 - $taken) / $pitch}]
 }
-set spine_wires [expr {[dict size $spine_nets] + 1}]
-set spine_height [expr {ceil($spine_wires / ($spine_share * $tracks_per_um) / $y_step) * $y_step}]
-puts [format "spine: %d wires, band %.2f um, %.0f%% of %d M4 and M6 tracks" $spine_wires $spine_height \
-  [expr {100.0 * $spine_wires / ($spine_height * $tracks_per_um)}] [expr {int($spine_height * $tracks_per_um)}]]
+
+# The slices' signal pins lie on M3 and M5, and their supply pins on M7, so
+# the band needs whole rows and M4 tracks only.
+set band_step 2.16
+set spine_needed [expr {ceil($spine_wires / ($spine_share * $free_tracks_per_um) / $band_step) * $band_step}]
 
 # OUTLINE
 # West to east: ingress logic, the MLID RAM, the key RAMs, the compare and
@@ -70,16 +91,61 @@ set mlid_x [snap $ingress_width $x_step]
 set keys_x [format %.3f [expr {$mlid_x + [width_of $mlid] + 2 * $macro_halo}]]
 set bay_width [expr {ceil(($keys_x + [width_of $key_a] + $macro_halo + $compare_width) / $x_step) * $x_step}]
 set slices_width [expr {4 * $slice_width + 3 * $channel}]
+
+# The band keeps the height that all its tracks give at the allowed share.
+# The room that the locked outline goal leaves beyond it goes to the compare
+# column, whose vertical tracks the keys' data nets fill at the keys' corners
+# and whose band rows carry the header pipeline to the launch register.
+set die_area_goal 141150.0
+set spine_height [expr {ceil($spine_wires / ($spine_share * $tracks_per_um) / $band_step) * $band_step}]
+set height [expr {2 * ($port_strip + $slice_height) + $spine_height}]
+set column_room [expr {floor(($die_area_goal / $height - $bay_width - $slices_width - $register_width) / $x_step) * $x_step}]
+set bay_width [expr {$bay_width + $column_room}]
 set width [format %.3f [expr {$bay_width + $slices_width + $register_width}]]
+puts [format "spine: %d wires, %.1f free M4 and M6 tracks per um (%.1f without the grid), band %.2f um of %.2f needed, %.0f%% of its free tracks" \
+  $spine_wires $free_tracks_per_um $tracks_per_um $spine_height $spine_needed \
+  [expr {100.0 * $spine_wires / ($spine_height * $free_tracks_per_um)}]]
+puts [format "compare column %.3f um, %.3f um over its own width" [expr {$compare_width + $column_room}] $column_room]
+
 set south_row $port_strip
 set spine_bottom [expr {$south_row + $slice_height}]
 set north_row [expr {$spine_bottom + $spine_height}]
 set height [format %.3f [expr {$north_row + $slice_height + $port_strip}]]
-puts [format "die %.3f x %.3f um, bay %.3f um, channels %.3f um" $width $height $bay_width $channel]
+puts [format "die %.3f x %.3f um, %.0f um2, bay %.3f um, channels %.3f um" $width $height [expr {$width * $height}] \
+  $bay_width $channel]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+
+# BAND EDGES
+# The bus repeaters and pipeline flops stand next to the slice pins that they
+# feed, so the band's outer rows held two to three times the cells of its
+# middle, and their long wires ran along those rows, where every overflowed
+# edge of the band lay. The rows of the band's outer 6.48 um keep only their
+# ends over the bay and the register port, so those wires spread over the
+# band's middle. The rows are cut rather than blocked, since the taps would
+# stand under a blockage.
+set band_edge 6.48
+set columns_west [expr {round($bay_width * $dbu)}]
+set columns_east [expr {round(($width - $register_width) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {double([$box yMin]) / $dbu}]
+  if {!($y >= $spine_bottom && $y < $spine_bottom + $band_edge) && !($y >= $north_row - $band_edge && $y < $north_row)} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set step [$site getWidth]
+  set west_sites [expr {($columns_west - [$box xMin]) / $step}]
+  set east_x [expr {[$box xMin] + (($columns_east - [$box xMin] + $step - 1) / $step) * $step}]
+  set east_sites [expr {([$box xMax] - $east_x) / $step}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
+  odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $step
+}
 
 # SLICES
 # Slices 4-7 are mirrored about x, so both rows turn their spine edge to the band.
