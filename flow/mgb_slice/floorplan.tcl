@@ -70,3 +70,13 @@ spread_pins $spine_ports south 1.0 $spine_end {M5 M3}
 set outer_ports [ports_of {scan_* copy_*}]
 set outer_end [expr {double([[$template getBBox] xMin]) / $dbu - $macro_halo}]
 spread_pins $outer_ports north 1.0 $outer_end {M5 M3}
+
+# CONGESTION
+# Between the node RAM and the template RAM the header's rewrite logic packs
+# 25 pins per um2 just west of the template RAM's lower corner, where the
+# rails' via stacks under an M5 pair take M3 tracks, and global routing left a
+# vertical edge there one track over. A soft blockage keeps global placement
+# from packing that spot, and legalization may still fill it.
+set spot [odb::dbBlockage_create $block [expr {round(54.0 * $dbu)}] [expr {round(58.0 * $dbu)}] \
+  [expr {round(63.0 * $dbu)}] [expr {round(70.0 * $dbu)}]]
+$spot setSoft
