@@ -12,12 +12,56 @@ estimate_parasitics -global_routing
 report_flop_skew
 global_route -start_incremental
 
-# Repair here would also buffer every net into or over a slice against
-# crosstalk, which no sign-off limit asks for (ten thousand buffers at the
-# top), so it runs only where a net breaks a slew, load or fanout limit.
-with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-if {[string trim $violators] ne ""} {
-  repair_design
+# Design repair here would also buffer every net into or over a slice
+# against crosstalk, which no sign-off limit asks for: one scan enable wire
+# that setup repair had stretched over 400 um at the top brought 10,579
+# buffers and 18 ps of setup. A net that breaks a slew, load or fanout limit
+# gets repeaters instead, every 100 um on the way to each load that far from
+# its driver.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set repeater_cell BUFx4f_ASAP7_75t_R
+set repeater_step 100.0
+
+proc pin_xy {pin} {
+  global dbu
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc repeat_far_loads {net} {
+  global repeater_cell repeater_step
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return 0
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+  set added 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lassign [pin_xy $load] load_x load_y
+    set count [expr {int((abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $repeater_step)}]
+    set loads [list $load]
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set share [expr {double($step) / ($count + 1)}]
+      set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
+        -location [list [expr {$driver_x + ($load_x - $driver_x) * $share}] [expr {$driver_y + ($load_y - $driver_y) * $share}]] \
+        -buffer_name far_repeater -net_name far_repeater]
+      set loads [get_pins -of_objects [get_cells [get_full_name $repeater]] -filter "direction == input"]
+      incr added
+    }
+  }
+  return $added
+}
+
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators -verbose}
+set broken {}
+foreach {line name} [regexp -all -inline -line {^Pin (\S+) } $violators] {
+  set net [get_nets -quiet -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+  if {$net ne ""} {
+    dict set broken [get_full_name $net] $net
+  }
+}
+dict for {name net} $broken {
+  puts "net $name breaks a limit: [repeat_far_loads $net] repeaters"
 }
 repair_timing -setup -setup_margin $setup_margin
 restore_port_buffers
