@@ -92,12 +92,15 @@ set keys_x [format %.3f [expr {$mlid_x + [width_of $mlid] + 2 * $macro_halo}]]
 set bay_width [expr {ceil(($keys_x + [width_of $key_a] + $macro_halo + $compare_width) / $x_step) * $x_step}]
 set slices_width [expr {4 * $slice_width + 3 * $channel}]
 
-# The band keeps the height that all its tracks give at the allowed share.
-# The room that the locked outline goal leaves beyond it goes to the compare
-# column, whose vertical tracks the keys' data nets fill at the keys' corners
-# and whose band rows carry the header pipeline to the launch register.
+# The band keeps the height that all its tracks give at the allowed share,
+# on the 4.32 um step, which is what it had. The free tracks would need more
+# than the locked outline goal allows, and once the band's outer rows were
+# cut the overflow lay at the keys' pin edges instead. The room that the
+# goal leaves goes to the compare column beside those edges, whose vertical
+# tracks the keys' data nets fill at the keys' corners and whose band rows
+# carry the header pipeline to the launch register.
 set die_area_goal 141150.0
-set spine_height [expr {ceil($spine_wires / ($spine_share * $tracks_per_um) / $band_step) * $band_step}]
+set spine_height [expr {ceil($spine_wires / ($spine_share * $tracks_per_um) / $y_step) * $y_step}]
 set height [expr {2 * ($port_strip + $slice_height) + $spine_height}]
 set column_room [expr {floor(($die_area_goal / $height - $bay_width - $slices_width - $register_width) / $x_step) * $x_step}]
 set bay_width [expr {$bay_width + $column_room}]
