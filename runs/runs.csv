@@ -38,3 +38,15 @@ top-13,hollow_mgb,routed,synthesis of 24-chain RTL,M6 at 5.4 um over the top's c
 top-13c,hollow_mgb,routed,synthesis of 24-chain RTL,M6 at 10.8 um and M5 0.216 um over the top's cells and M9 2.0 um wide,539.136 x 259.200,,34.56,43.4,0.0,9.1,54,0,103591,45405,7.3,,ir_drop.rst
 slice-10e,mgb_slice,ECO routed,synthesis of the release 1.1 RTL,ECO of slice-10 (release 1.1),107.136 x 108.000,55.8,,8.6,0.0,8.3,,0,,,0.8,,release_1_1_eco.rst
 top-13e,hollow_mgb,ECO routed,synthesis of the release 1.1 RTL,ECO of top-13 with slice-10e views (release 1.1),539.136 x 259.200,,34.56,17.8,0.0,9.7,,0,,,10.2,,release_1_1_eco.rst
+slice-r2-0,mgb_slice,routed,synthesis of the release 2.0 RTL,release 1.0 scripts,107.136 x 108.000,56.0,,9.0,0.0,6.4,0,0,7451,24056,0.3,,top_global_route.rst
+top-r2-0,hollow_mgb,routed,synthesis of the release 2.0 RTL,release 1.0 scripts with slice-r2-0 views,539.136 x 259.200,,34.56,46.9,0.0,5.7,19,0,103766,48510,6.0,,top_global_route.rst
+top-r2-1,hollow_mgb,routed,synthesis of the release 2.0 RTL,ingress column grid (M5 at 2.7 um and a second M7 pair) and clock buffers within 25 um of the VDD bumps,539.136 x 259.200,,34.56,26.8,0.0,8.7,16,0,,,,,top_global_route.rst
+top-r2-2,hollow_mgb,routed,synthesis of the release 2.0 RTL,top-r2-1 with the band sized from its free tracks up to the outline goal,539.136 x 261.360,,36.72,37.7,0.0,8.9,47,,,,,,top_global_route.rst
+top-r2-3,hollow_mgb,routed,synthesis of the release 2.0 RTL,top-r2-2 with the rows of the band's outer 6.48 um cut over the slice columns,539.136 x 261.360,,36.72,25.9,0.0,5.0,24,0,103839,50541,7.1,,top_global_route.rst
+top-r2-4,hollow_mgb,routed,synthesis of the release 2.0 RTL,band rows cut and the outline's room to the compare column (+8.64 um),547.776 x 257.040,,32.40,21.6,0.0,6.6,9,,,,,,top_global_route.rst
+slice-r2-1,mgb_slice,routed,synthesis of the release 2.0 RTL,soft blockage west of the template RAM's lower corner,107.136 x 108.000,56.0,,-1.2,,8.1,0,,,,,,top_global_route.rst
+slice-r2-2,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,spare groups without the soft blockage,107.136 x 108.000,56.5,,0.0,0.0,7.5,4,,,23606,,,top_global_route.rst
+slice-r2-3,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,spare groups and the soft blockage,107.136 x 108.000,56.5,,3.8,0.0,7.7,0,0,7452,23828,0.7,,top_global_route.rst
+top-r2-5,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-4 with spares and slice-r2-3 views; design repair over the top at global route,547.776 x 257.040,,32.40,4.5,,4.4,24,,,56890,,,top_global_route.rst
+top-r2-6,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-5 with repeaters on the one net over a limit,547.776 x 257.040,,32.40,46.0,0.0,-4.2,20,,,48153,,,top_global_route.rst
+top-r2-7,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,band 34.56 um and the compare column 5.184 um wider with the band rows cut,544.320 x 259.200,,34.56,40.2,0.0,5.5,17,0,103928,50295,6.6,,top_global_route.rst

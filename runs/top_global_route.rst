@@ -137,3 +137,180 @@ which carries the spine, and the overflow rose:
 
 Top-13 is kept. Its overflow, 22 edges of one track each, stays listed in signoff/pending.
 
+
+Release 2.0 global route
+------------------------
+
+Release 2.0 rebuilds both levels from the release 2.0 RTL, so the floorplan may change within the
+locked outline goal (141,150 um2). The reference is the RTL without spares, built from commit
+ebe8486 with the release 1.0 scripts:
+
+.. code-block:: text
+
+   mgb_slice  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   hollow_mgb [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
+   hollow_mgb [INFO GRT-9010] 19 gcell edges exceed the adjusted capacity by 19 tracks; all have free tracks.
+
+The slice's second route, after repair, left no edge over. Every run below was judged at global
+route and then routed in detail. Figures are the flow's own, setup at SS and hold at FF after
+detailed routing.
+
+Where the top's overflow lay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference top had its horizontal edges in the band, 0.5 to 7 um from a slice edge, and its
+vertical edges at the corners where the keys' pin edges (x = 64.2 um) meet the band. Every
+horizontal edge of the band stood on a column of M5 straps (x = 60.1, 87.1, 97.9, 119.5 and
+270.7 um, on the 5.4 um pitch of the pairs). Under each M5 strap the grid steps down to every rail,
+and each step leaves an M4 pad on the rail, so the M4 tracks beside a rail are taken at every
+strap column along the band. Counted that way, with the M6 straps of the power virus as well, the
+band has 26.8 free M4 and M6 tracks per um of height against the 36.5 that its sizing assumed:
+
+.. code-block:: text
+
+   spine: 882 wires, 26.8 free M4 and M6 tracks per um (36.5 without the grid), band 34.56 um of 45.36 needed, 95% of its free tracks
+
+At the allowed 75% share the band would need 45.36 um, 10.8 um more than the outline goal allows
+(at most 2.6 um). Counting the cells of the band by rows showed the other half of the cause. The
+band is only about 10% filled, but the bus repeaters and pipeline flops stand in its outer 8 um,
+next to the slice pins that they feed (2,200 repeaters in the south rows against 500 in the
+middle, top-r2-2), and their long wires run along those rows.
+
+Attempts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - edges over (first pass / after repair)
+     - setup / hold (ps), flow
+     - where the overflow lay
+   * - reference
+     - release 1.0 scripts
+     - 10 / 19
+     - 46.9 / 5.7
+     - band edges on M5 columns, keys' corners
+   * - top-r2-1
+     - ingress column grid and clock buffers for IR (run record Power-virus IR drop)
+     - 26 / 16
+     - 26.8 / 8.7
+     - as the reference
+   * - top-r2-2, attempt 1
+     - band sized from its free tracks, up to the outline goal: 36.72 um (die 261.36 um tall)
+     - 49 / 47
+     - 37.7 / 8.9
+     - the band's south rows over the slice columns (M4 19, M2 15, M6 10)
+   * - top-r2-3, attempt 2
+     - as attempt 1, with the rows of the band's outer 6.48 um cut over the slice columns
+     - 24 / 24
+     - 25.9 / 5.0
+     - the band clear over the slices but one edge; the rest in the compare column (x = 63 to 71 um)
+   * - top-r2-4, attempt 3
+     - rows cut as in attempt 2; the outline's room to the compare column (+8.64 um), band 32.40 um
+     - 14 / 9
+     - 21.6 / 6.6
+     - seven at the keys' pin edges and corners, two in the band's middle
+
+The band's height is not what limits it. The taller band of attempt 1 overflowed worse, since its
+repeaters still lined the rows next to the slices. Cutting those rows cleared the band over every
+slice column, as the keep-out of release 1.0 had done, and left the overflow in the compare column
+beside the keys' single pin edge. The outline's room serves better there than in the band.
+
+The rows are cut rather than covered by a placement blockage, because the taps, which are placed
+before it, stood under the blockage and failed the legalizer's check (DPL-0033).
+
+With the spares
+~~~~~~~~~~~~~~~
+
+The spare groups came in before the layout was chosen, and every figure below has them. The first
+build with the spares stopped repair after global route from its plan of buffering nothing: one
+scan enable net, which setup repair had stretched from the bay to the register engine (400 um,
+1,307 ps of slew at FF), broke a limit, so the whole top was repaired and 10,579 buffers went in:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-9972] Found 7308 net(s) into or over blocks that need sharper edges.
+   [INFO RSZ-0038] Inserted 10579 buffers in 8781 nets.
+
+Global route now gives such a net repeaters every 100 um towards its far loads and leaves the rest
+of the top alone (4 repeaters on ``net414``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - edges over (first pass / after repair)
+     - setup / hold (ps), flow
+   * - top-r2-5
+     - attempt 3 with the spares, design repair over the top
+     - 29 / 24
+     - 4.5 / 4.4
+   * - top-r2-6
+     - attempt 3 with the spares, repeaters on the one net
+     - 29 / 20
+     - 46.0 / -4.2
+   * - top-r2-7
+     - the band kept at 34.56 um, the compare column 5.184 um wider, rows cut as in attempt 2
+     - 18 / 17
+     - 40.2 / 5.5
+
+Top-r2-7 is kept: 544.320 x 259.200 um, 141,088 um2 against the goal of 141,150. Its 17 edges
+all lie beside the keys' pin edges, on their horizontal edges over key B's pins (x = 62.7 to
+64.4 um), on the band's rows at x = 65 um and at key A's lower corner:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 18 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
+   [INFO GRT-9010] 17 gcell edges exceed the adjusted capacity by 17 tracks; all have free tracks.
+
+Detailed routing ended with no violation. Three attempts at the cause missed zero at the top, so
+the pending row stays with this figure. The keys' data nets leave the one pin edge that each key
+has, and no floorplan change within the outline gave them more room there. Not tried: compare
+logic held beside the keys' pins by a region, so that only the results cross the corners.
+
+Slice
+~~~~~
+
+The slice's one edge of the reference lay at (59.9, 61.0) um, a vertical edge on the M5 strap
+pair at x = 60.1 um, just west of the template RAM's lower corner. The rails' via stacks under that
+pair take M3 tracks, and the rewrite logic beside it packs about 25 pins per um2 (bins of 3 um).
+With the spares the slice gave four edges there:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (60.4, 66.1) (62.7, 68.4) um: 109% of what detailed routing can fill; 0.2% of the die is above 100%.
+
+A soft blockage over x = 54 to 63 um, y = 58 to 70 um keeps global placement from packing that
+spot, and legalization may still fill it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - edges over (first pass / after repair)
+     - setup / hold (ps), flow
+   * - reference
+     - release 1.0 scripts
+     - 1 / 0
+     - 9.0 / 6.4
+   * - slice-r2-1
+     - soft blockage, no spares
+     - 0 / 0
+     - -1.2 / 8.1
+   * - slice-r2-2
+     - spares, no blockage
+     - 4 / 4
+     - 0.0 / 7.5
+   * - slice-r2-3
+     - spares and the soft blockage (kept)
+     - 0 / 0
+     - 3.8 / 7.7
+
+Both passes of the slice's global route now end without overflow. Its flow setup fell with the
+spares, which take 56.5% of the core with the cells, against 9.0 ps on the reference.
