@@ -255,15 +255,29 @@ proc cover_from {bounds reach with_flops offset} {
     lassign $sample x y
     expr {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high && ![reached $x $y $reach] ? $sample : [continue]}
   }]
+  set points {}
+
+  # The lattice spans the samples, not the region's box, since rows may be
+  # cut short of it (the spine band's outer rows).
+  if {$offset ne "gaps" && [llength $inside] > 0} {
+    set x_low [tcl::mathfunc::min {*}[lmap sample $inside {lindex $sample 0}]]
+    set x_high [tcl::mathfunc::max {*}[lmap sample $inside {lindex $sample 0}]]
+    set y_low [tcl::mathfunc::min {*}[lmap sample $inside {lindex $sample 1}]]
+    set y_high [tcl::mathfunc::max {*}[lmap sample $inside {lindex $sample 1}]]
+  }
   set width [expr {$x_high - $x_low}]
   set height [expr {$y_high - $y_low}]
-  set points {}
   if {$offset eq "gaps"} {
     # no lattice, only the samples still out of reach
   } elseif {$width < $reach} {
     set count [expr {int(ceil(double($height) / (2 * $reach - $width)))}]
     for {set index 0} {$index < $count} {incr index} {
       lappend points [list [expr {$x_low + $width / 2}] [expr {$y_low + ($index + 0.5) * $height / $count}]]
+    }
+  } elseif {$height < $reach} {
+    set count [expr {int(ceil(double($width) / (2 * $reach - $height)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend points [list [expr {$x_low + ($index + 0.5) * $width / $count}] [expr {$y_low + $height / 2}]]
     }
   } else {
     set columns [expr {int(ceil(double($width) / $reach))}]
