@@ -443,6 +443,20 @@ if {[llength $slice_boxes] == 0} {
   take_out $west $band_low $east [expr {$band_low + $keepout}]
   take_out $west [expr {$band_high - $keepout}] $east $band_high
 
+  # The launch register stands east of the key RAMs at the band's height and
+  # its bus leaves there for the band, so that stretch is kept clear too. A
+  # group there took tracks from the bus and overflowed global routing.
+  set launch_west [$core xMin]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [lsearch -exact $blocks [$master getName]] < 0} {
+      set box [$inst getBBox]
+      set halo [$inst getHalo]
+      set launch_west [expr {max($launch_west, [$box xMax] + ($halo eq "NULL" ? 0 : [$halo xMax]))}]
+    }
+  }
+  take_out $launch_west $band_low $west $band_high
+
   # Pin strips: groups without flops at the middles of equal stretches.
   foreach strip [list [list [$core yMin] $south_edge] [list $north_edge [$core yMax]]] {
     lassign $strip y_low y_high
