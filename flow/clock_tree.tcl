@@ -130,7 +130,7 @@ report_flop_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 restore_port_buffers
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -52,6 +52,44 @@ proc repeat_far_loads {net} {
   return $added
 }
 
+# A driver too weak for its net goes up to four times its drive, or the
+# strongest that its kind has.
+proc upsize_driver {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return "kept"
+  }
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  if {![regexp {^([A-Z0-9]+)x(\d+)f?(_ASAP7_75t_[A-Z]+)$} $master -> kind drive tail]} {
+    return "kept"
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${kind}x*${tail}] {
+    set name [get_name $cell]
+    if {![get_property $cell dont_use] && [regexp "^${kind}x(\\d+)f?${tail}\$" $name -> size] && $size > $drive} {
+      lappend sizes [list $size $name]
+    }
+  }
+  if {[llength $sizes] == 0} {
+    return "kept"
+  }
+  set sizes [lsort -integer -index 0 $sizes]
+  set choice [lindex $sizes end 1]
+  foreach size $sizes {
+    if {[lindex $size 0] >= 4 * $drive} {
+      set choice [lindex $size 1]
+      break
+    }
+  }
+  replace_cell $inst $choice
+  return "$master to $choice"
+}
+
+# The functional constraints hold scan_en at 0, so its network has no slew
+# there. Shift mode drives it and sign-off holds it to the limits in both
+# modes, so the check sees it live.
+unset_case_analysis [get_ports scan_en]
 with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators -verbose}
 set broken {}
 foreach {line name} [regexp -all -inline -line {^Pin (\S+) } $violators] {
@@ -61,11 +99,12 @@ foreach {line name} [regexp -all -inline -line {^Pin (\S+) } $violators] {
   }
 }
 dict for {name net} $broken {
-  puts "net $name breaks a limit: [repeat_far_loads $net] repeaters"
+  puts "net $name breaks a limit: [repeat_far_loads $net] repeaters, driver [upsize_driver $net]"
 }
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 restore_port_buffers
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
