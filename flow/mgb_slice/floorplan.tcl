@@ -83,10 +83,14 @@ spread_pins $outer_ports north 1.0 $outer_end {M5 M3}
 
 # CONGESTION
 # Between the node RAM and the template RAM the header's rewrite logic packs
-# 25 pins per um2 just west of the template RAM's lower corner, where the
-# rails' via stacks under an M5 pair take M3 tracks, and global routing left a
-# vertical edge there one track over. A soft blockage keeps global placement
-# from packing that spot, and legalization may still fill it.
-set spot [odb::dbBlockage_create $block [expr {round(54.0 * $dbu)}] [expr {round(58.0 * $dbu)}] \
-  [expr {round(63.0 * $dbu)}] [expr {round(70.0 * $dbu)}]]
+# 25 pins per um2 west of the template RAM's lower corner, where the rails'
+# via stacks under an M5 pair take M3 tracks, and global routing left an edge
+# there one track over. A soft blockage over the stretch from 10 to 26 um west
+# of the RAM, from 2.5 um below its lower edge to 9.5 um above it, keeps global
+# placement from packing that spot, and legalization may still fill it. Over
+# only the east 9 um of it, the overflowed edge moved to its west end.
+set corner_x [expr {double([[$template getBBox] xMin]) / $dbu}]
+set corner_y [expr {double([[$template getBBox] yMin]) / $dbu}]
+set spot [odb::dbBlockage_create $block [expr {round(($corner_x - 26.0) * $dbu)}] [expr {round(($corner_y - 2.5) * $dbu)}] \
+  [expr {round(($corner_x - 10.0) * $dbu)}] [expr {round(($corner_y + 9.5) * $dbu)}]]
 $spot setSoft

@@ -39,5 +39,5 @@ set route_adjustment 0.25
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each Vt, to match its neighbours
 
 # REPAIR
-set setup_margin 10
-set hold_margin 10                       ;# sign-off read hold 4 ps below the flow
+set setup_margin 20                      ;# hold repair stops here too, on the bcast_* input paths
+set hold_margin 10
