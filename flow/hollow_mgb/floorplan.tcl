@@ -129,25 +129,31 @@ source $platform/openRoad/make_tracks.tcl
 # ends over the bay and the register port, so those wires spread over the
 # band's middle. The rows are cut rather than blocked, since the taps would
 # stand under a blockage.
-set band_edge 6.48
-set columns_west [expr {round($bay_width * $dbu)}]
-set columns_east [expr {round(($width - $register_width) * $dbu)}]
-foreach row [$block getRows] {
+proc cut_row {row x_low x_high} {
+  set block [ord::get_db_block]
   set box [$row getBBox]
-  set y [expr {double([$box yMin]) / $dbu}]
-  if {!($y >= $spine_bottom && $y < $spine_bottom + $band_edge) && !($y >= $north_row - $band_edge && $y < $north_row)} {
-    continue
-  }
   set name [$row getName]
   set site [$row getSite]
   set orient [$row getOrient]
   set step [$site getWidth]
-  set west_sites [expr {($columns_west - [$box xMin]) / $step}]
-  set east_x [expr {[$box xMin] + (($columns_east - [$box xMin] + $step - 1) / $step) * $step}]
+  set west_sites [expr {($x_low - [$box xMin]) / $step}]
+  set east_x [expr {[$box xMin] + (($x_high - [$box xMin] + $step - 1) / $step) * $step}]
   set east_sites [expr {([$box xMax] - $east_x) / $step}]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
-  odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $step
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $step
+  }
+}
+
+set band_edge 6.48
+foreach row [$block getRows] {
+  set y [expr {double([[$row getBBox] yMin]) / $dbu}]
+  if {($y >= $spine_bottom && $y < $spine_bottom + $band_edge) || ($y >= $north_row - $band_edge && $y < $north_row)} {
+    cut_row $row [expr {round($bay_width * $dbu)}] [expr {round(($width - $register_width) * $dbu)}]
+  }
 }
 
 # SLICES
@@ -176,6 +182,22 @@ place_macro -macro_name [$mlid getName] -location [list $mlid_x $mlid_y] -orient
 set margin [expr {round($macro_halo * $dbu)}]
 foreach inst [concat $slices $keys [list $mlid]] {
   odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+# ROWS UNDER THE RAMS
+# The core's straps stop at the edge of a RAM's halo, so the rail on that
+# edge of the row under each RAM has no via up along the RAM's width. A
+# repeater at the far end of it beside the MLID RAM read 11.5 mV on VSS, and
+# those rows are cut along the RAM and its halo.
+foreach ram [concat $keys [list $mlid]] {
+  set ram_box [$ram getBBox]
+  set edge [expr {[$ram_box yMin] - $margin}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] == $edge && [$box xMin] < [$ram_box xMax] + $margin && [$box xMax] > [$ram_box xMin] - $margin} {
+      cut_row $row [expr {[$ram_box xMin] - $margin}] [expr {[$ram_box xMax] + $margin}]
+    }
+  }
 }
 
 # REGISTER PORT
