@@ -50,3 +50,4 @@ slice-r2-3,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,spare g
 top-r2-5,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-4 with spares and slice-r2-3 views; design repair over the top at global route,547.776 x 257.040,,32.40,4.5,,4.4,24,,,56890,,,top_global_route.rst
 top-r2-6,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-5 with repeaters on the one net over a limit,547.776 x 257.040,,32.40,46.0,0.0,-4.2,20,,,48153,,,top_global_route.rst
 top-r2-7,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,band 34.56 um and the compare column 5.184 um wider with the band rows cut,544.320 x 259.200,,34.56,40.2,0.0,5.5,17,0,103928,50295,6.6,,top_global_route.rst
+top-r2-8,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-7 with the row under each RAM cut along it,544.320 x 259.200,,34.56,56.6,0.0,5.6,22,0,103798,47459,7.3,,top_global_route.rst

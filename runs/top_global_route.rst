@@ -258,19 +258,37 @@ of the top alone (4 repeaters on ``net414``).
      - 18 / 17
      - 40.2 / 5.5
 
-Top-r2-7 is kept: 544.320 x 259.200 um, 141,088 um2 against the goal of 141,150. Its 17 edges
-all lie beside the keys' pin edges, on their horizontal edges over key B's pins (x = 62.7 to
-64.4 um), on the band's rows at x = 65 um and at key A's lower corner:
+Top-r2-7 gave 17 edges, all beside the keys' pin edges, on their horizontal edges over key B's
+pins (x = 62.7 to 64.4 um), on the band's rows at x = 65 um and at key A's lower corner. Its
+power-virus analysis then found the row under the MLID RAM with no via up along the RAM (run record
+Power-virus IR drop, Release 2.0), and top-r2-8 cuts the row under each RAM there. That moved the
+placement, and the overflow came back to its range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - edges over (first pass / after repair)
+     - setup / hold (ps), flow
+   * - top-r2-8
+     - top-r2-7 with the row under each RAM cut along it
+     - 25 / 22
+     - 56.6 / 5.6
+
+Top-r2-8 is kept: 544.320 x 259.200 um, 141,088 um2 against the goal of 141,150:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 18 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
-   [INFO GRT-9010] 17 gcell edges exceed the adjusted capacity by 17 tracks; all have free tracks.
+   [INFO GRT-9010] 25 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+   [INFO GRT-9010] 22 gcell edges exceed the adjusted capacity by 22 tracks; all have free tracks.
 
-Detailed routing ended with no violation. Three attempts at the cause missed zero at the top, so
-the pending row stays with this figure. The keys' data nets leave the one pin edge that each key
-has, and no floorplan change within the outline gave them more room there. Not tried: compare
-logic held beside the keys' pins by a region, so that only the results cross the corners.
+Nineteen of its 22 edges lie in the bay beside the keys' pin edges (x = 59 to 68 um) and three in
+the band's middle. Detailed routing ended with no violation. Three attempts at the cause missed
+zero at the top, so the pending row stays with this figure. The keys' data nets leave the one pin
+edge that each key has, and no floorplan change within the outline gave them more room there. Not
+tried: compare logic held beside the keys' pins by a region, so that only the results cross the
+corners.
 
 Slice
 ~~~~~
