@@ -90,6 +90,11 @@ proc upsize_driver {net} {
 # there. Shift mode drives it and sign-off holds it to the limits in both
 # modes, so the check sees it live.
 unset_case_analysis [get_ports scan_en]
+
+# Routing added up to 13% to the slew of long nets over the global-route
+# estimate (a slice's cfg_rdata pin to the register engine, 177 um, read
+# 362 ps against the 320 ps limit), so the check holds them to 85% of it.
+set_max_transition [expr {0.85 * 320}] [current_design]
 with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators -verbose}
 set broken {}
 foreach {line name} [regexp -all -inline -line {^Pin (\S+) } $violators] {
