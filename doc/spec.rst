@@ -742,7 +742,7 @@ Release 1.1: port discard
 
 Release 1.1 lets a slice drop its port's copies while the port's link is down, so that a stuck ``copyK_ready`` no longer fills the slice and stalls the lookup for the other seven ports, and it acknowledges a ``DRAIN`` write once its number is stored, so that the register port stays free while the lookup is stalled. The HOLLOW-MGB interface (Port discard, Drain markers, Where requests meet) gives the behaviour at the ports and registers, and the integration notes give software's sequence on a link loss.
 
-Both changes are made as ECOs on the release 1.0 layouts. The released RTL, testbench and layout scripts stay as they are, and ``make`` still builds release 1.0 from them. The RTL and bench changes are one patch, ``eco/release_1_1.patch``, which make applies to a copy of the tree in ``build/eco/tree``. A patch that no longer applies stops the build.
+Release 1.1 made both changes as ECOs on the release 1.0 layouts, with the RTL and bench changes as one patch that make applied to a copy of the tree. From release 2.0 on the patch is part of ``rtl/`` and ``tb/``, and the subsections below record how release 1.1 was made. Releases 1.0 and 1.1 rebuild from their own commits (README, Building).
 
 RTL changes
 ~~~~~~~~~~~
@@ -856,3 +856,53 @@ The count of the changed cones in the release 1.0 netlists sets each level's ECO
      - 194
 
 The power virus runs with ``DISCARD`` at 0, so the IR analysis of both ECO levels uses the same workload as release 1.0.
+
+Release 2.0: base layers with spare cells
+-----------------------------------------
+
+Release 2.0 is a new layout of both levels with release 1.1's function in the RTL (run record RTL freeze, Release 2.0). It adds spare cells, so that a later fix can be made in the metal layers alone, and it clears two weaknesses of the release 1.0 layout, the global-route overflow and the top's small IR margin. Ports, pins of the slice, clocks, modes, register map and the locked limits are those of release 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x2 and two SDFHx1, with one TIEHIx1 and one TIELOx1 that hold every spare input. All are RVT, the flavour and sizes that the netlists use most, and the flops are the scan twin of the design's usual flop. Spare outputs are open. The flops take D, SI and SE from the tie-low cell and their clock from the nearest leaf of the clock that clocks most registers of their region, so they are timed like any register and their load counts in the leaf's skew and slew. They are on no scan chain. The combinational cells, ties and tie nets carry dont_touch. The flops do not, since the tree builder stops on a sink that it may not touch. Every name starts with ``spare_``. A group stands in three rows on top of each other, about 2.4 um wide.
+
+``flow/spares.tcl`` is a stage of its own (``3_spares``) between the scan swap and global placement, and places the groups fixed in free standard-cell rows. It takes out the macros with their halos, the hold-buffer strips in front of the RAM pins, the channels between slices, the band's outer rows beside the slices and the stretch of the band east of the key RAMs, where the launch register's bus leaves. The rest of each region is sampled every 1.08 um and covered with groups.
+
+* In the slice, every standard cell lies within 15 um (Manhattan) of a group.
+* At the top, every standard cell of the bay, the spine band and the register interface lies within 30 um of a group. Each of the north and south pin strips holds a group without flops at least every 50 um (Design review, B-1).
+* The band and the register interface are narrower than the reach and get one line of groups each. The bay gets one line along each column that its RAMs leave free over the core's height, and the rest of it is covered greedily, one group at a time where it reaches the most cells still out of reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare flops
+     - spare area
+     - cap
+     - worst reach
+   * - slice
+     - 33
+     - 66 on ``core_clk``
+     - 61.1 um2, 1.84% of the placed standard cells
+     - 2%
+     - 13.4 um (15 um)
+   * - top
+     - 57, 18 of them in the pin strips without flops
+     - 66 on ``core_clk``, 12 on ``reg_clk``
+     - 92.4 um2, 2.91% of the top's own placed standard cells
+     - 3%
+     - bay 28.1 um, band 26.7 um, register interface 22.0 um (30 um); 49.95 um between strip groups (50 um)
+
+The figures are those of the floorplan check on the placed layouts of the release run. The slice's outline is sized with room for its spares up to their cap and rounds its width down, so it stays 107.136 x 108.000 um and starts at 56.6% with the spares placed.
+
+A metal-only ECO of a later release may use only these cells. It reconnects a spare's inputs from its tie nets to the new logic and its output to the load, routes the changed nets incrementally and keeps every base layer. The ECO stage scripts of release 1.1 (``flow/eco_cones.tcl``, ``flow/eco_repair.tcl`` and ``flow/eco_finish.tcl``) are the start of that flow. A metal-only ECO configuration freezes the base layers with ``[frozen]``.
+
+Layout changes
+~~~~~~~~~~~~~~
+
+* The hold repair at the clock tree and at global routing keeps the setup margin. It had taken the slice's ``bcast_header`` input paths to 0 ps of setup with buffers that sign-off found 24 ps more than hold needed at FF. The slice's setup margin is 20 ps, which the hold repair keeps too.
+* The check before detailed placement at global routing reads the scan-enable network with ``scan_en`` free, since shift mode drives it and sign-off holds it to the slew limit in both modes. A net over a limit gets repeaters towards loads over 100 um away, and its driver four times its drive. Design repair over the whole top is not run there, since it buffered every long net against crosstalk.
+* The slice keeps a soft placement blockage 10 to 26 um west of the template RAM's lower corner, where its only overflowed global-route edge lay.
+* At the top, the spine band's rows within 6.48 um of the slices are cut over the slice columns, so the bus repeaters and pipeline flops stand in its middle, and the rows under each RAM's halo edge are cut. The die is 544.320 x 259.200 um (141,088 um2 against the goal of 141,150), 5.184 um wider than release 1.1's, and the width goes to the compare column east of the key RAMs.
