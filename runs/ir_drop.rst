@@ -439,3 +439,164 @@ Not checked
 * Hold at the top is 1.4 ps in sign-off. It was 11.1 ps on top-10, so the next placement can move
   it either way.
 * The slice's clock buffers were not spread. At 4.02 mV they are within the limit.
+
+Release 2.0
+-----------
+
+Release 2.0 rebuilds both levels with the spares, and the target for the top is 1.45% on each
+rail at virus power, 0.15 points under its share, with the slice within 0.8%. Release 1.1 left the
+top at 1.53% on VDD (rel11-1), at the ingress pipeline's clock buffers in the column between the
+west edge and the key RAMs.
+
+Cause
+~~~~~
+
+The column is 12 um wide beside the MLID RAM and lies under the bump column at x = 25 um, whose
+VDD bumps stand at y = 25, 125 and 225 um. A point of the column is 13 to 56 um from VDD, and the
+drop forms a broad hump over y = 50 to 110 um (7 to 8 mV on small cells in release 1.1). On top
+of it the cells next to the MLID RAM read 1.5 to 3 mV more. The RAM's halo cuts the M5 pair at
+x = 11.5 um along the RAM, so the cells east of the pair at 6.1 um, the RAM's clock buffer, its
+hold buffers and several leaf buffers among them, were fed by the rails alone, over up to 5 um.
+M6 stopped at 6.4 um there, and the column had one VDD M7 strap and one VDD M9 strap.
+
+Fix
+~~~
+
+* Local straps and vias in the column (grid script, INGRESS COLUMN): two more M5 pairs, so M5
+  runs at 2.7 um across the column, a second M7 pair at its middle, which feeds M6 from the mesh
+  there, and a 1 um VDD M9 strap west of the first mesh pair. The grid generator drops that strap
+  at any width above 1 um. Every cell beside the MLID RAM now has an M5 strap within 2.7 um.
+* Clock buffers (trunk script, INGRESS COLUMN): every clock tree buffer of the column farther than
+  25 um in y from the nearer VDD bump moves to half that distance, so all stand within 25 um of it
+  (38 buffers on top-r2-8). The RAMs' own clock buffers stay by their pins.
+* Rows under the RAMs (floorplan, top-r2-8): the rail on the halo's edge of the row under each
+  RAM had no via up along the RAM, as the grid generator warned. A repeater at its far end beside
+  the MLID RAM read 11.5 mV on VSS (1.64%) on top-r2-7. Those rows are cut along the RAM and its
+  halo, and the warnings are gone.
+
+The bumps and the activity stay as they were.
+
+Results
+~~~~~~~
+
+``signoff run signoff/LEVEL.toml --only power,ir``, the slice first. The top's figures count each
+slice at the slice run's own power, which the top finds only from a slice run that also ran
+``lvs`` (run build/signoff/mgb_slice, ``--only power,ir,lvs``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, layout
+     - power (mW)
+     - VDD
+     - VSS
+     - share
+   * - slice, slice-r2-0 (release 2.0 RTL, no spares)
+     - 38.39
+     - 3.89 mV, 0.555%
+     - 3.86 mV, 0.551%
+     - 0.8%
+   * - slice, slice-r2-3 (spares)
+     - 38.24
+     - 3.64 mV, 0.520%
+     - 4.12 mV, 0.589%
+     - 0.8%
+   * - top, release 1.1 (rel11-1, with the slices)
+     - 365.5
+     - 10.7 mV, 1.53%
+     - 10.0 mV, 1.43%
+     - 1.45%
+   * - top, top-r2-0 (release 2.0 RTL, no spares, the slices at no power)
+     - 64.18
+     - 10.23 mV, 1.462%
+     - 8.98 mV, 1.283%
+     - 1.45%
+   * - top, top-r2-7 (spares and the column fix, the slices at no power)
+     - 65.55
+     - 7.54 mV, 1.077%
+     - 11.50 mV, 1.643%
+     - 1.45%
+   * - top, top-r2-8 (top-r2-7 with the rows under the RAMs cut, with the slices)
+     - 370.91
+     - 7.81 mV, 1.116%
+     - 7.14 mV, 1.020%
+     - 1.45%
+
+Both rails of the top are within 1.45%, and the levels add to 1.64% on VDD and 1.61% on VSS at
+virus power (2.05% and 2.01% at 1.25 times), against 3%. The two top runs with the slices at no
+power are not sign-off figures: the slice runs that they found had not run ``lvs``, so the top
+took the slices' Liberty power, which is nothing. They compare the top's own drop before and after
+the column fix, with the same bumps and activity.
+
+Worst ten spots
+~~~~~~~~~~~~~~~
+
+Slice before, slice-r2-0 (build/signoff/ir_slice_base)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     48.060    4.050  M1       3.886    0.555  clkbuf_leaf_9__06755_               M5 x 49.524 (1.4 um)
+   VSS     20.412    6.480  M1       3.860    0.551  FILLER_22_369                       M5 x 22.332 (1.9 um)
+   VSS     36.126    5.400  M1       3.821    0.546  clkbuf_leaf_5__06751_               M5 x 38.532 (2.3 um)
+   VSS     55.890    4.320  M1       3.810    0.544  clkbuf_leaf_11__06755_              M5 x 54.732 (1.1 um)
+   VDD     20.358    6.210  M1       3.789    0.541  clkbuf_leaf_0__06751_               M5 x 22.524 (2.1 um)
+   VDD     56.727    4.590  M1       3.706    0.529  hold3586                            M5 x 54.924 (1.7 um)
+   VDD     36.153    5.670  M1       3.698    0.528  _24960_                             M5 x 38.724 (2.5 um)
+   VSS     44.982    3.240  M1       3.535    0.505  clkbuf_leaf_8__06755_               M5 x 43.932 (1.0 um)
+   VDD     30.132  102.870  M1       3.518    0.503  clkbuf_2_0__f__06756_               M5 x 27.924 (2.1 um)
+   VDD     14.580    4.590  M1       3.381    0.483  clkbuf_leaf_0__06755_               M5 x 17.124 (2.5 um)
+
+Slice after, slice-r2-3 (build/signoff/mgb_slice)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VSS      7.074    8.640  M1       4.122    0.589  FILLER_29_112                       M5 x 6.132 (1.0 um)
+   VSS      1.134    8.640  M1       4.122    0.589  FILLER_29_2                         M5 x 0.732 (0.6 um)
+   VSS     13.014    8.640  M1       4.122    0.589  FILLER_29_222                       M5 x 11.532 (1.5 um)
+   VSS     18.036    8.640  M1       4.012    0.573  FILLER_29_324                       M5 x 16.932 (1.2 um)
+   VDD     19.926   96.930  M1       3.640    0.520  clkbuf_leaf_1__06756_               M5 x 22.524 (2.5 um)
+   VSS     34.614    7.020  M1       3.415    0.488  clkbuf_leaf_3__06751_               M5 x 33.132 (1.4 um)
+   VSS     45.198    2.700  M1       3.408    0.487  clkbuf_leaf_5__06755_               M5 x 43.932 (1.2 um)
+   VSS     51.948   45.360  M1       3.390    0.484  FILLER_166_952                      M5 x 49.332 (2.6 um)
+   VSS     56.457    3.780  M1       3.383    0.483  hold4660                            M5 x 54.732 (1.7 um)
+   VSS     51.948   78.840  M1       3.342    0.477  clkbuf_leaf_10__06758_              M5 x 49.332 (2.6 um)
+
+Top before, top-r2-0 with the slices at no power (build/signoff/ir_top_base)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD      8.802   96.930  M1      10.233    1.462  clkbuf_leaf_5__05078_               M5 x 6.324 (2.4 um)
+   VDD     10.314  103.950  M1       9.123    1.303  FILLER_382_176                      M5 x 12.788 (2.4 um)
+   VDD     10.125   85.590  M1       9.009    1.287  u_key_table.key_header[6]$_DFF_P_   M5 x 12.788 (2.6 um)
+   VSS     10.422  110.700  M1       8.983    1.283  clkbuf_ram15127                     M5 x 11.532 (1.9 um)
+   VDD      3.780   96.930  M1       8.660    1.237  FILLER_357_61                       M5 x 6.324 (2.5 um)
+   VDD     10.314  110.430  M1       8.650    1.236  FILLER_406_178                      M5 x 12.788 (2.4 um)
+   VSS     45.549  147.960  M1       8.509    1.216  rebuffer7279                        M5 x 46.596 (1.5 um)
+   VDD      5.049   85.590  M1       8.486    1.212  FILLER_315_85                       M5 x 6.324 (1.2 um)
+   VDD     10.530   79.110  M1       8.327    1.190  FILLER_290_182                      M5 x 12.788 (2.2 um)
+   VSS     10.422  104.220  M1       8.234    1.176  clkbuf_leaf_7__05079_               M5 x 12.596 (2.1 um)
+
+Top after, top-r2-8 with the slices (build/signoff/ir_top)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     85.914  114.210  M1       7.811    1.116  FILLER_420_1578                     M5 x 87.324 (1.4 um)
+   VDD     20.456   90.288  M1       7.676    1.097  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
+   VDD     79.812  116.370  M1       7.597    1.085  clkbuf_leaf_13__05079_              M5 x 81.924 (2.1 um)
+   VDD     84.888  146.610  M1       7.525    1.075  load_slew14116                      M5 x 81.924 (2.9 um)
+   VDD     78.516  122.310  M1       7.497    1.071  clkbuf_7_2__f_core_clk              M5 x 76.524 (1.9 um)
+   VDD    107.082  119.070  M1       7.152    1.022  clkbuf_leaf_5__05088_               M5 x 108.924 (1.8 um)
+   VSS     10.422  111.240  M1       7.139    1.020  clkbuf_leaf_5__05079_               M5 x 11.532 (1.5 um)
+   VDD    101.196  119.070  M1       7.138    1.020  rebuffer2947                        M5 x 103.524 (2.3 um)
+   VDD    198.774  239.490  M1       6.986    0.998  clkbuf_1_0_0_core_clk               M5 x 195.324 (3.4 um)
+   VSS    333.126  119.340  M1       6.969    0.996  rebuffer3082                        M5 x 335.532 (2.3 um)
+
+The column's spots of top-r2-0 (x = 3.8 to 10.5 um, y = 79 to 111 um) are gone: the column now
+reads at most 7.1 mV on VSS at the MLID RAM's clock feed (x = 10.4 um, y = 111.2 um). The worst
+VDD spots of top-r2-8 lie at the bay's east end beside the band (x = 79 to 86 um), where the
+compare logic and the band's first repeaters stand. The slice's worst VSS spots are the fillers of
+the row under the node RAM's halo (y = 8.64 um), 0.21 points under its share.
+
+Not run
+~~~~~~~
+
+* The top before the fix with the slices at their own power: the rerun needs a slice run with
+  ``lvs`` on the release 2.0 slice without spares and a top run after it, which did not fit.
+  Release 1.1's 1.53% (rel11-1) is the figure with the slices.
+* Dynamic drop and current density, as in the earlier releases.
