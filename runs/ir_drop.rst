@@ -593,6 +593,26 @@ VDD spots of top-r2-8 lie at the bay's east end beside the band (x = 79 to 86 um
 compare logic and the band's first repeaters stand. The slice's worst VSS spots are the fillers of
 the row under the node RAM's halo (y = 8.64 um), 0.21 points under its share.
 
+Timing
+~~~~~~
+
+``signoff run signoff/hollow_mgb.toml --only slack,clocks,electrical`` on top-r2-8 passed all
+three checks, with setup at +60.6 ps (SS, ``func``) against +23.6 in release 1.1 and +49.9 in
+release 1.0, and hold at +2.3 ps (FF) against +9.9. The worst hold paths run from ``in_meta`` and
+``in_header`` into the ingress skid registers, whose clock buffers stand in the column:
+
+.. code-block:: text
+
+   0.0023 in_meta[0] -> u_ingress.skid_meta[0]$_DFF_P_
+   0.0038 in_meta[53] -> u_ingress.skid_meta[17]$_DFF_P_
+   0.0048 in_header[30] -> u_ingress.skid_header[30]$_DFF_P_
+
+These paths were already the tightest for hold before the change (flow hold +5.7 ps on
+``skid_header[45]``, top-r2-0). The buffers that moved towards the bumps clock the skid registers
+later, which costs their input paths hold. The skid registers load only while the lookup is
+stalled, so their clock gate is shut through the power virus, and those buffers drew no power in
+release 1.1's analysis. Keeping them in place is the next step, and it was not run.
+
 Not run
 ~~~~~~~
 
