@@ -613,6 +613,18 @@ later, which costs their input paths hold. The skid registers load only while th
 stalled, so their clock gate is shut through the power virus, and those buffers drew no power in
 release 1.1's analysis. Keeping them in place is the next step, and it was not run.
 
+The slice (slice-r2-3, with the spares and the soft blockage of the run record Top global-route
+overflow) passed ``slack`` with setup at +5.3 ps (SS) against +17.0 in release 1.1, on the
+``bcast_header`` input paths, and hold at +7.2 ps (FF) against +3.9. Its ``electrical`` check
+failed on 34 pins at SS whose slew is 342 ps against the 320 ps limit:
+
+.. code-block:: text
+
+   fail slew/func/SS: 34 pins over; worst rebuffer2279/A 0.3421 ns (at most 0.32), rebuffer93/A 0.342 ns (at most 0.32)
+
+The flow's own check after routing found no violator on its estimate, so no net of the slice got
+repeaters at global route. These misses were not worked on.
+
 Not run
 ~~~~~~~
 
