@@ -51,3 +51,11 @@ top-r2-5,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-4
 top-r2-6,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-5 with repeaters on the one net over a limit,547.776 x 257.040,,32.40,46.0,0.0,-4.2,20,,,48153,,,top_global_route.rst
 top-r2-7,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,band 34.56 um and the compare column 5.184 um wider with the band rows cut,544.320 x 259.200,,34.56,40.2,0.0,5.5,17,0,103928,50295,6.6,,top_global_route.rst
 top-r2-8,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-7 with the row under each RAM cut along it,544.320 x 259.200,,34.56,56.6,0.0,5.6,22,0,103798,47459,7.3,,top_global_route.rst
+top-r2-9,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-7 with the bay covered along its free columns and the band on one line of groups,544.320 x 259.200,,34.56,39.5,0.0,9.3,52,0,,,,,release_2_0_timing.rst
+top-r2-10,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-9 with no group east of the key RAMs at the band's height,544.320 x 259.200,,34.56,37.4,0.0,7.7,17,0,,,,,release_2_0_timing.rst
+slice-r2-4,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,slice-r2-3 with hold repair keeping the setup margin and the scan-enable slew check,107.136 x 108.000,56.6,,11.3,0.0,8.7,0,0,,24069,0.1,,release_2_0_timing.rst
+slice-r2-5,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,slice-r2-4 with a setup margin of 20 ps,107.136 x 108.000,56.6,,18.2,0.0,3.7,1,0,,,,,release_2_0_timing.rst
+slice-r2-6,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,slice-r2-5 with the soft blockage 10 to 26 um west of the template RAM,107.136 x 108.000,56.6,,17.1,0.0,3.3,0,0,,,,,release_2_0_timing.rst
+top-r2-11,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-10 with the rows under the RAMs cut and slice-r2-6 views,544.320 x 259.200,,34.56,33.2,0.0,5.7,11,0,,,,,release_2_0_timing.rst
+slice-r2-7,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,slice-r2-6 with the limit check at 85% of the slew limit,107.136 x 108.000,56.6,,17.1,0.0,3.4,0,0,,,,,release_2_0_timing.rst
+top-r2-12,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-11 with the limit check at 85% of the slew limit,544.320 x 259.200,,34.56,27.3,0.0,5.5,18,0,,,,,release_2_0_timing.rst
