@@ -7,7 +7,19 @@ The block is signed off: release run rel-1, ``make signoff`` on a clean checkout
 
 Release 1.1 adds port discard, made as an ECO of the slice and the top on the release 1.0 layouts. A slice can drop its port's copies while the port's link is down, and a ``DRAIN`` write no longer waits for its marker (see Link loss and port discard). The slice keeps its pins, so the pins, bumps, clocks and port budgets below stay as they are. The figures in these notes are those of release 1.0.
 
-``make views`` builds the hand-off views of both levels (see Hand-off views). Release 1.1's views come from its ECO levels and their own sign-off runs, in ``build/views/release_1_1`` (``make views-eco``, run record Release 1.1).
+``make views`` builds the hand-off views of both levels (see Hand-off views). Release 1.1's views came from its ECO levels and their own sign-off runs (run record Release 1.1), and rebuild from its own commit.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the base layers with release 1.1's function in the RTL and spare cells at both levels (HOLLOW-MGB specification, Release 2.0). For chip integration the following changes from release 1.1:
+
+* The outline is 544.320 by 259.2 um, 5.184 um wider, within the outline of 141,150 um2 fixed at RTL freeze. The extra width lies in the bay, so the slices, the north and south copy and scan pins above and below them, the ``core_clk`` pin and the east edge's pins all move 5.184 um east. The west pins keep their places, and every pin keeps its layer, edge and order. The slice's outline and pins are those of release 1.1.
+* Bumps stay on the 50 um grid from (25, 25) um, 11 columns by 5 rows, as before.
+* Every view is rebuilt from the release 2.0 layouts. The netlists hold the spare cells (``spare_*``): their flops are clocked and on no scan chain, and every spare input is tied. The scan chains, their lengths and their ports are those of release 1.1's chain lists, made again by the stitch of the new placement.
+* The slice's timing views change with its new layout, so the top's and the chip's timing must be read from the release 2.0 views.
+
+The figures in the sections below are those of release 1.0 unless they name a release 2.0 run.
 
 Hand-off views
 --------------
