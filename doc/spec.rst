@@ -373,7 +373,7 @@ The eight slice clock pins arrive within 1 ps of each other (top-9). Below the s
 Floorplan
 ---------
 
-The floorplan scripts derive every size below from the netlists and a few set widths, and find the slices, RAMs and ports by query. The sizes have not changed since runs slice-4 and top-4.
+The floorplan scripts derive every size below from the netlists and a few set widths, and find the slices, RAMs and ports by query. The slice's sizes have not changed since run slice-4. The top's are those of release 2.0, whose die is 5.184 um wider than top-4 to top-13's (see Release 2.0).
 
 .. code-block:: text
 
@@ -437,10 +437,10 @@ Die
      - 4.32 strip + 108.0 slice + 34.56 band + 108.0 slice + 4.32 strip
      - 259.2
    * - width
-     - 81.216 bay + 4 x 107.136 slices + 3 x 6.912 channels + 8.64 east end
-     - 539.136
+     - 86.400 bay + 4 x 107.136 slices + 3 x 6.912 channels + 8.64 east end
+     - 544.320
 
-The bay holds ingress, the GID map, the hash and the key table. Its width is the ingress logic (12.096 um), the MLID RAM, the key RAMs and the compare and launch logic (15.552 um) with their halos. Key A stands above the band and key B below it, both placed MY so that their pins face the compare logic to the east. The MLID RAM stands west of key B, placed R0 with its pins facing the hash logic, which gives it its address. The launch register stands at the bay's east side at the height of the band. The top's macros and slices have halos of 1.08 um.
+The bay holds ingress, the GID map, the hash and the key table. Its width is the ingress logic (12.096 um), the MLID RAM, the key RAMs and the compare and launch logic (15.552 um) with their halos, and the room that the outline goal of 141,150 um2 leaves, which goes to the compare column beside the keys' pin edges (5.184 um in release 2.0). Key A stands above the band and key B below it, both placed MY so that their pins face the compare logic to the east. The MLID RAM stands west of key B, placed R0 with its pins facing the hash logic, which gives it its address. The launch register stands at the bay's east side at the height of the band. The top's macros and slices have halos of 1.08 um.
 
 The east end, 8.64 um wide, holds the ``reg_clk`` side of the register port, its request synchronizer and the ``reg_clk`` reset synchronizer in a region of their own, next to the register pins.
 
@@ -471,7 +471,7 @@ The band runs east-west, and its horizontal layers are M4 and M6, 36.5 tracks pe
    * - total
      - 882
 
-The script gives a band of 34.56 um, with the 882 wires on 70% of its 1,260 tracks (top-1 to top-12). Global routing leaves a few gcell edges over the 25% derated capacity in the band and at the bay's compare strip, all with free tracks (12 on top-9, 21 on top-11, 10 on top-12, 22 on top-13 with the denser M6 that the power virus needs), and detailed routing ends with no violation (run record Top global-route overflow). The bus drops to each slice's pins on the vertical layers, and one vertical wire per bit joins the north and south slices of a column, since the mirrored rows put their pins at the same x. Bus repeaters, the reset flops and the flag receivers are placed in the band's rows.
+The script gives a band of 34.56 um, with the 882 wires on 70% of its 1,260 tracks (top-1 to top-12). Global routing leaves a few gcell edges over the 25% derated capacity in the band and at the bay's compare strip, all with free tracks (12 on top-9, 21 on top-11, 10 on top-12, 22 on top-13 with the denser M6 that the power virus needs), and detailed routing ends with no violation (run record Top global-route overflow). Counted against the tracks that the grid leaves free (the M6 straps at 5.4 um and the M4 pads of the rail vias under every M5 strap, 26.8 tracks per um), the band would need 45.36 um, which the outline goal does not allow, so it keeps 34.56 um. In release 2.0 its rows within 6.48 um of the slices are cut over the slice columns, which cleared the band's overflow, and what remains lies beside the key RAMs' pin edges (Release 2.0). The bus drops to each slice's pins on the vertical layers, and one vertical wire per bit joins the north and south slices of a column, since the mirrored rows put their pins at the same x. Bus repeaters, the reset flops and the flag receivers are placed in the band's rows.
 
 A relay register on the bus would put a second copy of it in the west half, about 1,430 wires, and need a band of about 52 um (estimate). It is not planned.
 
