@@ -332,3 +332,23 @@ spot, and legalization may still fill it.
 
 Both passes of the slice's global route now end without overflow. Its flow setup fell with the
 spares, which take 56.5% of the core with the cells, against 9.0 ps on the reference.
+
+Release run
+~~~~~~~~~~~
+
+The spare placement changed after top-r2-8 (run record Release 2.0 timing and slew): the band's
+groups stand on one line along its middle, and no group stands east of the key RAMs at the band's
+height, where the launch register's bus leaves. A group there had raised the overflow to 57 / 52
+edges (top-r2-9), all along one gcell column at x = 75.8 um across the bus. The release run
+rel20-1 builds the layouts of top-r2-12 and slice-r2-7 from a clean checkout:
+
+.. code-block:: text
+
+   mgb_slice   (no GRT-9010 line: no edge over in either pass)
+   hollow_mgb  [INFO GRT-9010] 21 gcell edges exceed the adjusted capacity by 21 tracks; all have free tracks.
+               [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+
+Of the edges that the congestion report lists after repair, ten lie beside the key RAMs' pin
+edges (x = 63 to 70 um) and five in the band's lower kept rows (y = 120 to 127 um). The slice's
+overflow is gone, and the top's stays in the pending list with 16 edges, its best figure, after
+the three attempts above. Detailed routing of both levels ends with no violation.
