@@ -885,17 +885,17 @@ A spare group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, 
    * - slice
      - 33
      - 66 on ``core_clk``
-     - 61.1 um2, 1.84% of the placed standard cells
+     - 61.1 um2, 1.84% of the placed standard cells (1.64% of the final)
      - 2%
-     - 13.4 um (15 um)
+     - 13.9 um (15 um)
    * - top
      - 57, 18 of them in the pin strips without flops
      - 66 on ``core_clk``, 12 on ``reg_clk``
-     - 92.4 um2, 2.91% of the top's own placed standard cells
+     - 92.4 um2, 2.90% of the top's own placed standard cells (2.11% of the final)
      - 3%
-     - bay 28.1 um, band 26.7 um, register interface 22.0 um (30 um); 49.95 um between strip groups (50 um)
+     - bay 28.1 um, band 26.5 um, register interface 21.8 um (30 um); 49.95 um between strip groups (50 um)
 
-The figures are those of the floorplan check on the placed layouts of the release run. The slice's outline is sized with room for its spares up to their cap and rounds its width down, so it stays 107.136 x 108.000 um and starts at 56.6% with the spares placed.
+The figures are those of the floorplan check in release run rel20-1. The slice's outline is sized with room for its spares up to their cap and rounds its width down, so it stays 107.136 x 108.000 um and starts at 56.6% with the spares placed.
 
 A metal-only ECO of a later release may use only these cells. It reconnects a spare's inputs from its tie nets to the new logic and its output to the load, routes the changed nets incrementally and keeps every base layer. The ECO stage scripts of release 1.1 (``flow/eco_cones.tcl``, ``flow/eco_repair.tcl`` and ``flow/eco_finish.tcl``) are the start of that flow. A metal-only ECO configuration freezes the base layers with ``[frozen]``.
 
