@@ -5,6 +5,10 @@ This report gives the static IR drop of both levels of HOLLOW-MGB at power-virus
 final layouts slice-10 and top-13, as sign-off analysed it in the release run rel-1 (commit
 f4901d2). The run record Power-virus IR drop holds every earlier run.
 
+Release 2.0's layouts are a new build of both levels, and section Release 2.0 gives their figures
+and worst spots from release run rel20-1 against release 1.1's. The sections before it are those of
+release 1.0.
+
 Analysis
 --------
 
@@ -290,6 +294,120 @@ The two levels add to 2.11% on VDD at virus power, 2.64% at 1.25 times, against 
 The slice's worst VDD spot is release 1.0's, at ``clkbuf_leaf_3__06716_`` (31.644, 6.21 um), now
 4.04 mV against 4.042 mV. The worst-ten tables above were not made again for release 1.1. The
 top's margin under its share stays at 0.07 points.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of both levels with spare cells (HOLLOW-MGB specification, Release
+2.0). The top's target is 1.45% on each rail at virus power, 0.15 points under its share, and the
+slice stays within 0.8%. Sign-off analysed both levels in release run rel20-1 (commit 070be43)
+with the same power virus (``workload_single``, ``DISCARD`` at 0), the same bumps and the same
+way of feeding the slice. The ingress column, which held release 1.1's worst spots, has M5 at
+2.7 um, a second M7 pair and a VDD M9 strap of its own, and its clock buffers stand within 25 um
+in y of a VDD bump. The rows under each RAM's halo edge, whose rails had no via up, are cut (run
+record Power-virus IR drop, Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - share at virus power
+   * - slice, release 1.1 (rel11-1)
+     - 37.94
+     - 0.578% (4.04 mV)
+     - 0.557% (3.90 mV)
+     - 0.8%
+   * - slice, release 2.0 (rel20-1)
+     - 38.69
+     - 0.505% (3.53 mV)
+     - 0.510% (3.57 mV)
+     - 0.8%
+   * - top, release 1.1 (rel11-1)
+     - 365.5
+     - 1.532% (10.72 mV)
+     - 1.434% (10.04 mV)
+     - 1.6%, release 2.0 target 1.45%
+   * - top, release 2.0 (rel20-1)
+     - 372.98
+     - 1.182% (8.28 mV)
+     - 1.084% (7.59 mV)
+     - 1.6%, release 2.0 target 1.45%
+
+The two levels add to 1.69% on VDD at virus power, 2.11% at 1.25 times, against the 3% limit.
+The top has 0.42 points of margin under its share where release 1.1 had 0.07.
+
+Worst ten spots
+~~~~~~~~~~~~~~~
+
+From ``scripts/ir_spots.py`` on each sign-off run's voltage files, a spot hiding others within
+5 um. Release 1.1's come from its sign-off run on the ECO layouts, whose worst figures are those of
+rel11-1.
+
+Slice, release 1.1::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     31.644    6.210  M1       4.043    0.578  clkbuf_leaf_3__06716_               M5 x 33.324 (1.6 um)
+   VDD     46.224   72.090  M1       3.929    0.561  clkbuf_0__06723_                    M5 x 44.124 (2.0 um)
+   VSS     47.655   46.440  M1       3.901    0.557  _20991_                             M5 x 49.332 (1.6 um)
+   VSS     52.056   79.380  M1       3.877    0.554  clkbuf_leaf_8__06723_               M5 x 54.732 (2.6 um)
+   VSS     46.224   71.820  M1       3.876    0.554  clkbuf_0__06723_                    M5 x 43.932 (2.2 um)
+   VSS     31.644    6.480  M1       3.864    0.552  clkbuf_leaf_3__06716_               M5 x 33.132 (1.4 um)
+   VSS     61.344    2.700  M1       3.648    0.521  clkbuf_leaf_6__06720_               M5 x 60.132 (1.2 um)
+   VDD     47.736   46.710  M1       3.620    0.517  clkbuf_leaf_4__06708_               M5 x 49.524 (1.7 um)
+   VSS     40.716    7.020  M1       3.588    0.513  clkbuf_leaf_4__06716_               M5 x 38.532 (2.1 um)
+   VSS     41.580   98.280  M1       3.571    0.510  clkbuf_0__06721_                    M5 x 43.932 (2.3 um)
+
+Slice, release 2.0 (rel20-1)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VSS     72.684    2.700  M1       3.570    0.510  clkbuf_leaf_14__06755_              M5 x 70.932 (1.7 um)
+   VDD     49.302    3.510  M1       3.533    0.505  clkbuf_0__06755_                    M5 x 49.524 (0.2 um)
+   VDD     20.115   94.770  M1       3.521    0.503  u_out.copy_header[16]$_DFF_P_       M5 x 22.524 (2.3 um)
+   VSS     42.174    2.700  M1       3.487    0.498  clkbuf_leaf_7__06755_               M5 x 43.932 (1.7 um)
+   VDD     42.174    2.430  M1       3.476    0.497  clkbuf_leaf_7__06755_               M5 x 44.124 (1.9 um)
+   VSS     49.302    3.780  M1       3.468    0.495  clkbuf_0__06755_                    M5 x 49.332 (0.0 um)
+   VDD     68.850    3.510  M1       3.454    0.493  clkbuf_leaf_13__06755_              M5 x 71.124 (2.2 um)
+   VSS     13.608    3.780  M1       3.366    0.481  clkbuf_leaf_0__06755_               M5 x 11.532 (2.0 um)
+   VDD     34.992    3.510  M1       3.363    0.480  clkbuf_leaf_5__06755_               M5 x 33.324 (1.6 um)
+   VSS     34.992    3.240  M1       3.317    0.474  clkbuf_leaf_5__06755_               M5 x 33.132 (1.8 um)
+
+Top, release 1.1::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     10.422  110.970  M1      10.724    1.532  clkbuf_leaf_1__05090_               M5 x 11.724 (2.0 um)
+   VSS     35.694  147.960  M1      10.036    1.434  clkbuf_7_0__f_core_clk              M5 x 35.796 (1.1 um)
+   VDD     10.233   93.150  M1       9.437    1.348  u_ingress.head_header[45]$_DFF_P_   M5 x 12.788 (2.5 um)
+   VSS     10.422  110.700  M1       9.313    1.330  clkbuf_ram16142                     M5 x 11.532 (1.9 um)
+   VSS     41.634  147.960  M1       9.233    1.319  FILLER_545_752                      M5 x 42.276 (1.2 um)
+   VDD     10.611   86.130  M1       9.135    1.305  rebuffer1260                        M5 x 12.788 (2.1 um)
+   VDD     10.260   78.570  M1       9.124    1.303  rebuffer1358                        M5 x 12.788 (2.5 um)
+   VDD      4.968   80.730  M1       8.947    1.278  clkbuf_2_0__f__05089_               M5 x 6.324 (1.3 um)
+   VDD      5.400   91.530  M1       8.936    1.277  clkbuf_leaf_5__05089_               M5 x 6.324 (0.9 um)
+   VDD      5.076   74.250  M1       8.699    1.243  clkbuf_leaf_3__05089_               M5 x 6.324 (1.2 um)
+
+Top, release 2.0 (rel20-1)::
+
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD    198.774  213.570  M1       8.276    1.182  clkbuf_1_0_0_core_clk               M5 x 195.324 (3.4 um)
+   VDD     86.184  144.450  M1       7.731    1.104  _16818_                             M5 x 87.324 (2.7 um)
+   VDD     20.456   90.288  M1       7.682    1.097  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
+   VSS    198.774  213.300  M1       7.587    1.084  clkbuf_1_0_0_core_clk               M5 x 195.132 (3.6 um)
+   VDD     85.428  122.850  M1       7.443    1.063  clkbuf_leaf_14__05078_              M5 x 87.324 (1.8 um)
+   VDD     84.726  110.970  M1       7.360    1.051  rebuffer3115                        M5 x 81.924 (2.7 um)
+   VDD     79.380  123.930  M1       7.139    1.020  clkbuf_leaf_16__05078_              M5 x 81.924 (2.5 um)
+   VDD     90.450  122.850  M1       7.081    1.012  FILLER_452_1660                     M5 x 92.724 (2.2 um)
+   VDD     10.692   93.690  M1       6.913    0.988  rebuffer1234                        M5 x 9.024 (1.6 um)
+   VDD     86.265  116.910  M1       6.909    0.987  FILLER_431_1589                     M5 x 87.324 (1.0 um)
+
+Release 1.1's top spots lay in the ingress column (x = 5 to 11 um, y = 74 to 111 um) and at the
+key A corner of the band. In release 2.0 the column reads at most 6.9 mV (``rebuffer1234``,
+0.988%), and the worst spot is a trunk buffer of ``core_clk`` in the channel between slices 0 and
+1 (``clkbuf_1_0_0_core_clk``, 8.28 mV), followed by the compare logic and the band's first
+repeaters at the bay's east end. The slice's worst spots are the leaf buffers of the landing and
+header stages along its spine edge.
 
 What was not run
 ----------------
