@@ -7,7 +7,7 @@ f4901d2). The run record Power-virus IR drop holds every earlier run.
 
 Release 2.0's layouts are a new build of both levels, and section Release 2.0 gives their figures
 and worst spots from release run rel20-1 against release 1.1's. The sections before it are those of
-release 1.0.
+releases 1.0 and 1.1.
 
 Analysis
 --------

@@ -59,3 +59,4 @@ slice-r2-6,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,slice-r
 top-r2-11,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-10 with the rows under the RAMs cut and slice-r2-6 views,544.320 x 259.200,,34.56,33.2,0.0,5.7,11,0,,,,,release_2_0_timing.rst
 slice-r2-7,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,slice-r2-6 with the limit check at 85% of the slew limit,107.136 x 108.000,56.6,,17.1,0.0,3.4,0,0,,,,,release_2_0_timing.rst
 top-r2-12,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-11 with the limit check at 85% of the slew limit,544.320 x 259.200,,34.56,27.3,0.0,5.5,18,0,,,,,release_2_0_timing.rst
+top-r2-13,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-12 with slice-r2-7 views (release run rel20-1),544.320 x 259.200,,34.56,37.9,0.0,2.6,16,0,,47053,7.9,,release_2_0.rst
