@@ -230,14 +230,14 @@ The plan for release 2.0 (release 1.1's function in the RTL, spare cells, the to
      - The buffer of ``copy1_ready`` stands in the north pin strip over slice 1. With spares barred from the pin strips and the slices hard blocks, the nearest group is 108 um away in the spine band, and a metal-only fix on that port detours about 216 um on M7, about 120 ps against the 50 ps of the slice's ``copy_ready`` budget that the top keeps. A 30 um reach cannot be met over about 370 um of each strip's 452 um.
      - high
      - Groups without flip-flops stand in both pin strips at least every 50 um. The 30 um reach covers the bay, the spine band and the register interface. The area cap is 2% of the slice's standard-cell area and 3% of the top's own.
-     - the floorplan check's spare items on the placed and routed layouts of both levels (reach by region, strip spacing, area share), and its failing case with one slice group removed
+     - the floorplan check's spare items on the placed and final layouts of both levels in release run rel20-1 (every strip stretch at most 49.95 um, bay 28.1 um, band 26.5 um, register interface 21.8 um, 2.90% of the top's placed cells), and its failing case with one slice group removed (worst reach 20.0 um)
    * - B-2
      - The ingress column at x = 0 to 12 um has VDD bumps every 100 um in the column at x = 25 um, so 24% to 44% of it lies more than 40 um from VDD, and an even spread of its clock buffers would move load into those stretches.
      - medium
      - The column's clock buffers stand only within about 25 um in y of its VDD bumps, and local VDD straps and vias run from those bumps into the far stretches. Bumps and activity stay.
-     - sign-off ``power`` and ``ir`` at the top against 1.45% per rail, with the worst ten spots before and after in the IR report
+     - sign-off ``power`` and ``ir`` at the top in rel20-1: 1.182% on VDD and 1.084% on VSS against 1.45%, with the worst ten spots of release 1.1 and release 2.0 in the IR report (section Release 2.0)
    * - B-3
      - The slice keeps its macros, pins and straps, gains its spare groups and rises to about 56.1%, while the only overflow remedy named was at the top, so its overflowed global-route edges would stay.
      - low
      - The slice gets its own measure at the gcells that its global-route report names.
-     - global route of both levels before detailed routing, with no overflow, in the release run's flow logs
+     - the slice's global route in rel20-1, with no edge over in either pass (soft blockage 10 to 26 um west of the template RAM's lower corner). The top's 16 edges stay in the pending list (run record Top global-route overflow)

@@ -904,5 +904,6 @@ Layout changes
 
 * The hold repair at the clock tree and at global routing keeps the setup margin. It had taken the slice's ``bcast_header`` input paths to 0 ps of setup with buffers that sign-off found 24 ps more than hold needed at FF. The slice's setup margin is 20 ps, which the hold repair keeps too.
 * The check before detailed placement at global routing reads the scan-enable network with ``scan_en`` free, since shift mode drives it and sign-off holds it to the slew limit in both modes. A net over a limit gets repeaters towards loads over 100 um away, and its driver four times its drive. Design repair over the whole top is not run there, since it buffered every long net against crosstalk.
+* The top's ingress column has M5 at 2.7 um, a second M7 pair and a VDD M9 strap of its own, and its clock buffers stand within 25 um in y of a VDD bump of the column at x = 25 um (Design review, B-2). The rows under each RAM's halo edge, whose rails had no via up, are cut. The top reads 1.182% on VDD and 1.084% on VSS at virus power in rel20-1, against the target of 1.45% (HOLLOW-MGB power-virus IR report, Release 2.0).
 * The slice keeps a soft placement blockage 10 to 26 um west of the template RAM's lower corner, where its only overflowed global-route edge lay.
 * At the top, the spine band's rows within 6.48 um of the slices are cut over the slice columns, so the bus repeaters and pipeline flops stand in its middle, and the rows under each RAM's halo edge are cut. The die is 544.320 x 259.200 um (141,088 um2 against the goal of 141,150), 5.184 um wider than release 1.1's, and the width goes to the compare column east of the key RAMs.
