@@ -138,6 +138,26 @@ runs of their own on rel20-1's build, each with its own ``--out``
    * - ``hollow_mgb``
      - @TOP_RELEASE@
 
+Spares in sign-off and in the own check
+---------------------------------------
+
+Before the full flow, sign-off's ``structure``, ``equiv``, ``rtl``, ``crossings`` and
+``constrained`` checks ran on the first routed layouts with spares (27 slice groups, 64 top
+groups), each level with its own ``--out``::
+
+   mgb_slice   PASS structure 6 of 6, PASS equiv 6 of 6, PASS rtl 6 of 6, PASS crossings 2 of 2, PASS constrained 19 of 19
+   hollow_mgb  PASS structure 7 of 7, PASS equiv 6 of 6, PASS rtl 6 of 6, PASS crossings 7 of 7, PASS constrained 19 of 19
+
+The tied inputs and open outputs of the spares raised no item, and no ``spare_`` name appeared in
+either level's constraint audit, so no ``[[allow]]`` entry was needed. rel20-1 passed the same
+checks on the final spare placement. The placed slice's equivalence proof in CI drops the tap
+cells and nothing else.
+
+The floorplan check's spare items fail on the placed slice with the group nearest the core's
+centre taken out (``make check-cases``; the case run by hand on slice-r2-7)::
+
+   FAIL spare reach slice worst 19.332 um at _17155_ (limit 15 um)
+
 Releases 1.0 and 1.1 from their commits
 ---------------------------------------
 
