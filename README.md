@@ -36,7 +36,7 @@ Figures come from release run rel20-1 (commit 070be43) unless the last column na
 
 ## Open items
 
-* **Top global-route overflow.** Rel20-1's top reaches detailed routing with 16 edges gcell edges one track over the adjusted capacity, all with free tracks, nearly all beside the key RAMs' single pin edges, and detailed routing ends with no violation. Three release 2.0 attempts at the cause (the band sized from its free tracks, its outer rows cut, the compare column widened within the outline goal) cleared the band but not the keys' corners (`runs/top_global_route.rst`). It stays in `signoff/pending` as the project's own row.
+* **Top global-route overflow.** Rel20-1's top reaches detailed routing with 16 gcell edges one track over the adjusted capacity (21 after the first pass), all with free tracks, ten of them beside the key RAMs' pin edges and five in the band's lower rows, and detailed routing ends with no violation. Three release 2.0 attempts at the cause (the band sized from its free tracks, its outer rows cut, the compare column widened within the outline goal) cleared the band but not the keys' corners (`runs/top_global_route.rst`). It stays in `signoff/pending` as the project's own row.
 * **Hold against release 1.1.** Sign-off's hold is +3.6 ps at the slice against release 1.1's +3.9 ps, and +2.9 ps (SS) at the top against +9.9 ps; setup is better at both levels. On the slice's `bcast_header` inputs setup and hold share a window of about 23 ps, set by where the landing registers are clocked against the mean arrival, and the setup margin splits it. A wider top hold margin raised global-route overflow and lowered hold (`runs/release_2_0_timing.rst`).
 * **Listed weaknesses.** Two-member groups rotating over the ports reach 82.2% of the ingress rate against the 8/9 bound, by the flow-control rule as specified (`runs/ingress_flow_control.rst`). Slice mutants 17 and 99, and top mutant 25, survive, with their reasons (`runs/mutants.rst`). SRAM timing and power rest on typical-only views and the specification's power estimates, so those figures are estimates. The bench's twelve runs take 28 to 34 s together and reach sign-off's 40 s aim under load. `reg_rdata` is undefined on a write acknowledge, since the top's read data register keeps its release 1.0 load condition. The spare area at the top is 2.90% of its placed standard cells against the 3% cap, and the pin-strip spacing 49.95 um against 50 um, so both have little margin.
 
