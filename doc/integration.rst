@@ -19,7 +19,7 @@ Release 2.0 is a new layout of the base layers with release 1.1's function in th
 * Every view is rebuilt from the release 2.0 layouts. The netlists hold the spare cells (``spare_*``): their flops are clocked and on no scan chain, and every spare input is tied. The scan chains, their lengths and their ports are those of release 1.1's chain lists, made again by the stitch of the new placement.
 * The slice's timing views change with its new layout, so the top's and the chip's timing must be read from the release 2.0 views.
 
-The figures in the sections below are those of release 1.0 unless they name a release 2.0 run.
+Release 2.0's views were built by ``make activity`` and ``make views`` on the build of release run rel20-1: 39 files listed in ``MANIFEST``, every written SDC read back clean at SS and FF (slice 3,788 commands, top 17,159), and the virus activity with a header toggle rate of 0.498 per bit and cycle and a copy rate of 0.997 on every port. The figures in the sections below are those of release 1.0 unless they name a release 2.0 run.
 
 Hand-off views
 --------------

@@ -186,9 +186,19 @@ CI
 in 12 minutes 8 seconds, with both benches, coverage and mutants, the slice through placement with
 its spares and the floorplan check, equivalence of the placed slice and the early checks.
 
+Hand-off views
+--------------
+
+``make activity`` and then ``make views`` on rel20-1's build built both levels' views: 39 files
+listed in ``MANIFEST``, after the check that each level's DEF and GDS are the ones in its sign-off
+report (``sign-off mgb_slice: PASS``, ``sign-off hollow_mgb: PASS``). Every written SDC read back
+clean at SS and FF (slice 3,788 commands, top 17,159). The virus activity on the final netlists
+measured a header toggle rate of 0.498 per bit and cycle and a copy rate of 0.997 per cycle on
+every port, as in release 1.1. The views' IR report was copied again after the record of this run
+was brought into the build's checkout, so it holds the release 2.0 section.
+
 What was not run
 ----------------
 
-* The top's release bars before the landing, where the table above says so.
+* The top's release bars, where the table above says so.
 * The release 1.0 command from its commit.
-* Hand-off views: see the record below.
