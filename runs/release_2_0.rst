@@ -184,7 +184,7 @@ CI
 
 ``.ci/run`` in a fresh clone of dd038b9 (the layout scripts of 070be43) with an empty HOME passed
 in 12 minutes 8 seconds, with both benches, coverage and mutants, the slice through placement with
-its spares and the floorplan check, equivalence of the placed slice and the early checks.
+its spares and the floorplan check, equivalence of the placed slice and the early checks. It passed again on 58daec6, after the records, in 13 minutes 1 second.
 
 Hand-off views
 --------------
