@@ -136,7 +136,7 @@ runs of their own on rel20-1's build, each with its own ``--out``
    * - ``mgb_slice``
      - SIGNOFF PASS: 30 passed (record 22 of 22); not applicable: frozen, antenna, rebuilt, levels
    * - ``hollow_mgb``
-     - @TOP_RELEASE@
+     - SIGNOFF PASS: 31 passed (record 23 of 23, levels 1 of 1); not applicable: frozen, antenna, rebuilt
 
 Spares in sign-off and in the own check
 ---------------------------------------
@@ -200,5 +200,4 @@ was brought into the build's checkout, so it holds the release 2.0 section.
 What was not run
 ----------------
 
-* The top's release bars, where the table above says so.
 * The release 1.0 command from its commit.

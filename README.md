@@ -4,7 +4,7 @@ HOLLOW-MGB is the multicast group bridge of an eight-port InfiniBand-to-Ethernet
 
 <img src="doc/images/hollow_mgb.png" alt="Routed top level, release 2.0 (release run rel20-1)" width="480">
 
-Release 2.0 is the next layout of the base layers. It carries release 1.1's function in its RTL, gives both levels spare cells for metal-only fixes (HOLLOW-MGB specification, Release 2.0), clears the slice's global-route overflow and brings the top's static IR drop from 1.53% to 1.18% against its 1.6% share. Release run rel20-1, `make signoff` on a clean checkout of commit 070be43, gave SIGNOFF PASS at `mgb_slice` and `hollow_mgb`, and every own check passed on the final layouts (`runs/release_2_0.rst`). The bench now also checks the core edge at which a `PORT.DISCARD` write acts, on a stand-alone slice driven at its own ports, and sign-off plants a `DISCARD` that acts one edge late to see it fail (`runs/mutants.rst`). A second run with the release bars, `signoff run --release` on the same build, gave SIGNOFF PASS at the slice. The top's global-route overflow stays open, and sign-off's hold at both levels is below release 1.1's (see Open items).
+Release 2.0 is the next layout of the base layers. It carries release 1.1's function in its RTL, gives both levels spare cells for metal-only fixes (HOLLOW-MGB specification, Release 2.0), clears the slice's global-route overflow and brings the top's static IR drop from 1.53% to 1.18% against its 1.6% share. Release run rel20-1, `make signoff` on a clean checkout of commit 070be43, gave SIGNOFF PASS at `mgb_slice` and `hollow_mgb`, and every own check passed on the final layouts (`runs/release_2_0.rst`). The bench now also checks the core edge at which a `PORT.DISCARD` write acts, on a stand-alone slice driven at its own ports, and sign-off plants a `DISCARD` that acts one edge late to see it fail (`runs/mutants.rst`). Runs with the release bars, `signoff run --release` on the same build, gave SIGNOFF PASS at both levels, with every figure within 2% of the record. The top's global-route overflow stays open, and sign-off's hold at both levels is below release 1.1's (see Open items).
 
 ## Targets and results
 
