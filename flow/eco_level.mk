@@ -1,6 +1,6 @@
-# ECO LEVELS
-# Run in the patched tree. RELEASE is the released tree, whose routed
-# databases are the start of each level's ECO.
+# RELEASE 2.1 LEVELS
+# Run in the patched tree. RELEASE is the tree that rebuilt release 2.0, whose
+# routed databases are the start of each level's metal-only ECO.
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 ifeq ($(RELEASE),)
-$(error RELEASE names the released tree)
+$(error RELEASE names the tree that rebuilt release 2.0)
 endif
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -22,6 +22,18 @@ GDS_mgb_slice := $(CELL_GDS)
 GDS_hollow_mgb := build/mgb_slice/final.gds $(CELL_GDS)
 SLICE_VIEWS := build/mgb_slice/mgb_slice.lef $(foreach corner,slow typical fast,build/mgb_slice/mgb_slice_$(corner).lib)
 VIEWS_hollow_mgb := $(SLICE_VIEWS)
+
+# Cell functions for the count, at the slow corner. The top reads the
+# released slice's pins.
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LIBERTY_mgb_slice := $(CELL_LIBERTY) $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(NLDM)/$(ram).lib)
+LIBERTY_hollow_mgb := $(CELL_LIBERTY) $(foreach ram,fakeram7_256x256 fakeram_256x64,$(NLDM)/$(ram).lib) \
+  $(RELEASE)/build/mgb_slice/mgb_slice_slow.lib
+
+# Only the slice's spare flop joins a chain.
+CHAINS_mgb_slice = --chains build/mgb_slice/eco_0_scan_chains.csv --chains-out build/mgb_slice/scan_chains.csv
 
 # CONTENT STAMPS
 # As in the layout rules: a step runs again when an input's content changes.
@@ -44,17 +56,18 @@ define eco_step
 endef
 
 # START
-# The released synthesis, routed netlist, chains and databases of each level.
-RELEASED_FILES := synth.v final.v final.odb scan_chains.csv 1_floorplan.odb 6_placed.odb
+# Release 2.0's routed database, DEF, netlist and chains, and the floorplan
+# and placed databases that the own checks read.
+RELEASED_FILES := final.odb final.def final.v scan_chains.csv 1_floorplan.odb 6_placed.odb
 
 define eco_rules
 $$(eval $$(call content_stamp,build/$1/stamps/eco_start,$$(foreach file,$$(RELEASED_FILES),$$(RELEASE)/build/$1/$$(file))))
 
 build/$1/eco_0_start.odb: build/$1/stamps/eco_start
-	@echo "eco $1: released databases"
+	@echo "eco $1: release 2.0 databases"
 	@mkdir -p build/$1
 	@cp $$(RELEASE)/build/$1/final.odb build/$1/eco_0_start.odb
-	@cp $$(RELEASE)/build/$1/synth.v build/$1/eco_0_synth.v
+	@cp $$(RELEASE)/build/$1/final.def build/$1/eco_0_final.def
 	@cp $$(RELEASE)/build/$1/final.v build/$1/eco_0_final.v
 	@cp $$(RELEASE)/build/$1/scan_chains.csv build/$1/eco_0_scan_chains.csv
 	@cp $$(RELEASE)/build/$1/1_floorplan.odb $$(RELEASE)/build/$1/6_placed.odb build/$1/
@@ -63,36 +76,27 @@ build/$1/eco_0_start.odb: build/$1/stamps/eco_start
 build/$1/synth.v: FORCE
 	@$$(MAKE) --no-print-directory -f Makefile $$@
 
-# CONES
-$$(eval $$(call content_stamp,build/$1/stamps/eco_cones,build/$1/eco_0_start.odb build/$1/synth.v eco/$1.changed scripts/eco_cones.py))
+# COUNT
+# Made from the released layout and the changed RTL's synthesis, before any
+# edit. It names the spare cells and the nets to route.
+$$(eval $$(call content_stamp,build/$1/stamps/eco_count,build/$1/eco_0_start.odb build/$1/synth.v flow/$1/eco_plan.py scripts/eco_count.py))
 
-build/$1/eco_cones.data build/$1/eco_removed.toml &: build/$1/stamps/eco_cones
+build/$1/eco_plan.tcl build/$1/eco_count.txt build/$1/eco_spares.txt build/$1/scan_chains.csv &: build/$1/stamps/eco_count
 	@mkdir -p build/$1/reports
-	@echo "eco $1: cones"
-	@python3 scripts/eco_cones.py --lef $$(CELL_LEFS) $$(LEFS_$1) --before build/$1/eco_0_synth.v \
-	  --after build/$1/synth.v --routed build/$1/eco_0_final.v --changed eco/$1.changed \
-	  --edits $$@ --report build/$1/reports/eco_cones.txt --frozen build/$1/eco_removed.toml \
-	  > build/$1/reports/eco_cones.log
+	@echo "eco $1: count"
+	@python3 scripts/eco_count.py --plan flow/$1/eco_plan.py --level $1 --netlist build/$1/eco_0_final.v \
+	  --def build/$1/eco_0_final.def --reference build/$1/synth.v --liberty $$(LIBERTY_$1) $$(CHAINS_$1) \
+	  --tcl build/$1/eco_plan.tcl --count build/$1/eco_count.txt --spares-out build/$1/eco_spares.txt \
+	  > build/$1/reports/eco_count.log 2>&1 || { tail -20 build/$1/reports/eco_count.log; exit 1; }
+	@test -n "$$(CHAINS_$1)" || cp build/$1/eco_0_scan_chains.csv build/$1/scan_chains.csv
+	@grep -E '^(spare cells used|nets routed again)' build/$1/eco_count.txt
 
-# LAYOUT
-$$(eval $$(call content_stamp,build/$1/stamps/eco_1_cones,build/$1/eco_0_start.odb build/$1/eco_cones.data flow/eco_cones.tcl flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
-$$(eval $$(call content_stamp,build/$1/stamps/eco_2_repair,build/$1/eco_1_cones.odb flow/eco_repair.tcl tools/tools.mk flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
-$$(eval $$(call content_stamp,build/$1/stamps/eco_3_repair,build/$1/eco_2_repair.odb flow/eco_repair.tcl tools/tools.mk flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
-$$(eval $$(call content_stamp,build/$1/stamps/eco_final,build/$1/eco_3_repair.odb flow/eco_finish.tcl flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
+# ROUTE
+$$(eval $$(call content_stamp,build/$1/stamps/eco_route,build/$1/eco_0_start.odb build/$1/eco_plan.tcl flow/eco_metal.tcl flow/load.tcl flow/$1/setup.tcl $$(VIEWS_$1)))
 $$(eval $$(call content_stamp,build/$1/stamps/eco_gds,build/$1/final.def flow/stream.py $$(filter build/%,$$(GDS_$1) $$(LEFS_$1))))
 
-build/$1/eco_1_cones.odb build/$1/scan_chains.csv &: build/$1/stamps/eco_1_cones
-	$$(call eco_step,$1,flow/eco_cones.tcl,eco_1_cones)
-
-# Two rounds of timing repair, each on the parasitics of the last route.
-build/$1/eco_2_repair.odb: build/$1/stamps/eco_2_repair
-	$$(call eco_step,$1,flow/eco_repair.tcl,eco_2_repair,ECO_FROM=eco_1_cones ECO_TO=eco_2_repair ECO_REPAIR_OPTIONS="$$(ECO_REPAIR_OPTIONS)")
-
-build/$1/eco_3_repair.odb: build/$1/stamps/eco_3_repair
-	$$(call eco_step,$1,flow/eco_repair.tcl,eco_3_repair,ECO_FROM=eco_2_repair ECO_TO=eco_3_repair ECO_REPAIR_OPTIONS="$$(ECO_REPAIR_OPTIONS)")
-
-build/$1/final.odb build/$1/final.def build/$1/final.v build/$1/9_route.spef &: build/$1/stamps/eco_final
-	$$(call eco_step,$1,flow/eco_finish.tcl,eco_final)
+build/$1/final.odb build/$1/final.def build/$1/final.v build/$1/9_route.spef &: build/$1/stamps/eco_route
+	$$(call eco_step,$1,flow/eco_metal.tcl,eco_route)
 
 build/$1/final.gds: build/$1/stamps/eco_gds
 	@echo "eco $1: GDS"
@@ -104,7 +108,7 @@ endef
 $(foreach level,mgb_slice hollow_mgb,$(eval $(call eco_rules,$(level))))
 
 # SLICE VIEWS
-# Each corner in a session of its own, as for release 1.0.
+# Each corner in a session of its own, as for the released slice.
 $(eval $(call content_stamp,build/mgb_slice/stamps/eco_abstract,build/mgb_slice/final.odb build/mgb_slice/9_route.spef flow/abstract.tcl flow/load.tcl flow/mgb_slice/setup.tcl))
 
 build/mgb_slice/mgb_slice.lef build/mgb_slice/mgb_slice_slow.lib &: build/mgb_slice/stamps/eco_abstract

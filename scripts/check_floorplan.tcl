@@ -25,6 +25,16 @@ set upright {R0 MY MX R180}
 set synchronizer_bound 5.0               ;# um between the stages' cell centres
 set synchronizer_count [dict get {mgb_slice 0 hollow_mgb 4} $level]
 
+# SPARES USED
+# An ECO layout names the spare cells that it took. They are judged as logic,
+# and every other spare must still be whole, tied and open.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)]} {
+  set source [open $::env(SPARES_USED)]
+  set spares_used [split [string trim [read $source]] "\n"]
+  close $source
+}
+
 proc package_value {name} {
   set source [open rtl/common/mgb_pkg.sv]
   set text [read $source]
@@ -368,7 +378,7 @@ if {$stage eq "6_placed"} {
   set gates {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && ![string match spare_* [$inst getName]]} {
+    if {[string match SDF* $master] && (![string match spare_* [$inst getName]] || [$inst getName] in $spares_used)} {
       lappend scan_flops $inst
     } elseif {[string match ICG* $master]} {
       lappend gates $inst
@@ -566,6 +576,7 @@ if {$stage in {6_placed final}} {
   set spare_area 0.0
   set cell_area 0.0
   set cell_points {}
+  set used_by_group {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![standard_cell $master]} {
@@ -589,6 +600,10 @@ if {$stage in {6_placed final}} {
     dict lappend group_masters $number [$master getName]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       lappend loose [$inst getName]
+    }
+    if {[$inst getName] in $spares_used} {
+      dict lappend used_by_group $number [$inst getName]
+      continue
     }
     set flop [string match SDF* [$master getName]]
     if {$flop} {
@@ -634,6 +649,19 @@ if {$stage in {6_placed final}} {
     if {[lsort -stride 2 -index 0 $counts] ne [lsort -stride 2 -index 0 $expected]} {
       lappend incomplete spare_$number
     }
+  }
+  if {[llength $spares_used] > 0} {
+    set found [concat {*}[dict values $used_by_group]]
+    set missing [lmap name $spares_used {expr {$name in $found ? [continue] : $name}}]
+    check "spares used" [expr {[llength $missing] == 0}] \
+      "[llength $found] cells in [dict size $used_by_group] groups: $found; not found: $missing"
+    set kinds {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_\d+_(\w+)_\d+$} [$inst getName] -> kind] && [$inst getName] ni $spares_used && $kind ni {tie}} {
+        dict incr kinds $kind
+      }
+    }
+    puts "spares remaining: [join [lmap {kind count} $kinds {list $kind $count}] {, }]"
   }
   set full [dict size $group_flops]
   check "spare groups" [expr {[dict size $group_box] > 0 && [llength $incomplete] == 0}] \

@@ -57,6 +57,12 @@ check-reset-x-netlist:
 	  > $(RESET_NETLIST_LIST)
 	$(call run_bench,$(call check_sim,reset_xcheck_tb,$(RESET_NETLIST_LIST)),$(CHECKS)/reset/netlist_$(CHECK_STAGE).log,RESET X CHECK PASS)
 
+# SPARES USED
+# An ECO layout lists the spare cells that it took, which the chain list and
+# the floorplan check then accept as logic.
+SPARES_USED_mgb_slice = $(if $(and $(filter final,$(CHECK_STAGE)),$(wildcard build/mgb_slice/eco_spares.txt)),--spares-used build/mgb_slice/eco_spares.txt)
+SPARES_USED_hollow_mgb = $(if $(and $(filter final,$(CHECK_STAGE)),$(wildcard build/hollow_mgb/eco_spares.txt)),--spares-used build/hollow_mgb/eco_spares.txt)
+
 # SCAN SHIFT
 # Every chain of a level's stitched netlist at 100 MHz. At the top the slices
 # are black boxes, since their chains are shifted on the slice's own netlist.
@@ -68,7 +74,7 @@ check-scan-shift-$1:
 	@python3 scripts/cell_models.py --kit $$(KIT_CELLS) --out $$(CHECKS)/scan/$1/cells.v --list $$(CHECKS)/scan/$1/cells.f \
 	  build/$1/$$(CHECK_STAGE).v
 	@python3 scripts/scan_chains.py --level $1 --chains build/$1/scan_chains.csv \
-	  --box build/mgb_slice/$$(CHECK_STAGE).v --out $$(CHECKS)/scan/$1/chains.sv
+	  --box build/mgb_slice/$$(CHECK_STAGE).v --out $$(CHECKS)/scan/$1/chains.sv $$(SPARES_USED_$1)
 	@{ cat $$(CHECKS)/scan/$1/cells.f; printf '%s\n' $$(wildcard rtl/macro_models/*.sv) build/$1/$$(CHECK_STAGE).v \
 	  $$(CHECKS)/scan/$1/chains.sv tests/scan_shift_tb.sv; } > $$(CHECKS)/scan/$1/shift.f
 	$$(call run_bench,$$(call check_sim,scan_shift_tb,$$(CHECKS)/scan/$1/shift.f),$$(CHECKS)/scan/$1/shift_$$(CHECK_STAGE).log,SCAN SHIFT PASS)
@@ -141,6 +147,8 @@ check-floorplan:
 	for level in mgb_slice hollow_mgb; do \
 	  for stage in $(FLOORPLAN_STAGES); do \
 	    log=$(CHECKS)/floorplan_$${level}_$$stage.log; \
+	    used=build/$$level/eco_spares.txt; \
+	    if [ $$stage = final ] && [ -f $$used ]; then export SPARES_USED=$$used; else unset SPARES_USED; fi; \
 	    LEVEL=$$level STAGE=$$stage $(PNR) scripts/check_floorplan.tcl > $$log 2>&1 || status=1; \
 	    echo "$$level $$stage: $$(grep -E '^[0-9]+ passed' $$log || echo 'no result')"; \
 	    grep '^FAIL' $$log || true; \

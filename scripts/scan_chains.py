@@ -18,7 +18,7 @@ def package_value(name):
     return int(found.group(1))
 
 
-def read_chains(path, first, count):
+def read_chains(path, first, count, spares_used=()):
     chains = collections.OrderedDict((index, []) for index in range(first, first + count))
     clocks = {}
     with open(path, newline="") as source:
@@ -43,7 +43,7 @@ def read_chains(path, first, count):
             # Every scan flop has only QN, so a flop's output is inverted at odd positions.
             if inverted != position % 2:
                 raise SystemExit(f"{path}:{line}: inversion {inverted} at position {position}")
-            if instance.startswith("spare_"):
+            if instance.startswith("spare_") and instance not in spares_used:
                 raise SystemExit(f"{path}:{line}: spare flop {instance} on chain {chain}")
             chains[chain].append((instance.replace("\\", ""), inverted))
     for chain, flops in chains.items():
@@ -74,13 +74,15 @@ def main():
     parser.add_argument("--chains", required=True, help="scan_chains.csv of the netlist")
     parser.add_argument("--box", help="netlist whose mgb_slice ports make the black box at the top")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares-used", help="spare cells that an ECO took, one a line")
     args = parser.parse_args()
 
     if args.level == "mgb_slice":
         first, count = 0, package_value("SLICE_SCAN_CHAINS")
     else:
         first, count = package_value("SLICES") * package_value("SLICE_SCAN_CHAINS"), package_value("TOP_SCAN_CHAINS")
-    chains, clocks = read_chains(args.chains, first, count)
+    spares_used = open(args.spares_used).read().split() if args.spares_used else ()
+    chains, clocks = read_chains(args.chains, first, count, spares_used)
     scan_bits = package_value("SLICES") * package_value("SLICE_SCAN_CHAINS") + package_value("TOP_SCAN_CHAINS")
     longest = max(len(flops) for flops in chains.values())
 
