@@ -40,6 +40,9 @@ $(eval $(call content_stamp,build/mgb_slice/stamps/synth,$(SLICE_RTL) constraint
 $(eval $(call content_stamp,build/hollow_mgb/stamps/synth,$(TOP_RTL) constraints/hollow_mgb.func.sdc tools/synth.tcl))
 include scripts/checks.mk
 include scripts/activity.mk
+ifeq ($(wildcard .patched),)
+VIEWS_GOAL := views-2.0
+endif
 include flow/views.mk
 include flow/eco.mk
 

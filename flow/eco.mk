@@ -53,6 +53,20 @@ eco: eco-top
 eco-checks: eco-top
 	$(MAKE) --no-print-directory -C $(ECO_TREE) checks CHECK_STAGE=final
 
+# HAND-OFF VIEWS
+# Release 2.1's views come from the patched tree, with its bench's power-virus
+# activity and the ECO levels' sign-off runs.
+.PHONY: views
+views: eco-top
+	$(MAKE) --no-print-directory -C $(ECO_TREE) activity
+	$(MAKE) --no-print-directory -C $(ECO_TREE) views \
+	  VIEWS_SIGNOFF_mgb_slice=$(CURDIR)/build/signoff/mgb_slice_eco \
+	  VIEWS_SIGNOFF_hollow_mgb=$(CURDIR)/build/signoff/hollow_mgb_eco VIEWS_NAMED_AS=$(ECO_TREE)/
+	@rm -rf build/views/release_2_1
+	@mkdir -p build/views
+	cp -r $(ECO_TREE)/build/views build/views/release_2_1
+	@echo "views: release 2.1 in build/views/release_2_1"
+
 # The ECO levels' layout pictures, with the used spare cells marked.
 .PHONY: picture-eco
 picture-eco: eco-top

@@ -155,9 +155,33 @@ write_verilog $build/final.v
 extract_for_timing 9_route
 report_flop_skew
 write_stage_reports eco_final
+
+# NEW PATHS
+# The worst setup and hold path through each routed net, at each corner, with
+# the wires as routed.
+set table [open $build/reports/eco_paths.txt w]
+puts $table [format "%-24s %8s %-5s %8s %8s %s" net length corner setup hold "worst setup path"]
 foreach name $changed {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    puts [format "eco net %s: %.1f um" $name [expr {[[$net getWire] getLength] / 1000.0}]]
+  set length [expr {[$net getWire] eq "NULL" ? 0.0 : [[$net getWire] getLength] / 1000.0}]
+  if {[llength [get_nets -quiet $name]] == 0} {
+    continue
+  }
+  foreach corner $corners {
+    set slacks {}
+    set through {}
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -through [get_nets $name] -path_delay $side -scenes $corner -sort_by_slack] 0]
+      if {$path eq ""} {
+        lappend slacks none
+      } else {
+        lappend slacks [format %.1f [get_property $path slack]]
+        if {$side eq "max"} {
+          set through "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+        }
+      }
+    }
+    puts $table [format "%-24s %8.1f %-5s %8s %8s %s" $name $length $corner {*}$slacks $through]
   }
 }
+close $table

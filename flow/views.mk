@@ -123,10 +123,12 @@ $(VIEWS_DIR)/ir_report.rst: FORCE
 
 # ALL VIEWS
 # make -k views lists every missing item at once.
-.PHONY: views views-cases FORCE
+# Outside the patched tree these are release 2.0's views (VIEWS_GOAL).
+VIEWS_GOAL ?= views
+.PHONY: $(VIEWS_GOAL) views-cases FORCE
 FORCE:
 
-views: $(VIEW_FILES) $(VIEW_SDC_CHECKS) $(VIEWS_DIR)/activity $(VIEWS_DIR)/ir_report.rst
+$(VIEWS_GOAL): $(VIEW_FILES) $(VIEW_SDC_CHECKS) $(VIEWS_DIR)/activity $(VIEWS_DIR)/ir_report.rst
 	@missing=0; \
 	for file in $(VIEW_FILES) $(VIEWS_DIR)/ir_report.rst; do \
 	  test -s $$file || { echo "FAIL: $$file is missing or empty"; missing=1; }; \

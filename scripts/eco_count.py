@@ -528,10 +528,11 @@ def main():
         roles["scan_end_cell"] = end_cell
         report.append(f"scan: {out_port} is driven by {end_cell} ({end_master}); spare_{group}_{cell} goes in front"
                       f" of it, {reach_end:.1f} um away, so that the chain stays non-inverting")
+        inserted = [row[0], row[1], row[2], row[3], row[4], flop, "0"]
         for other in rows:
-            if other[0] == row[0] and int(other[4]) >= int(row[4]):
+            if other[0] == row[0] and int(other[4]) >= int(inserted[4]):
                 other[4] = str(int(other[4]) + 1)
-        rows.append([row[0], row[1], row[2], row[3], row[4], flop, "0"])
+        rows.append(inserted)
         rows.sort(key=lambda other: (int(other[0]), int(other[4])))
         for other in rows:
             other[6] = str(int(other[4]) % 2)
