@@ -49,9 +49,11 @@ eco-top: eco-slice build/hollow_mgb/final.def build/hollow_mgb/final.gds base-la
 
 eco: eco-top
 
-# The own checks of the ECO levels run in the patched tree, on its layouts.
+# The own checks of the ECO levels run in the patched tree, on its layouts,
+# and so do the failing cases of the count and of the spare items.
 eco-checks: eco-top
 	$(MAKE) --no-print-directory -C $(ECO_TREE) checks CHECK_STAGE=final
+	$(ECO_LEVEL) cases
 
 # HAND-OFF VIEWS
 # Release 2.1's views come from the patched tree, with its bench's power-virus

@@ -120,3 +120,27 @@ build/mgb_slice/mgb_slice_%.lib: build/mgb_slice/stamps/eco_abstract
 .PHONY: slice top
 slice: build/mgb_slice/final.def build/mgb_slice/final.gds $(SLICE_VIEWS)
 top: build/hollow_mgb/final.def build/hollow_mgb/final.gds
+
+# FAILING CASES
+# The count and the floorplan check's spare items, each on an input made to
+# fail it, which must fail for the reason given.
+CASES := build/checks/cases
+
+.PHONY: cases
+cases: slice
+	@mkdir -p $(CASES)
+	@echo "case eco_plan_tie: the keep gate's fourth input tied low instead of high"
+	@sed 's/"B2": "high", "Y": "keep"/"B2": "low", "Y": "keep"/' flow/mgb_slice/eco_plan.py > $(CASES)/eco_plan_tie.py
+	@cmp -s flow/mgb_slice/eco_plan.py $(CASES)/eco_plan_tie.py && { echo "FAIL: the bad plan was not made"; exit 1; } || true
+	@if python3 scripts/eco_count.py --plan $(CASES)/eco_plan_tie.py --level mgb_slice --netlist build/mgb_slice/eco_0_final.v \
+	  --def build/mgb_slice/eco_0_final.def --reference build/mgb_slice/synth.v --liberty $(LIBERTY_mgb_slice) \
+	  --tcl $(CASES)/eco_plan_tie.tcl --count $(CASES)/eco_plan_tie.txt > $(CASES)/eco_plan_tie.log 2>&1; then \
+	  echo "FAIL: the count passed, see $(CASES)/eco_plan_tie.log"; exit 1; fi
+	@grep -E 'next state of u_config.discarded differs' $(CASES)/eco_plan_tie.log \
+	  || { tail -5 $(CASES)/eco_plan_tie.log; echo "FAIL: the count failed for another reason"; exit 1; }
+	@echo "case spares_unlisted: the ECO slice checked with its last used spare left off the list"
+	@head -n -1 build/mgb_slice/eco_spares.txt > $(CASES)/spares_unlisted.txt
+	@if SPARES_USED=$(CASES)/spares_unlisted.txt LEVEL=mgb_slice STAGE=final $(PNR) scripts/check_floorplan.tcl \
+	  > $(CASES)/spares_unlisted.log 2>&1; then echo "FAIL: the check passed, see $(CASES)/spares_unlisted.log"; exit 1; fi
+	@grep -E '^FAIL spare (inputs tied|outputs open)' $(CASES)/spares_unlisted.log \
+	  || { tail -5 $(CASES)/spares_unlisted.log; echo "FAIL: the check failed for another reason"; exit 1; }

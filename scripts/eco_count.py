@@ -470,6 +470,11 @@ def main():
                       f" {distance(where(released.driver[chosen][0]), spot):.1f} um from the new gate;"
                       f" next state equal to the changed RTL's in {VECTORS} states ({tried} nets tried)")
 
+    if failures:
+        for failure in failures:
+            print(f"eco_count: {failure}", file=sys.stderr)
+        raise SystemExit(1)
+
     # SCAN
     chain_rows = []
     scan = getattr(plan, "SCAN", None)
@@ -537,11 +542,6 @@ def main():
         for other in rows:
             other[6] = str(int(other[4]) % 2)
         chain_rows = [header] + rows
-
-    if failures:
-        for failure in failures:
-            print(f"eco_count: {failure}", file=sys.stderr)
-        raise SystemExit(1)
 
     # CONNECTIONS
     def odb_net(name):
