@@ -21,6 +21,17 @@ Release 2.0 is a new layout of the base layers with release 1.1's function in th
 
 Release 2.0's views were built by ``make activity`` and ``make views`` on the build of release run rel20-1: 39 files listed in ``MANIFEST``, every written SDC read back clean at SS and FF (slice 3,788 commands, top 17,159), and the virus activity with a header toggle rate of 0.498 per bit and cycle and a copy rate of 0.997 on every port. The figures in the sections below are those of release 1.0 unless they name a release 2.0 run.
 
+Release 2.1
+-----------
+
+Release 2.1 adds two status bits for software, ``DRAIN.WAITING`` at the top and ``PORT.DISCARDED`` in each slice, as a metal-only ECO of release 2.0 (HOLLOW-MGB specification, Release 2.1). For chip integration the following changes from release 2.0:
+
+* Nothing changes at the pins, ports, clocks, modes or port budgets. The outline, the pin places, the bumps and the supply pins are those of release 2.0, and so are the constraints.
+* The base layers are those of release 2.0, so the masks below the metal layers are reused. The ECO connects release 2.0's spare cells by metal and moves no cell.
+* The netlists, SPEF, GDS, LEF and timing views are new at both levels and replace release 2.0's. The netlists connect 12 spare cells in each slice and 5 at the top that release 2.0 left tied. The LEF abstract is expected to keep release 2.0's shapes, since the outline and pins stay and every layer in use is blocked over the whole outline, but it is delivered again from the release 2.1 layout.
+* Chain 11 of each slice (``scan_in`` and ``scan_out`` bits 24K + 11) is one flop longer, 263 flops, and the chain list changes. The new flop takes position 210, and the flops behind it move one place on, so their polarity in the list changes with their parity. A spare inverter in front of the chain's output buffer keeps the chain non-inverting as a whole. The chain list comes with the new netlist, and the test patterns of chain 11 must follow it.
+* Software sees the two new bits, bit 8 of the top's ``DRAIN`` (0x0002) and bit 1 of each slice's ``PORT`` (0x8000 + 0x1000K + 0xC04). Both read as zero in release 2.0, so software that writes reserved bits as zero runs unchanged. The HOLLOW-MGB interface (Status bits) gives their use.
+
 Hand-off views
 --------------
 
@@ -301,6 +312,8 @@ When the link returns, software:
 
 #. Writes 0 to ``PORT`` of slice K. From the next edge the slice offers the next copy that its walk gives. No copy is offered twice, and none is lost without being counted.
 #. Reads ``DISCARDS`` of slice K, and writes 0 to it and to ``COPIES`` if it counts per link period. A copy that moves while a counter write is in progress may or may not be counted, so exact figures come from counters written while the slice is idle.
+
+From release 2.1 ``PORT.DISCARDED`` of slice K tells software whether the slice has dropped a copy since software last cleared the bit, and ``DRAIN.WAITING`` whether the marker of step 1 still waits to enter the lookup (HOLLOW-MGB interface, Status bits).
 
 A core reset clears ``PORT``, ``DISCARDS`` and a ``DRAIN`` marker that still waits, so after the reset software repeats step 2 of the link loss for every port that is still down. The number written to ``DRAIN`` in step 1 is lost with the marker, and a drain in progress is started again with a new write.
 

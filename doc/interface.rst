@@ -9,6 +9,7 @@ Conventions
 * Header byte ``i`` (``i`` = 0 is the first byte on the wire) occupies bits ``[511-8i : 504-8i]`` of a header bus. Multi-byte fields are big-endian, as on the wire.
 * "Edge" means a rising edge of ``core_clk`` unless ``reg_clk`` is named. A transfer on a valid/ready port happens at an edge where both are high.
 * Reserved fields are written as zero and read as zero. Reserved input bits are ignored.
+* An RW1C bit is set by the block. A write of 1 clears it and a write of 0 leaves it.
 
 Ports
 -----
@@ -297,7 +298,12 @@ Top registers
      - ``DRAIN``
      - RW
      - 0
-     - bits 7:0: a write stores the number and asks for a drain marker that carries it (see Drain markers). In release 1.0 the write is acknowledged once the marker has entered the lookup pipeline. From release 1.1 it is acknowledged once the number is stored. A read returns the last number written.
+     - bits 7:0: a write stores the number and asks for a drain marker that carries it (see Drain markers). In release 1.0 the write is acknowledged once the marker has entered the lookup pipeline. From release 1.1 it is acknowledged once the number is stored. A read returns the last number written in bits 7:0. Bits 31:9 read as zero, and so does bit 8 before release 2.1.
+   * - 0x0002
+     - ``DRAIN`` bit 8, ``WAITING``
+     - RO
+     - 0
+     - from release 2.1. 1 while a marker asked for by a ``DRAIN`` write has not yet entered the lookup pipeline (see Status bits). A write ignores bit 8.
    * - 0x0008
      - ``HEADERS``
      - RW
@@ -384,7 +390,12 @@ Slice registers
      - ``PORT``
      - RW
      - 0
-     - from release 1.1. Bit 0 ``DISCARD``: the slice discards its copies instead of offering them (see Port discard). Other bits read as zero.
+     - from release 1.1. Bit 0 ``DISCARD``: the slice discards its copies instead of offering them (see Port discard). Bits 31:2 read as zero, and so does bit 1 before release 2.1.
+   * - 0xC04
+     - ``PORT`` bit 1, ``DISCARDED``
+     - RW1C
+     - 0
+     - from release 2.1. 1 once the slice has discarded a copy, until software writes ``PORT`` with bit 1 at 1 (see Status bits).
    * - 0xC05
      - ``DISCARDS``
      - RW
@@ -478,7 +489,7 @@ Drain markers
 
 A write to ``DRAIN`` stores its number and asks for one drain marker. The marker enters the lookup pipeline in the first cycle in which the ingress buffer can take it without a header transfer, so it lies behind every header taken before the write. It follows those headers through the lookup and through every slice, makes no copy and is counted nowhere. When it leaves a slice's walk, that slice's ``DRAIN`` takes its number.
 
-In release 1.0 the write is acknowledged once the marker has entered the lookup pipeline. A lookup stalled by a port that takes no copies then holds the register port as well. From release 1.1 the write is acknowledged once the number is stored, and the marker waits in the core until the ingress buffer can take it. The register port performs other accesses meanwhile, so software can set ``DISCARD`` on the stuck port's slice. The cases in which a waiting marker meets another request are listed below.
+In release 1.0 the write is acknowledged once the marker has entered the lookup pipeline. A lookup stalled by a port that takes no copies then holds the register port as well. From release 1.1 the write is acknowledged once the number is stored, and the marker waits in the core until the ingress buffer can take it. The register port performs other accesses meanwhile, so software can set ``DISCARD`` on the stuck port's slice. From release 2.1 ``DRAIN.WAITING`` shows whether a marker still waits (see Status bits). The cases in which a waiting marker meets another request are listed below.
 
 Port discard
 ~~~~~~~~~~~~
@@ -538,6 +549,40 @@ A write that sets or clears ``DISCARD`` acts before ``reg_ack`` rises for it. Wr
 
 Counting. A copy transferred at edge e is added to ``COPIES`` at edge e+1, and the one or two copies discarded at edge e are added to ``DISCARDS`` at edge e+1. Over any interval that starts and ends with the slice idle and in which neither counter is written, ``COPIES`` + ``DISCARDS`` grows by exactly the number of copies that the walk gave, which is one for each valid member in the chains of the headers taken.
 
+Status bits
+~~~~~~~~~~~
+
+Release 2.1 adds two status bits to the drain and discard features. ``DRAIN.WAITING`` shows whether the marker of a ``DRAIN`` write still waits to enter the lookup pipeline, which matters because a second write replaces a waiting number. ``PORT.DISCARDED`` shows whether the slice has discarded a copy since software last cleared it, so software need not read ``DISCARDS`` twice to find out. Both bits read as zero before release 2.1, and everything else behaves as in release 2.0.
+
+``WAITING``. Let w be the edge at which the core stores the number of a ``DRAIN`` write. ``WAITING`` is set at w, before ``reg_ack`` rises for the write, and is cleared at the edge at which the marker enters the lookup pipeline, unless that edge stores another ``DRAIN`` write. The marker enters at w+1 at the earliest, and later for as long as the ingress buffer cannot take it. A ``DRAIN`` write asks for a marker whatever it writes to bit 8. A read returns ``WAITING`` as it stands when the core performs the read, so a read made after the write's acknowledge may already show 0.
+
+``DISCARDED``. Copies discarded at edge e are added to ``DISCARDS`` at edge e+1 (see Counting). ``DISCARDED`` is set at that edge e+1, for one copy as for two, and whether or not a ``DISCARDS`` write wins there. It then stays 1 until a ``PORT`` write with bit 1 at 1, or a core reset. A ``PORT`` write at edge w writes ``DISCARD`` and acts on ``DISCARDED`` at the same edge, before ``reg_ack`` rises for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PORT`` bit 1 written at w
+     - copies added to ``DISCARDS`` at w
+     - ``DISCARDED`` after w
+   * - 0
+     - none
+     - as before w
+   * - 0
+     - one or two
+     - 1
+   * - 1
+     - none
+     - 0
+   * - 1
+     - one or two
+     - 1
+
+A clear at w therefore covers the copies discarded up to edge w-1. A copy discarded at w or later sets ``DISCARDED`` again one edge after it is discarded.
+
+Software reads ``PORT`` to learn whether the slice has dropped copies. If ``DISCARDED`` reads 1, software clears it by writing ``PORT`` with bit 1 at 1 and bit 0 at the ``DISCARD`` value that it wants, because every ``PORT`` write also writes ``DISCARD``. Other ``PORT`` writes keep bit 1 at 0, so that they never clear a discard that software has not seen. A copy discarded between the read and the clearing write is covered by the 1 already read and is not reported again. Exact numbers come from ``DISCARDS``.
+
+If the older number must be carried by a marker of its own, software polls ``DRAIN`` until ``WAITING`` reads 0 before it writes ``DRAIN`` again. Otherwise the second write replaces the waiting number, and only the latest number reaches the slices.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -548,9 +593,18 @@ Where requests meet
 * ``COPIES`` or ``DISCARDS`` written at edge w: the copies transferred or discarded at edge w-1 are not counted, because their count falls at w, where the write wins. Copies transferred or discarded at w and later are added to the written value. A write to ``DISCARDS`` follows this rule at an edge with two discards as with one. Seen from the register port the edge w is not known, so a copy that moves while the write is in progress may or may not be counted.
 * ``PORT`` written during a table access: the register port performs one access at a time, and a slice ends the walk's hold for a node or template access before that access is acknowledged, so the two never overlap in a slice. A node or template access of a discarding slice holds the walk for its two edges as in release 1.0. No copy reaches the output stage in those edges, so none is discarded.
 * ``PORT`` written while a drain marker passes the slice: markers make no copy and never reach the output stage. The slice's ``DRAIN`` takes the marker's number when it leaves the walk, whether ``DISCARD`` is 0 or 1 or changes meanwhile. A marker that waits behind the copies of a port that takes none moves on once ``DISCARD`` is set.
-* ``DRAIN`` written while a marker waits (from release 1.1): the new number replaces the waiting one, so one marker carries the latest number. Software waits for that number in every slice.
-* ``DRAIN`` written at the edge at which the waiting marker enters the lookup pipeline (from release 1.1): that marker carries the older number, and a second marker follows with the new one. Every slice ends with the latest number.
-* A core reset while a marker waits drops the marker (see Resets). A register port reset leaves it waiting.
+* ``DRAIN`` written while a marker waits (from release 1.1): the new number replaces the waiting one, so one marker carries the latest number. Software waits for that number in every slice. From release 2.1 ``WAITING`` stays 1 until that marker enters.
+* ``DRAIN`` written at the edge at which the waiting marker enters the lookup pipeline (from release 1.1): that marker carries the older number, and a second marker follows with the new one. Every slice ends with the latest number. From release 2.1 ``WAITING`` stays 1 at that edge, for the second marker, and falls at the edge at which the second marker enters.
+* A core reset while a marker waits drops the marker (see Resets), and from release 2.1 ``WAITING`` reads 0 afterwards. A register port reset leaves the marker waiting and ``WAITING`` at 1. The marker then enters as usual and ``WAITING`` falls. A ``DRAIN`` write that a register port reset cut is performed at most once, so ``WAITING`` and the number may or may not show it.
+* ``PORT`` written with bit 1 at 1 at an edge at which ``DISCARDS`` takes a discard (from release 2.1): the discard wins, ``DISCARDED`` stays 1 and ``DISCARDS`` adds the copies as usual.
+* ``PORT`` written with bit 1 at 1 and bit 0 at 0, so that ``DISCARD`` and ``DISCARDED`` clear at the same edge w (from release 2.1): a copy that reaches the output stage at w is still discarded and sets ``DISCARDED`` again at w+1. Where there is such a copy, a read after the write's acknowledge shows 1 and ``DISCARDS`` counts the copy.
+* ``PORT`` written with bit 1 at 0 (from release 2.1): the write leaves ``DISCARDED`` as it is, whatever it writes to ``DISCARD``. A discard counted at that edge still sets it.
+* Two copies discarded at one edge (from release 2.1): ``DISCARDS`` adds both and ``DISCARDED`` is set once, as for one copy.
+* ``DISCARDS`` written at an edge at which it would take a discard (from release 2.1): ``DISCARDS`` takes the written value, by the counter rule above, and ``DISCARDED`` is set all the same. A discard that the write hides from ``DISCARDS`` is therefore still reported.
+* A ``DISCARDS`` write never clears ``DISCARDED``, and a ``PORT`` write never changes ``DISCARDS``.
+* ``DRAIN`` or ``PORT`` read at an edge at which ``WAITING`` or ``DISCARDED`` changes (from release 2.1): the read returns the value from before or after that edge, the order is free.
+* A core reset in mid-traffic (from release 2.1): ``DISCARDED`` and ``WAITING`` read 0 once the reset ends, whatever the slice discarded while the reset reached it. The copies that the reset itself throws away are not discards and are counted nowhere.
+* A register port reset in mid-traffic (from release 2.1): traffic goes on, so discards still set ``DISCARDED`` and a waiting marker still enters. A ``PORT`` write that the reset cut is performed at most once, so software reads ``PORT`` again after the reset to learn both bits.
 * ``CTRL.ENABLE`` cleared: headers already taken still complete.
 
 Resets
@@ -566,9 +620,9 @@ Both resets are asynchronous inputs. Each is synchronized, for assertion and for
      - effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles, with ``core_clk`` running
-     - ``in_ready`` and every ``copyK_valid`` are low while asserted. Headers and copies inside the block are discarded. ``CTRL``, ``DRAIN`` and every counter, in the top and in the slices, return to zero. From release 1.1 ``PORT`` returns to zero as well, and a drain marker that waits is dropped. RAM contents and staging registers are kept. The register port is not disturbed: an access that the core has not performed yet waits, and is performed once the reset ends (again from the start if the reset cut it). An access that the core performed before or during the reset is acknowledged once the reset ends and is not repeated, so a write to a register that the reset clears may be lost and the register then reads zero. An acknowledged access is never repeated.
+     - ``in_ready`` and every ``copyK_valid`` are low while asserted. Headers and copies inside the block are discarded. ``CTRL``, ``DRAIN`` and every counter, in the top and in the slices, return to zero. From release 1.1 ``PORT`` returns to zero as well, and a drain marker that waits is dropped. From release 2.1 ``PORT.DISCARDED`` and ``DRAIN.WAITING`` therefore read 0 after the reset. RAM contents and staging registers are kept. The register port is not disturbed: an access that the core has not performed yet waits, and is performed once the reset ends (again from the start if the reset cut it). An access that the core performed before or during the reset is acknowledged once the reset ends and is not repeated, so a write to a register that the reset clears may be lost and the register then reads zero. An acknowledged access is never repeated.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, with ``core_clk`` running
-     - ``reg_ack`` is low while asserted, and the request is dropped. A request that the reset cut is performed at most once, with no acknowledge, and its read data is lost. A ``reg_req`` that is still high when the reset ends is taken as a new request. Traffic and the core side are not disturbed.
+     - ``reg_ack`` is low while asserted, and the request is dropped. A request that the reset cut is performed at most once, with no acknowledge, and its read data is lost. A ``reg_req`` that is still high when the reset ends is taken as a new request. Traffic and the core side are not disturbed, and from release 2.1 ``DRAIN.WAITING`` and ``PORT.DISCARDED`` keep their values.
 
 After either reset ends, the host may start a new access on the first ``reg_clk`` edge. After ``core_rst_n`` ends, software sets ``CTRL.ENABLE`` again before traffic resumes.

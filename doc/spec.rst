@@ -897,7 +897,7 @@ A spare group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, 
 
 The figures are those of the floorplan check in release run rel20-1. The slice's outline is sized with room for its spares up to their cap and rounds its width down, so it stays 107.136 x 108.000 um and starts at 56.6% with the spares placed.
 
-A metal-only ECO of a later release may use only these cells. It reconnects a spare's inputs from its tie nets to the new logic and its output to the load, routes the changed nets incrementally and keeps every base layer. The ECO stage scripts of release 1.1 (``flow/eco_cones.tcl``, ``flow/eco_repair.tcl`` and ``flow/eco_finish.tcl``) are the start of that flow. A metal-only ECO configuration freezes the base layers with ``[frozen]``.
+A metal-only ECO of a later release may use only these cells. It reconnects a spare's inputs from its tie nets to the new logic and its output to the load, routes the changed nets incrementally and keeps every base layer. Release 2.1 is the first such ECO, with a stage of its own (section Release 2.1), and release 1.1's ECO stage scripts are kept in release 1.1's commit. A metal-only ECO configuration freezes the base layers with ``[frozen]``.
 
 Layout changes
 ~~~~~~~~~~~~~~
@@ -907,3 +907,134 @@ Layout changes
 * The top's ingress column has M5 at 2.7 um, a second M7 pair and a VDD M9 strap of its own, and its clock buffers stand within 25 um in y of a VDD bump of the column at x = 25 um (Design review, B-2). The rows under each RAM's halo edge, whose rails had no via up, are cut. The top reads 1.182% on VDD and 1.084% on VSS at virus power in rel20-1, against the target of 1.45% (HOLLOW-MGB power-virus IR report, Release 2.0).
 * The slice keeps a soft placement blockage 10 to 26 um west of the template RAM's lower corner, where its only overflowed global-route edge lay.
 * At the top, the spine band's rows within 6.48 um of the slices are cut over the slice columns, so the bus repeaters and pipeline flops stand in its middle, and the rows under each RAM's halo edge are cut. The die is 544.320 x 259.200 um (141,088 um2 against the goal of 141,150), 5.184 um wider than release 1.1's, and the width goes to the compare column east of the key RAMs.
+
+Release 2.1: status bits as a metal-only ECO
+--------------------------------------------
+
+Release 2.1 adds two status bits for software around the drain and discard features of release 1.1. ``DRAIN.WAITING`` at the top shows whether a drain marker still waits to enter the lookup pipeline, since a second ``DRAIN`` write replaces the waiting number. ``PORT.DISCARDED`` in each slice shows whether a discarding port has dropped a copy since software last cleared the bit, without two reads of ``DISCARDS``. The HOLLOW-MGB interface (Status bits, Where requests meet, Resets) gives their behaviour. Both bits were reserved and read as zero before. Levels, ports, pins, clocks, modes, the rest of the register map and the locked limits are those of release 2.0.
+
+Release 2.0's base layers are the released masks, and release 2.1 keeps them. The change is made in the metal layers alone, from release 2.0's spare cells, so no cell is added, removed, moved or resized. In the RTL only ``slice_config`` and ``mgb_reg_engine`` change. The frozen design is release 2.0 as make rebuilds it from its own RTL and scripts, and the changed RTL is synthesized on its own for the count and for equivalence.
+
+Base layers
+~~~~~~~~~~~
+
+The metal is drawn for one set of base layers, so the ECO must start from exactly those that were released. A rebuild of release 2.0 with a newer router or synthesis could move a single tap, fill cell, hold buffer or spare group by one site, and still pass a comparison of the base layers, the clock tree and the moved cells against the rebuild itself (Design review, C-1).
+
+``scripts/base_layers.py`` therefore fingerprints a level's final DEF. It lists every instance's name, master, location and orientation, taps and fill included, sorts the list and reduces it to a SHA-256 digest, with the counts of instances by kind and by master beside it. The counts show where a difference lies when the digests differ. Each level's fingerprint of release 2.0's final layout is committed with the versions of the tools that built it. Before any edit, the script fingerprints the rebuilt release 2.0 final DEF, and sign-off's ``rebuilt`` check compares it with the committed copy. A difference stops the ECO.
+
+Count before the edits
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_count.py`` counts each level's edit before any layout step runs. It reads the level's plan (``flow/mgb_slice/eco_plan.py`` or ``flow/hollow_mgb/eco_plan.py``), which gives the new logic, the released signals that it reads and drives, and the spare cells that carry it.
+
+* Released nets are found by their function, since synthesis and repair leave few RTL names in the routed netlist. The script simulates every net of the release 2.0 routed netlist on random and directed register states and takes, for each signal of the plan, the net that matches it in every state.
+* Spare groups are chosen nearest to the released registers that the new logic sits beside. Wire lengths come from the DEF, not from the reach figures of release 2.0 (Design review, C-5).
+* The new logic and the splice are checked against a synthesis of the changed RTL. On 8,192 states the released netlist with the planned spare connections and the synthesized changed RTL must give the same next state of every changed register.
+
+The count names every spare cell used and every net that the ECO routes, and the sign-off targets come from it.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco_metal.tcl`` edits the rebuilt release 2.0 database once the fingerprint check has passed.
+
+* Only spare cell pins move between nets. Their inputs leave the tie nets for the new logic, and their outputs go to their loads. The one exception is a released driver whose net the new logic takes over, which is disconnected and left in place, unloaded.
+* Every net that does not change keeps its wires. The stage holds them as special wiring while the router runs, so the router neither removes nor reroutes them, and gives them back exactly afterwards.
+* Only the nets that the count names are routed. The layers that carry only the power grid are not touched.
+
+Each level has its own sign-off configuration, ``mgb_slice_eco`` and ``hollow_mgb_eco``, with the locked limits and a ``[frozen]`` table that starts from release 2.0's final DEF. It keeps the base layers, the clock tree, the ports, the pins and their order, the outline and the power-only layers. Its targets hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and set ``nets_rerouted`` from the count. The top's configuration reads the ECO slice's views.
+
+Slice logic
+~~~~~~~~~~~
+
+``DISCARDED`` is held in a spare ``SDFHx1`` of group 13. Its clock already comes from a balanced leaf, and its data pin moves off the tie-low net to the next state below, which a ``NAND2x1``, an ``AOI22x1``, an ``OAI22x1`` and an ``INVx1`` of group 13 form. ``discard_write`` is the decode of a ``PORT`` write.
+
+.. code-block:: text
+
+   next = core_rst_n & (discard_event[0] | discard_event[1] | discarded & !(discard_write & access_wdata[1]))
+
+The flop has only an inverted output, and the gates take that into account. The reset is the slice's ``core_rst_n`` input, which arrives with 404 ps of input delay and not from a flop.
+
+The read term ``request & !access_write & port_select & !capture & discarded`` comes from two ``NOR2x1``, a ``NAND2x1``, two ``INVx1`` and an ``OAI22x1`` of group 9. It is ORed into the net ahead of the reset gate of ``cfg_rdata[1]``, so the read data flop keeps its reset and its other read branches. The term is 1 only for a read of ``PORT`` outside a RAM capture, where bit 1 read as zero in release 2.0.
+
+The customer's requirements ask for full scan, so the new flop goes on a chain (Design review, C-3). It is stitched by metal into chain 11 ahead of position 210, on its own clock leaf: its scan input takes the net that fed the flop at position 210, its scan enable the nearest ``scan_en`` branch, and its output the scan input of that flop. Chain 11 grows from 262 to 263 flops, within the limit of 300. Every scan flop inverts, and each chain ends on a buffer or an inverter that makes it non-inverting as a whole. One flop more would make chain 11 invert, so a spare ``INVx1`` of group 30 stands in front of the output buffer of ``scan_out[11]``. The chain list follows the new positions, and the scan shift simulation shifts every chain. The other spare flops stay off the chains.
+
+Top logic
+~~~~~~~~~
+
+``marker_request`` drives the ingress logic at the west end, while the read word is formed in the register engine (Design review, C-2). A spare ``BUFx2`` of group 19 beside the ``marker_request`` flop taps it, so the ingress loads keep their timing and the new branch has a driver of its own. A ``NOR2x1``, two ``INVx1`` and an ``OAI22x1`` of group 18 beside ``select_drain`` form ``select_drain & marker_request & (state == EXECUTE) & !command_write``. The term is ORed into bit 8 of the read word where the word is formed, inside the existing qualification of the read, and not at the ``done_rdata[8]`` flop. No other repeater is used.
+
+Counts
+~~~~~~
+
+The figures are those of the count. Sign-off's figures of the ECO levels are in the run record Release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - spare groups used
+     - 9, 13, 30
+     - 18, 19
+   * - spare cells used
+     - 12 (10 gates, one flop and the chain's inverter)
+     - 5
+   * - nets routed again
+     - 30
+     - 12
+   * - cells added, removed, moved or resized
+     - 0
+     - 0
+   * - flops on scan chains
+     - one more, on chain 11
+     - unchanged
+
+Timing
+~~~~~~
+
+The new paths are the ``PORT`` write and the discard events to the spare flop, the slice's reset input through the spare reset gate, the spare flop to ``cfg_rdata[1]``, ``marker_request`` and ``select_drain`` through the splice to the read data flop, and the existing bit-8 read paths through the splice. Each must meet 833 ps at SS with 25 ps of uncertainty and 5% OCV, and hold at SS and FF with 8 ps, in both modes, on the extracted parasitics of the ECO layout. Every net driven by an x1 or x2 spare must meet the 320 ps slew limit, and the new scan nets must meet shift-mode hold at FF. Elsewhere the wires are release 2.0's, so timing is that of release 2.0 (slice +19.2 / +3.6 ps, top +38.9 / +2.9 ps, flat +16.3 / +6.1 ps in rel20-1) and must be no worse at sign-off. IR is analysed again at both levels with the power virus and must stay within each level's share.
+
+Spares after release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 uses three groups of the slice and two of the top, and none is used up. The slice keeps 33 groups, 3 of them partly used, and the top keeps 57 groups, 2 of them partly used. The floorplan check reports on the ECO layouts which spares are used and what remains. The reach and area bars of release 2.0 apply to the release 2.0 layouts only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - gates left
+     - flops left
+   * - slice
+     - 13
+     - ``INVx1``, 2 ``BUFx2``, ``NAND2x1``, 2 ``NOR2x1``, ``XOR2x2``
+     - 1
+   * - slice
+     - 9
+     - 2 ``BUFx2``, ``NAND2x1``, ``AOI22x1``, ``XOR2x2``
+     - 2
+   * - slice
+     - 30
+     - ``INVx1``, 2 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``
+     - 2
+   * - slice
+     - the other 30
+     - all
+     - all (60)
+   * - top
+     - 18
+     - 2 ``BUFx2``, 2 ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``XOR2x2``
+     - all
+   * - top
+     - 19
+     - 2 ``INVx1``, ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``
+     - all
+   * - top
+     - the other 55
+     - all
+     - all
+
+The slice keeps 65 of its 66 spare flops and the top all 78 (66 on ``core_clk`` and 12 on ``reg_clk``). Group 13 has no AOI22 or OAI22 left and group 9 no OAI22, so a later change beside ``slice_config``'s ``PORT`` logic that needs one must reach a further group.

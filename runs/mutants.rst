@@ -227,3 +227,124 @@ With the check in place, both draws gave the same verdicts as before, so the sur
 stay listed. No gate-level run (sign-off's ``gatesim``) was made with the new bench, since no
 netlist was built for this work. The stand-alone slice uses the slice's ports alone, so a slice
 netlist can stand in for it there.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``DRAIN.WAITING`` and ``PORT.DISCARDED`` in ``mgb_reg_engine`` and
+``slice_config`` (specification, Release 2.1). The bench's model predicts both bits. Every read of
+``DRAIN`` and of a slice's ``PORT`` in the twelve runs checks that the reserved bits read 0 and,
+where the model knows the status bit at both ends of the read, the bit itself. The model does not
+know ``WAITING`` from a ``DRAIN`` write until the ingress has had room for the marker at two edges
+after the acknowledge, unless the run holds the lookup stalled, and it does not know ``DISCARDED``
+on a port that may still have discards it has not resolved. Directed cases of the interface's list
+where requests meet are placed in runs ``drain``, ``discard``, ``discard_reset`` and
+``reset_traffic``. The exact edges cannot be seen through the register port's crossing, so they
+are checked on the stand-alone slice in run ``discard`` and on a stand-alone ``mgb_reg_engine`` in
+run ``drain``, both driven at their own ports:
+
+* ``DISCARDED`` is set at the edge at which ``DISCARDS`` takes a discard, at every edge of a
+  14-edge window around one discard, and for two copies discarded at one edge.
+* A ``PORT`` write with bit 1 at 1 at that edge loses to the discard, and one edge later it wins.
+* A ``DISCARDS`` write at that edge wins in ``DISCARDS`` (single and double discard), and
+  ``DISCARDED`` still reads 1.
+* ``WAITING`` rises at the edge that stores the number and falls at the edge at which the marker
+  enters. A ``DRAIN`` write at the entry edge leaves the marker requested with the new number
+  while the entering marker carries the old one.
+
+The stand-alone engine's rule that a read shows the state from before the edge that raises done
+is the bench's own. The interface only says that the read data register holds while done is high.
+A top-level ``DRAIN`` write meets a marker's entry only by chance, so ``waiting_entry_wins`` passes
+run ``discard`` and fails run ``drain`` on the engine.
+
+We ran ``make bench-slice`` and ``make bench-top`` on commit 4d88d0c, with the RTL of commit
+afa4d3f unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice
+     - top
+   * - bench
+     - 15 of 15
+     - 16 of 16
+   * - line coverage
+     - 364 of 365
+     - 671 of 674
+   * - branch coverage
+     - 169 of 170
+     - 304 of 306
+   * - mutants, all (bar 26 of 30)
+     - 29 of 30 (survivor 17)
+     - 29 of 30 (survivor 25)
+   * - mutants, control (bar 14 of 20)
+     - 19 of 20 (survivor 99)
+     - 20 of 20
+
+The survivors are release 2.0's, with the reasons given above, and the uncovered lines are the
+same ``default`` arms. Neither draw holds a mutant of the new logic, since the draw comes from
+each expression's own text and the two bits add only a few expressions. The nine fault patches in
+``tests/faults`` stand in for them, and each fails its run (Project checks, Bench fault patches).
+No gate-level run was made.
+
+Run times
+~~~~~~~~~
+
+The machine carried a load of 8 to 17 from layout runs throughout, and single runs of the same
+binary moved by up to 30% between passes. Sign-off's bench check summed the twelve runs to
+45.2 s at the slice and 41.6 s at the top, and printed ``note: the runs took 45 s in all; over
+40 s makes gatesim and mutants slow``. To separate the bench's cost from the load, we ran release
+2.0's bench on release 2.0's RTL (ee52213) and the release 2.1 bench on the release 2.1 RTL one
+after the other, run by run, under a load of about 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 2.0, CPU s
+     - 2.1, CPU s
+   * - ``line_rate+latency``
+     - 3.12
+     - 2.89
+   * - ``workload``
+     - 5.54
+     - 6.49
+   * - ``backpressure``
+     - 3.88
+     - 3.64
+   * - ``table_traffic``
+     - 4.91
+     - 5.63
+   * - ``table_update``
+     - 5.12
+     - 6.79
+   * - ``long_chain``
+     - 2.52
+     - 1.64
+   * - ``mixed``
+     - 1.56
+     - 1.61
+   * - ``reset_traffic``
+     - 2.07
+     - 1.65
+   * - ``reset_min+reset_handshake``
+     - 3.51
+     - 2.56
+   * - ``drain``
+     - 1.10
+     - 0.91
+   * - ``discard``
+     - 4.02
+     - 4.33
+   * - ``discard_reset``
+     - 1.61
+     - 1.80
+   * - sum
+     - 38.96
+     - 39.94
+
+The sums differ by 2.5%, inside the spread between passes. Runs ``discard`` and ``drain``
+simulate 108 and 39 us against release 2.0's 102 and 35 us, and the other runs the same time
+within 2 us. On a lightly
+loaded machine (load about 3) the twelve runs of an earlier build of this bench took about 32 s.

@@ -59,3 +59,18 @@ max = 12
 name = "base_layers_moved"
 build = "python3 tests/move_one_instance.py build/hollow_mgb/final.def hollow_mgb"
 fails = "rebuilt"
+
+# The release 2.1 bench's faults in DRAIN.WAITING, each planted in the
+# patched tree. The last two move edges that only the bench's stand-alone
+# register engine sees.
+[[fault]]
+patch = "tests/faults/release_2_1/waiting_stuck_low.patch"
+fails = "bench:run/test=drain,seed=1"
+
+[[fault]]
+patch = "tests/faults/release_2_1/waiting_one_edge_late.patch"
+fails = "bench:run/test=drain,seed=1"
+
+[[fault]]
+patch = "tests/faults/release_2_1/waiting_entry_wins.patch"
+fails = "bench:run/test=drain,seed=1"

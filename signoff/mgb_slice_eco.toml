@@ -51,3 +51,34 @@ max = 30
 name = "base_layers_moved"
 build = "python3 tests/move_one_instance.py build/mgb_slice/final.def mgb_slice"
 fails = "rebuilt"
+
+# The release 2.1 bench's faults in PORT.DISCARDED, and release 2.0's late
+# DISCARD, each planted in the patched tree. The edges that the first three
+# move are seen only by the bench's stand-alone slice.
+[[fault]]
+patch = "tests/faults/release_2_1/discarded_hidden_by_discards_write.patch"
+fails = "bench:run/test=discard,seed=1"
+
+[[fault]]
+patch = "tests/faults/release_2_1/discarded_clear_wins.patch"
+fails = "bench:run/test=discard,seed=1"
+
+[[fault]]
+patch = "tests/faults/release_2_1/discarded_one_edge_late.patch"
+fails = "bench:run/test=discard,seed=1"
+
+[[fault]]
+patch = "tests/faults/release_2_1/discarded_cleared_by_discards_write.patch"
+fails = "bench:run/test=discard,seed=1"
+
+[[fault]]
+patch = "tests/faults/release_2_1/discarded_cleared_by_any_port_write.patch"
+fails = "bench:run/test=discard,seed=1"
+
+[[fault]]
+patch = "tests/faults/release_2_1/discarded_kept_by_core_reset.patch"
+fails = "bench:run/test=discard_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/release_2_1/discard_one_edge_late.patch"
+fails = "bench:run/test=discard,seed=1"
