@@ -86,7 +86,9 @@ activity-$1: activity-window
 endef
 
 $(eval $(call activity_rules,mgb_slice,$(SLICE_FINAL),$$(ACTIVITY_TOP_RTL),hollow_mgb_tb.dut.u_slice0))
-$(eval $(call activity_rules,hollow_mgb,$(SLICE_FINAL) $(TOP_FINAL),,hollow_mgb_tb.dut))
+# The bench's stand-alone register engine runs on its RTL beside the netlists.
+ACTIVITY_ENGINE_RTL := rtl/common/mgb_pkg.sv rtl/common/mgb_sync.sv rtl/common/mgb_clock_gate.sv rtl/top/mgb_reg_engine.sv
+$(eval $(call activity_rules,hollow_mgb,$(SLICE_FINAL) $(TOP_FINAL),$$(ACTIVITY_ENGINE_RTL),hollow_mgb_tb.dut))
 
 # SUMMARY
 # The header is read where it enters each level, and the copy rate at every
