@@ -241,3 +241,43 @@ The plan for release 2.0 (release 1.1's function in the RTL, spare cells, the to
      - low
      - The slice gets its own measure at the gcells that its global-route report names.
      - the slice's global route in rel20-1, with no edge over in either pass (soft blockage 10 to 26 um west of the template RAM's lower corner). The top's 16 edges stay in the pending list (run record Top global-route overflow)
+
+Review of release 2.1
+---------------------
+
+The plan for release 2.1 (two status bits made in the metal layers alone from release 2.0's spare cells) was reviewed by reading it against the requirements, release 2.0's layouts and netlists, and its own budgets. Each fault keeps its failing case, and the last column gives the run or check that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - Release 2.1 rebuilds release 2.0 with the tools installed at that time, and ``[frozen]`` compares the ECO with that rebuild. A router or synthesis update that moves one tap, fill cell, hold buffer or spare group by one site passes ``base_layers``, ``clock_tree`` and ``cells_moved``, and the new metal masks are drawn for base layers that are not the released ones.
+     - high
+     - A committed fingerprint of each level's release 2.0 base layers (every instance's name, master, location and orientation, taps and fill included, as a SHA-256 digest with counts by kind and master), written by ``scripts/base_layers.py`` from a clean rebuild of 070be43 with the tool versions beside it. Make compares it with the rebuild before any edit and stops on a difference, and sign-off's ``rebuilt`` check compares the same files.
+     - ``rebuilt`` at both ECO levels in release run rel21-1 (1 of 1), and the ``base_layers_moved`` fault of both configurations, which moves one standard cell of the rebuilt DEF by one site and makes ``rebuilt`` fail
+   * - C-2
+     - ``marker_request`` drives only the ingress logic, while ``done_rdata`` sits far east in the band. A long branch from an x1 or x2 spare breaks the 320 ps slew limit, loads the ingress flop's paths and needs repeaters that no count holds, and a splice at ``done_rdata[8]`` needs the execute, read and completion terms in spare gates.
+     - high
+     - The count finds the nets in the release 2.0 netlist by function and splices where bit 8 of the read word is formed beside ``select_drain``, inside the existing qualification (the net that already qualifies the counters' bit-8 terms), 235 um west of ``done_rdata[8]``. ``marker_request`` is tapped by a spare BUFx2 14 um from its flop, which drives the 36 um to group 18, so no further repeater is needed.
+     - the count (run record Release 2.1 count: 5 cells, 12 nets), ``nets_rerouted`` at most 12 and ``slack``, ``electrical`` and ``equiv`` at ``hollow_mgb_eco`` in rel21-1
+   * - C-3
+     - Requirement 4 asks for full scan, and ``DISCARDED``'s flop, left with scan input and enable tied, is in none of the eight slices' chains, so a stuck-at fault on its next state cannot be seen by scan.
+     - medium
+     - The flop is stitched by metal into chain 11 on its own clock leaf (263 flops), with scan enable from the nearest ``scan_en`` branch, and a spare inverter in front of ``scan_out[11]``'s buffer keeps the chain non-inverting. The chain list follows.
+     - the scan shift simulation through all 24 slice chains of the ECO slice (own check), and shift-mode hold at FF in ``slack`` at ``mgb_slice_eco`` in rel21-1
+   * - C-4
+     - Two copies are discarded and a ``DISCARDS`` write lands at the edge that would count them, so the write wins. Read one way, the plan set ``DISCARDED`` only when ``DISCARDS`` takes a discard, and a bench written from that reading fails logic built from the other, while leaving two copies unreported.
+     - medium
+     - ``DISCARDED`` is set by every discard at the edge at which ``DISCARDS`` would take it, whether or not the write wins. The interface lists the case under Where requests meet.
+     - bench run ``discard``: the stand-alone slice writes ``DISCARDS`` at the counting edge of one and of two discards and reads ``DISCARDED`` at 1, and the fault ``discarded_hidden_by_discards_write`` fails that run
+   * - C-5
+     - The slice's next state and its read term take every logic cell of one group in the best mapping, and the reset arrives from the slice's reset input with 404 ps of input delay, not from a flop. A second group stands about 28 um away, beyond the 15 um that the budget assumed.
+     - low
+     - The count maps the logic against the release 2.0 nets and names both groups: the flop and its next state in group 13, the read term in group 9, both within 6 um of their registers. The read term joins ahead of the read data's reset gate, so only the next state takes the reset input. Wire lengths come from the DEF.
+     - the count (12 cells, 30 nets), and ``slack`` at ``mgb_slice_eco`` in rel21-1 with the new paths' slacks from the ECO stage's path report (run record Release 2.1)

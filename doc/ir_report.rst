@@ -409,6 +409,49 @@ key A corner of the band. In release 2.0 the column reads at most 6.9 mV (``rebu
 repeaters at the bay's east end. The slice's worst spots are the leaf buffers of the landing and
 header stages along its spine edge.
 
+Release 2.1
+-----------
+
+Release 2.1 connects 12 spare cells in the slice and 5 at the top and routes 30 and 12 nets again,
+on release 2.0's base layers (HOLLOW-MGB specification, Release 2.1). The grid, the cells and
+their places are release 2.0's, so only the activity of the new logic and the new wires can move
+the drop. Sign-off analysed both ECO levels in release run rel21-1 (commit 79363ba) with the same
+power virus, bumps and slice feed as release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - share at virus power
+   * - slice, release 2.0 (rel20-1)
+     - 38.69
+     - 0.505% (3.53 mV)
+     - 0.510% (3.57 mV)
+     - 0.8%
+   * - slice, release 2.1 (rel21-1)
+     - 38.69
+     - 0.505% (3.53 mV)
+     - 0.510% (3.57 mV)
+     - 0.8%
+   * - top, release 2.0 (rel20-1)
+     - 372.98
+     - 1.182% (8.28 mV)
+     - 1.084% (7.59 mV)
+     - 1.6%
+   * - top, release 2.1 (rel21-1)
+     - 372.99
+     - 1.182% (8.28 mV)
+     - 1.084% (7.59 mV)
+     - 1.6%
+
+The two levels still add to 1.69% on VDD at virus power, 2.11% at 1.25 times, against the 3%
+limit. ``scripts/ir_spots.py`` on rel21-1's voltage files gives the same ten worst spots at both
+levels as release 2.0's (section Release 2.0, Worst ten spots), instance for instance and to the
+microvolt. None of the spare groups used lies within 5 um of a listed spot.
+
 What was not run
 ----------------
 

@@ -60,3 +60,5 @@ top-r2-11,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-
 slice-r2-7,mgb_slice,routed,synthesis of the release 2.0 RTL with spares,slice-r2-6 with the limit check at 85% of the slew limit,107.136 x 108.000,56.6,,17.1,0.0,3.4,0,0,,,,,release_2_0_timing.rst
 top-r2-12,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-11 with the limit check at 85% of the slew limit,544.320 x 259.200,,34.56,27.3,0.0,5.5,18,0,,,,,release_2_0_timing.rst
 top-r2-13,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-12 with slice-r2-7 views (release run rel20-1),544.320 x 259.200,,34.56,37.9,0.0,2.6,16,0,,47053,7.9,,release_2_0.rst
+eco-slice-1,mgb_slice,eco routed,synthesis of the release 2.1 RTL (count and equivalence),release 2.0 rebuilt from 070be43 (base layers as committed) with 12 spare cells connected and 30 nets routed,107.136 x 108.000,56.6,,17.1,0.0,3.4,,0,,,,,release_2_1.rst
+eco-top-1,hollow_mgb,eco routed,synthesis of the release 2.1 RTL (count and equivalence),release 2.0 rebuilt from 070be43 (base layers as committed) with 5 spare cells connected and 12 nets routed and eco-slice-1 views (release run rel21-1),544.320 x 259.200,,34.56,37.7,0.0,4.7,,0,,,,,release_2_1.rst
