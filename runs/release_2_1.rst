@@ -177,7 +177,14 @@ use ``--release``, since sign-off compares a release with the record and writes 
 Hand-off views
 --------------
 
-HANDOFF_VIEWS
+The views were built in a copy of rel21-1's patched tree with the activity fix below, from
+rel21-1's sign-off runs (``make views`` with ``VIEWS_SIGNOFF_LEVEL`` naming them): 38 files
+listed in ``MANIFEST``, after the check that each ECO level's DEF and GDS are the ones in its
+sign-off report (``sign-off mgb_slice_eco: PASS``, ``sign-off hollow_mgb_eco: PASS``). Every
+written SDC read back clean at SS and FF (slice 3,788 commands, top 17,159). That copy ran the
+top's activity alone, so it holds no activity summary (release 2.0's views had 39 files with it).
+``make views`` on rel21-1's own build, with the fix, was still in the top's netlist activity run
+when this record was written.
 
 CI
 --
