@@ -24,7 +24,7 @@ Figures come from release run rel21-1 (commit 79363ba, the ECO levels `mgb_slice
 | ingress rate | 100% | | 100% | bench `line_rate+latency`, `workload` |
 | copy rate | 100% | | 100% | bench `workload` |
 | ingress rate with one port stuck and discarding | as with every port ready | | 82.1% against 82.1% | bench `discard` |
-| starting utilization | 56% | 56.6% with the spares (55.8%) | | floorplan check |
+| starting utilization | 56% | 56.6% with the spares | | floorplan check |
 | spares | reach 15 um slice, 30 um top (bay, band, register interface), a group every 50 um of each pin strip; area 2% slice, 3% top | 33 groups, 13.9 um; 1.84% placed, 1.64% final (rel20-1); release 2.1 uses 12 cells of groups 9, 13 and 30 | 57 groups, bay 28.1 um, band 26.5 um, register interface 21.8 um, strips 49.95 um; 2.90% placed, 2.11% final (rel20-1); release 2.1 uses 5 cells of groups 18 and 19 | floorplan check, placed and final layouts; spares used and left on the ECO layouts |
 | channels between slices | <= 8 um | | 6.912 um | floorplan check |
 | SLVT share | <= 35% of cells | 0.7% | 10.4% of its own cells, 2.2% of the block | own check (SLVT) |
@@ -34,7 +34,7 @@ Figures come from release run rel21-1 (commit 79363ba, the ECO levels `mgb_slice
 | static IR drop, power virus (`workload_single`, `DISCARD` at 0) | 3% per rail at 1.25 x virus power: 0.8% slice, 1.6% top at virus power | 0.510% (VSS), 38.69 mW | 1.182% (VDD), 372.99 mW (372.98 mW) | sign-off `power`, `ir`; `doc/ir_report.rst` |
 | levels added, worst rail | 2.4% at virus power (3% at 1.25 x) | | 1.69% (2.11% at 1.25 x) | sum of the two |
 | cells, synthesized (plan: 20,000 slice, 14,000 top, estimates) | twice the plan: 40,000 slice, 28,000 top | 15,909 (16,162) | 11,900 (11,890) | sign-off `size`, on the changed RTL's synthesis |
-| outline | 11,690 um2 slice, 141,150 um2 top | 11,571 um2 | 141,088 um2 (139,744) | sign-off `goals` |
+| outline | 11,690 um2 slice, 141,150 um2 top | 11,571 um2 | 141,088 um2 | sign-off `goals` |
 | DRC and LVS | no violation | pass | pass | sign-off `drc`, `lvs` |
 | global route before detailed routing | no overflow | release 2.0: 0 edges; the ECO's 30 nets: 1 edge | release 2.0: 16 edges; the ECO's 12 nets: 2 edges in the first pass | flow; the top's release 2.0 edges in `signoff/pending` |
 
