@@ -177,14 +177,13 @@ use ``--release``, since sign-off compares a release with the record and writes 
 Hand-off views
 --------------
 
-The views were built in a copy of rel21-1's patched tree with the activity fix below, from
-rel21-1's sign-off runs (``make views`` with ``VIEWS_SIGNOFF_LEVEL`` naming them): 38 files
-listed in ``MANIFEST``, after the check that each ECO level's DEF and GDS are the ones in its
-sign-off report (``sign-off mgb_slice_eco: PASS``, ``sign-off hollow_mgb_eco: PASS``). Every
-written SDC read back clean at SS and FF (slice 3,788 commands, top 17,159). That copy ran the
-top's activity alone, so it holds no activity summary (release 2.0's views had 39 files with it).
-``make views`` on rel21-1's own build, with the fix, was still in the top's netlist activity run
-when this record was written.
+``make views`` on rel21-1's build, at commit 7789a5a with the activity fix below, built both ECO
+levels' views in ``build/views/release_2_1``: 39 files listed in ``MANIFEST``, after the check
+that each ECO level's DEF and GDS are the ones in its sign-off report (``sign-off
+mgb_slice_eco: PASS``, ``sign-off hollow_mgb_eco: PASS``). Every written SDC read back clean at
+SS and FF (slice 3,788 commands, top 17,159). The virus activity on the ECO netlists measured a
+header toggle rate of 0.4984 per bit and cycle and a copy rate of 0.9971 per cycle on every port,
+as in release 2.0. The run took 41 minutes, most of it in the two netlist activity runs.
 
 CI
 --
