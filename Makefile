@@ -40,11 +40,8 @@ $(eval $(call content_stamp,build/mgb_slice/stamps/synth,$(SLICE_RTL) constraint
 $(eval $(call content_stamp,build/hollow_mgb/stamps/synth,$(TOP_RTL) constraints/hollow_mgb.func.sdc tools/synth.tcl))
 include scripts/checks.mk
 include scripts/activity.mk
-ifeq ($(wildcard .patched),)
-VIEWS_GOAL := views-2.0
-endif
+VIEWS_GOAL := views-files
 include flow/views.mk
-include flow/eco.mk
 
 SLICE_PLACED_NETLIST := build/mgb_slice/6_placed.v
 SLICE_PLACED_DEF := build/mgb_slice/6_placed.def
@@ -72,14 +69,6 @@ bench-slice:
 bench-top:
 	signoff run signoff/hollow_mgb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/hollow_mgb.bench
 
-# Release 2.1's bench on the patched tree.
-.PHONY: bench-slice-eco bench-top-eco
-bench-slice-eco: eco-tree
-	signoff run signoff/mgb_slice_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mgb_slice_eco.bench
-
-bench-top-eco: eco-tree
-	signoff run signoff/hollow_mgb_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/hollow_mgb_eco.bench
-
 early-slice: $(SLICE_PLACED_DEF)
 	signoff run signoff/mgb_slice.toml --early $(SLICE_PLACED_DEF) -j 4
 
@@ -91,31 +80,28 @@ early-top: build/hollow_mgb/synth.v $(SLICE_VIEWS)
 # The slice signs off first, since the top checks that its GDS passed.
 SIGNOFF_INPUTS := $(foreach level,mgb_slice hollow_mgb,build/$(level)/synth.v build/$(level)/final.def build/$(level)/final.gds)
 
-# Release 2.1: release 2.0 is rebuilt from this tree, its base layers are
-# compared with the committed ones, both ECOs run in the patched tree, and the
-# ECO levels are signed off, slice first. The own checks run on the ECO
-# layouts whatever the verdicts, and any failure fails the target. Each level's
-# figures go to runs/signoff.csv. A release run compares them with the
+# Both levels are signed off, slice first, and the own checks run on the
+# final layouts whatever the verdicts; any failure fails the target. Each
+# level's figures go to runs/signoff.csv. A release run compares them with the
 # committed file instead and applies the release bars:
 # make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release
 SIGNOFF_RECORD ?= --record
 SIGNOFF_FLAGS ?=
-signoff: eco-top
-	status=0; \
-	signoff run signoff/mgb_slice_eco.toml -j 6 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/hollow_mgb_eco.toml -j 4 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-# Release 2.0, signed off as it was released.
-.PHONY: signoff-2.0
-signoff-2.0: $(SIGNOFF_INPUTS)
+signoff: $(SIGNOFF_INPUTS)
 	status=0; \
 	signoff run signoff/mgb_slice.toml -j 6 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/hollow_mgb.toml -j 4 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# The power-virus activity of both final netlists, then the views of the
+# signed-off layouts.
+.PHONY: views
+views: $(SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory activity
+	$(MAKE) --no-print-directory views-files
+
 # CI
 .PHONY: test
-test: bench-slice-eco bench-top-eco workloads synth-top early-top place-slice check-place-slice cells-slice equiv-slice early-slice
+test: bench-slice bench-top workloads synth-top early-top place-slice check-place-slice cells-slice equiv-slice early-slice

@@ -13,10 +13,26 @@ lef = "build/mgb_slice/mgb_slice.lef"
 gds = "build/mgb_slice/final.gds"
 lib = { slow = "build/mgb_slice/mgb_slice_slow.lib", typical = "build/mgb_slice/mgb_slice_typical.lib", fast = "build/mgb_slice/mgb_slice_fast.lib" }
 
+# POWER
+# The top's own cells at the power virus: at most 90% of release 2.1's
+# 38.134 mW (release run rel21-1, sign-off's power_mw 372.992 less
+# macro_power_mw 334.858, which counts the slices and RAMs).
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 34.320
+
 # FAULTS
-# A DISCARD that acts one edge late keeps every copy and count right at the
-# block's ports, since the register port hides the core edge of the write. The
-# bench's stand-alone slice, driven at its own ports, shows that edge.
+# The bench's faults in DRAIN.WAITING. The last two move edges that only the
+# bench's stand-alone register engine shows.
 [[fault]]
-patch = "tests/faults/discard_one_edge_late.patch"
-fails = "bench:run/test=discard,seed=1"
+patch = "tests/faults/waiting_stuck_low.patch"
+fails = "bench:run/test=drain,seed=1"
+
+[[fault]]
+patch = "tests/faults/waiting_one_edge_late.patch"
+fails = "bench:run/test=drain,seed=1"
+
+[[fault]]
+patch = "tests/faults/waiting_entry_wins.patch"
+fails = "bench:run/test=drain,seed=1"

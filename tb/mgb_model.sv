@@ -377,6 +377,15 @@ package mgb_model;
     DISCARD_CLEARING
   } discard_phase_t;
 
+  // STATUS BITS AS SEEN AT THE PORT
+  // DRAIN.WAITING and PORT.DISCARDED move at core edges that the bench sees only in part,
+  // so the model knows each bit only while no event that moves it can be in flight.
+  typedef enum int {
+    STATUS_CLEAR,
+    STATUS_SET,
+    STATUS_EITHER
+  } status_t;
+
   // REFERENCE MODEL
   class mgb_reference;
 
@@ -411,6 +420,10 @@ package mgb_model;
     bit [31:0] slice_empty [PORTS];
     bit slice_discard [PORTS];                  // PORT.DISCARD
     bit [31:0] slice_discards [PORTS];
+    status_t marker_waiting;                    // DRAIN.WAITING
+    status_t slice_discarded [PORTS];           // PORT.DISCARDED
+    bit discarded_clean [PORTS];                // every discard resolved later came after the last clear
+    int unsigned clear_serial [PORTS];          // first header taken after that clear was acknowledged
 
     // Copy ports
     discard_phase_t discard_phase [PORTS];
@@ -467,7 +480,11 @@ package mgb_model;
       headers = '0;
       hits = '0;
       misses = '0;
+      marker_waiting = STATUS_CLEAR;
       for (int k = 0; k < PORTS; k++) begin
+        slice_discarded[k] = STATUS_CLEAR;
+        discarded_clean[k] = 1;
+        clear_serial[k] = 0;
         slice_copies[k] = '0;
         slice_headers[k] = '0;
         slice_empty[k] = '0;
@@ -632,7 +649,7 @@ package mgb_model;
           SLICE_HEADERS: data = slice_headers[slice];
           SLICE_EMPTY: data = slice_empty[slice];
           SLICE_DRAIN: return 0;
-          SLICE_PORT: data = {31'd0, slice_discard[slice]};
+          SLICE_PORT: data = {30'd0, slice_discarded[slice] == STATUS_SET, slice_discard[slice]};
           SLICE_DISCARDS: data = slice_discards[slice];
           default: ;
         endcase
@@ -642,13 +659,42 @@ package mgb_model;
       case (address)
         ADDRESS_ID: data = BLOCK_ID;
         ADDRESS_CTRL: data = {31'd0, enable};
-        ADDRESS_DRAIN: data = {24'd0, drain_number};
+        ADDRESS_DRAIN: data = {23'd0, marker_waiting == STATUS_SET, drain_number};
         ADDRESS_HEADERS: data = headers;
         ADDRESS_HITS: data = hits;
         ADDRESS_MISSES: data = misses;
         default: ;
       endcase
       return 1;
+    endfunction
+
+    // Status bit of a register, and its place in the word
+    function status_t status_of(bit [15:0] address, output bit [31:0] mask);
+      mask = '0;
+      if (address == ADDRESS_DRAIN) begin
+        mask[8] = 1;
+        return marker_waiting;
+      end
+      // A discarding port drops copies that the model resolves only later
+      if (address[15] && address[11:0] == SLICE_PORT) begin
+        int port;
+        port = int'(address[14:12]);
+        mask[1] = 1;
+        if (slice_discarded[port] == STATUS_CLEAR && (discard_phase[port] != DISCARD_OFF || discard_unsure[port]))
+          return STATUS_EITHER;
+        return slice_discarded[port];
+      end
+      return STATUS_CLEAR;
+    endfunction
+
+    // A clear of DISCARDED is clean when no discard on its port can be unresolved or in
+    // flight around its edge. After an unclean clear the bit is set again only by the
+    // copy of a header taken after the clear was acknowledged, which cannot have been
+    // discarded before the clearing edge.
+    function void clear_discarded(int port, bit clean, int unsigned next_serial);
+      slice_discarded[port] = clean ? STATUS_CLEAR : STATUS_EITHER;
+      discarded_clean[port] = clean;
+      clear_serial[port] = next_serial;
     endfunction
 
     // LOOKUP
@@ -836,6 +882,8 @@ package mgb_model;
         problem = $sformatf("copy %0d of header %0d discarded on port %0d, though DISCARD was clear before the header was taken",
                             copy.index, copy.serial, port);
       slice_discards[port]++;
+      if (discarded_clean[port] || copy.serial >= clear_serial[port])
+        slice_discarded[port] = STATUS_SET;
     endfunction
 
     // The first copy offered after DISCARD was set. Returns 0 when no copy due matches it.

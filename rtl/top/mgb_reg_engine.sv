@@ -135,9 +135,10 @@ module mgb_reg_engine
 
   assign select_table = |select_ram;
 
+  // DRAIN bit 8 (WAITING, from release 2.1) reads the marker request.
   assign register_rdata = ({32{select_id}} & ID_VALUE)
                         | ({32{select_ctrl}} & {31'd0, ctrl_enable})
-                        | ({32{select_drain}} & {24'd0, marker_number})
+                        | ({32{select_drain}} & {23'd0, marker_request, marker_number})
                         | ({32{select_counter[0]}} & counter_value[0])
                         | ({32{select_counter[1]}} & counter_value[1])
                         | ({32{select_counter[2]}} & counter_value[2]);
