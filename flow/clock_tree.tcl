@@ -130,7 +130,11 @@ report_flop_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 restore_port_buffers
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Hold repair left alone also pads ends that meet the margin narrowly; at the
+# top that put three buffers on copy outputs that met hold by 14 ps at the
+# fast corner, on nets that toggle in the power virus.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -hold_missed_only
+cut_hold_buffers $hold_cut_margin
 detailed_placement
 check_placement -verbose
 

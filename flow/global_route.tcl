@@ -107,9 +107,115 @@ dict for {name net} $broken {
   puts "net $name breaks a limit: [repeat_far_loads $net] repeaters, driver [upsize_driver $net]"
 }
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair changes the cells of failing paths alone. Sizing every cell
+# together, it made 4,685 cells of the top larger or faster on paths that met,
+# and hold repair then put 3,103 buffers behind them.
+repair_timing -setup -setup_margin $setup_margin -few_cells
 restore_port_buffers
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -hold_missed_only
+cut_hold_buffers $hold_cut_margin
+
+# SPINE REPEATERS
+# The broadcast and configuration nets into the slices met setup by 90 ps
+# and more at global routing, yet repair had built them from x6 and x12
+# buffers that switch at the header's rate in the power virus. Each repeater
+# on them, from the slices back to the launch registers, becomes the
+# smallest buffer of its threshold voltage that keeps the spine's setup
+# margin and a sharp edge at every pin of its net.
+proc spine_buffers {pins} {
+  set found {}
+  set queue $pins
+  while {[llength $queue] > 0} {
+    set net [get_nets -quiet -of_objects [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    if {![string match BUF* [get_property $inst ref_name]] || [string match hold* $name] || [dict exists $found $name]} {
+      continue
+    }
+    dict set found $name 1
+    lappend queue [get_pins $name/A]
+  }
+  return [dict keys $found]
+}
+
+proc spine_fits {name} {
+  global spine_setup_margin spine_max_slew
+  set out [get_pins $name/Y]
+  if {[get_property $out slack_max] < $spine_setup_margin} {
+    return 0
+  }
+  foreach pin [get_pins -of_objects [get_nets -of_objects $out]] {
+    if {[get_property $pin slew_max] > $spine_max_slew} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {[llength $blocks] > 0} {
+  set spine_pins {}
+  foreach block $blocks {
+    foreach inst [get_cells -filter "ref_name == $block"] {
+      lappend spine_pins {*}[get_pins [list [get_full_name $inst]/bcast_* [get_full_name $inst]/cfg_*] -filter "direction == input"]
+    }
+  }
+  set buffers [spine_buffers $spine_pins]
+  set smaller 0
+  foreach name $buffers {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(BUFx\d+f?)(_ASAP7_75t_\w+)$} $master -> size tail]} {
+      continue
+    }
+    foreach candidate $spine_sizes {
+      if {$candidate eq $size} {
+        break
+      }
+      replace_cell $inst $candidate$tail
+      if {[spine_fits $name]} {
+        incr smaller
+        break
+      }
+      replace_cell $inst $master
+    }
+  }
+  puts "spine repeaters: [llength $buffers], made smaller: $smaller"
+}
+
+# QUIET INPUTS
+# The scan inputs, and the slices' copy_ready at the top, lost up to 21 ps of
+# hold from global to detailed routing, against the margin of the toggling
+# nets. They hold still in the power virus, so the ends that they reach get
+# a larger margin of their own, one buffer at a time beside the pin.
+proc buffered_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $inst ref_name]]} {
+      lappend loads {*}[buffered_loads [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]]
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+foreach port [get_ports $quiet_inputs] {
+  foreach pin [buffered_loads [get_nets -of_objects $port]] {
+    for {set added 0} {$added < 4 && [get_property $pin slack_min] < $quiet_hold_margin} {incr added} {
+      insert_buffer -buffer_cell $quiet_hold_buffer -load_pins $pin -buffer_name quiet_hold -net_name quiet_hold
+    }
+  }
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

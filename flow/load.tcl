@@ -177,3 +177,44 @@ proc restore_port_buffers {} {
   }
   puts "port buffers restored: $restored"
 }
+
+# HOLD BUFFER CUT
+# Hold repair left the top's ingress input paths, which missed hold by 73 ps
+# at the slow corner before it, 60 to 70 ps over the margin with ten buffers
+# each, on nets that toggle in the power virus and on the top's slowest setup
+# paths. Each hold buffer is taken out again while the worst hold path
+# through it keeps the margin at every corner without the buffer's own delay.
+proc path_pin_arrival {path pin_name} {
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq $pin_name} {
+      return [get_property $point arrival]
+    }
+  }
+  return ""
+}
+
+proc cut_hold_buffers {margin} {
+  global corners
+  set cut 0
+  foreach inst [get_cells -quiet hold*] {
+    set name [get_full_name $inst]
+    set removable 1
+    foreach corner $corners {
+      set path [lindex [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes $corner -group_path_count 1] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set before [path_pin_arrival $path $name/A]
+      set after [path_pin_arrival $path $name/Y]
+      if {$before eq "" || $after eq "" || [get_property $path slack] - ($after - $before) < $margin} {
+        set removable 0
+        break
+      }
+    }
+    if {$removable} {
+      remove_buffers $name
+      incr cut
+    }
+  }
+  puts "hold buffers cut: $cut"
+}

@@ -38,7 +38,7 @@ set place_density 0.55
 # CLOCK TREE
 # LVT as in the slice, so both levels' trees scale alike between corners.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_L}  ;# sized by load, a mix moved the ingress registers and cost 14 ps of port setup
 set block_clock_pin core_clk
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4f_ASAP7_75t_L
@@ -51,5 +51,15 @@ set route_adjustment 0.25
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each Vt, to match its neighbours
 
 # REPAIR
-set setup_margin 10
-set hold_margin 10                       ;# routing takes up to 7 ps of hold
+set setup_margin 35
+set hold_setup_margin 10                 ;# setup that hold repair leaves
+set hold_margin 14                       ;# routing takes up to 11 ps of hold on the ports
+set hold_cut_margin 20                   ;# ps of hold that a cut hold buffer leaves at every corner; the ports lose 12 in routing
+set quiet_inputs {scan_in* copy*_ready}
+set quiet_hold_margin 40                 ;# ps at global routing, since routing the trunk took up to 30
+set quiet_hold_buffer BUFx2_ASAP7_75t_R
+
+# SPINE
+set spine_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set spine_setup_margin 60                ;# ps at global routing, against 35 for the rest
+set spine_max_slew 150                   ;# ps at every pin of a spine net, against the 320 ps limit

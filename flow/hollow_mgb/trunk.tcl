@@ -189,8 +189,10 @@ proc pin_arrival {pin corner} {
 }
 
 # Slice registers against the top's own registers; a positive gap means the
-# top's registers are early. The slow corner sets the chain, the fast one is
-# printed beside it.
+# top's registers are early. The slice's tree and the top's scale apart
+# between corners, so the mean of the slow and fast gaps sets the chain: with
+# the slow gap alone the slices stood 23 ps early at the fast corner, and the
+# copy outputs, which meet hold by that margin, took hold buffers.
 proc trunk_gap {} {
   global slices block_clock_pin corners
   estimate_parasitics -placement
@@ -206,7 +208,7 @@ proc trunk_gap {} {
     puts [format "trunk %s: slice registers %.1f ps, top registers %.1f ps" $corner $slice_mean $top_mean]
     set gap($corner) [expr {$slice_mean - $top_mean}]
   }
-  return $gap(slow)
+  return [expr {($gap(slow) + $gap(fast)) / 2}]
 }
 
 set gap [trunk_gap]

@@ -30,7 +30,7 @@ set place_density 0.62
 
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}   ;# sized by load, for power
 
 # ROUTING
 set route_adjustment 0.25
@@ -39,5 +39,10 @@ set route_adjustment 0.25
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each Vt, to match its neighbours
 
 # REPAIR
-set setup_margin 20                      ;# hold repair stops here too, on the bcast_* input paths
+set setup_margin 20
+set hold_setup_margin 20                 ;# setup that hold repair leaves, on the bcast_* input paths
 set hold_margin 10
+set hold_cut_margin 15                    ;# ps of hold that a cut hold buffer leaves at every corner
+set quiet_inputs {scan_in*}
+set quiet_hold_margin 20                 ;# ps at global routing
+set quiet_hold_buffer BUFx2_ASAP7_75t_R
