@@ -62,3 +62,15 @@ top-r2-12,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-
 top-r2-13,hollow_mgb,routed,synthesis of the release 2.0 RTL with spares,top-r2-12 with slice-r2-7 views (release run rel20-1),544.320 x 259.200,,34.56,37.9,0.0,2.6,16,0,,47053,7.9,,release_2_0.rst
 eco-slice-1,mgb_slice,eco routed,synthesis of the release 2.1 RTL (count and equivalence),release 2.0 rebuilt from 070be43 (base layers as committed) with 12 spare cells connected and 30 nets routed,107.136 x 108.000,56.6,,17.1,0.0,3.4,,0,,,,,release_2_1.rst
 eco-top-1,hollow_mgb,eco routed,synthesis of the release 2.1 RTL (count and equivalence),release 2.0 rebuilt from 070be43 (base layers as committed) with 5 spare cells connected and 12 nets routed and eco-slice-1 views (release run rel21-1),544.320 x 259.200,,34.56,37.7,0.0,4.7,,0,,,,,release_2_1.rst
+slice-r3-1,mgb_slice,routed,synthesis of the release 2.1 RTL (folded),release 2.0 floorplan; tree from BUFx4f BUFx6f BUFx12f sized by load; hold repair without padding,107.136 x 108.000,56.6,,22.6,,2.7,,,,23355,0.8,,release_3_0_power.rst
+slice-r3-2,mgb_slice,routed,synthesis of the release 2.1 RTL (folded),slice-r3-1 with setup repair on failing paths at global routing,107.136 x 108.000,56.6,,19.6,,3.6,,,,23352,0.4,,release_3_0_power.rst
+slice-r3-3,mgb_slice,routed,synthesis of the release 2.1 RTL (folded),slice-r3-2 with sink clusters of 40 within 60 um and power recovery at 15 ps,107.136 x 108.000,56.6,,17.3,,-0.6,,,,23217,0.8,,release_3_0_power.rst
+slice-r3-3b,mgb_slice,routed,synthesis of the release 2.1 RTL (folded),slice-r3-2 with sink clusters of 30,107.136 x 108.000,56.6,,16.9,,8.1,,,,23784,1.1,,release_3_0_power.rst
+slice-r3-4,mgb_slice,routed,synthesis of the release 2.1 RTL (folded),slice-r3-2 with the hold buffer cut at 15 ps and scan inputs at 20 ps,107.136 x 108.000,56.6,,24.1,,3.8,0,,,23279,0.4,,release_3_0_power.rst
+top-r3-1,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),release 2.0 floorplan; hold repair without padding; top tree from BUFx4f BUFx6f BUFx12f; slice-r3-1 views,544.320 x 259.200,,34.56,25.9,,4.2,,,,44079,6.5,,release_3_0_power.rst
+top-r3-2,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-1 with the trunk on the mean gap and setup repair on failing paths; slice-r3-2 views,544.320 x 259.200,,34.56,22.2,,-2.6,,,,40785,7.1,,release_3_0_power.rst
+top-r3-3,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-2 with the top tree from BUFx12f alone,544.320 x 259.200,,34.56,36.3,,0.6,,,,40714,7.8,,release_3_0_power.rst
+top-r3-5,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-3 with the hold buffer cut at 15 ps and a setup margin of 35 ps; slice-r3-4 views,544.320 x 259.200,,34.56,62.7,,3.5,,,,40520,9.5,,release_3_0_power.rst
+top-r3-6,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-5 with a hold margin of 14 ps and the cut at 20 ps,544.320 x 259.200,,34.56,48.0,,8.1,,,,43227,7.8,,release_3_0_power.rst
+top-r3-6b,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-6 with the spine repeaters sized for the cycle; views of a slice whose hold repair left 17 ps of setup,544.320 x 259.200,,34.56,35.9,,-4.2,,,,39807,8.2,,release_3_0_power.rst
+top-r3-7,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-6b with slice-r3-4 views and quiet inputs at 40 ps,544.320 x 259.200,,34.56,47.3,,9.7,18,,,43268,7.8,,release_3_0_power.rst
