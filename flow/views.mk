@@ -123,7 +123,7 @@ $(VIEWS_DIR)/ir_report.rst: FORCE
 
 # ALL VIEWS
 # make -k views lists every missing item at once.
-# Outside the patched tree these are release 2.0's views (VIEWS_GOAL).
+# The Makefile's views target names this one (VIEWS_GOAL) and runs the activity first.
 VIEWS_GOAL ?= views
 .PHONY: $(VIEWS_GOAL) views-cases FORCE
 FORCE:
