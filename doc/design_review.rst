@@ -281,3 +281,43 @@ The plan for release 2.1 (two status bits made in the metal layers alone from re
      - low
      - The count maps the logic against the release 2.0 nets and names both groups: the flop and its next state in group 13, the read term in group 9, both within 6 um of their registers. The read term joins ahead of the read data's reset gate, so only the next state takes the reset input. Wire lengths come from the DEF.
      - the count (12 cells, 30 nets), and ``slack`` at ``mgb_slice_eco`` in rel21-1 with the new paths' slacks from the ECO stage's path report (run record Release 2.1)
+
+Review of release 3.0
+---------------------
+
+The plan for release 3.0 (power out of the standard cells at the power virus, with release 2.1's function folded into the RTL and the testbench locked) was reviewed by reading it against the requirements, the built design's specification, records, sign-off configurations and release 2.1's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - The plan clocked the slice's landing registers at the mean arrival to open their window. Every slice flop already stood within about 11 ps of the mean, and at one corner a later clock adds to setup what it takes from hold, so setup plus hold on the landing paths stays about 23 ps. A move of more than 3.6 ps breaks hold at FF, and hold repair then puts delay cells on the ``bcast_header`` inputs, which toggle at about 0.5 per bit and cycle in the virus.
+     - high
+     - The landing registers keep their place in the tree and their hold buffers. The slice's hold repair leaves 20 ps of setup on the landing paths, and slice hold is held at no worse than release 2.1's. The hold-buffer count on the ``bcast_*`` nets is part of the power breakdown.
+     - ``slack`` at both corners and modes at ``mgb_slice`` in release run rel30-1 (setup +23.8 ps, hold +4.4 ps at FF), and the breakdown's count of hold buffers on the ``bcast_*`` nets, 1,130 per slice before (run record Release 2.1 power breakdown) and after (run record Release 3.0)
+   * - D-2
+     - The resets are synchronous. A counter or ``PORT`` clocked only on its event or write gets no edge while ``core_rst_n`` is asserted, so after a core reset with no write ``DISCARD`` still reads 1 where the locked bench's ``discard_reset`` run expects 0, and the four-state run sees ``CTRL.ENABLE`` X after the first reset.
+     - high
+     - Every new enable opens while its register's reset is asserted. Release 3.0 adds no enable: the RTL is release 2.1's, since the breakdown showed every header stage loading in every cycle of the virus, where an enable saves nothing.
+     - the locked bench's reset runs (``discard_reset``, ``reset_traffic``, ``reset_min+reset_handshake``) at both levels and the four-state reset simulation on the RTL and both netlists, all passing in rel30-1
+   * - D-3
+     - The slice outline comes from its synthesized cell area by rule, and the rule's next width step (11,757 um2) is over the locked goal of 11,690 um2. The plan allowed the outline to grow.
+     - high
+     - The outline can shrink but not grow, and the synthesized cell area grows by at most about 40 um2. Release 3.0 keeps release 2.1's RTL, so the synthesized area and both outlines are release 2.1's.
+     - ``goals`` on ``die_area_um2`` at both levels (11,571 and 141,088 um2) and the floorplan check of utilization (56.55%) and channels (6.912 um), in rel30-1
+   * - D-4
+     - The plan listed mutants that force a clock enable high as survivors, but a listed row leaves sign-off OPEN, never PASS. Sign-off already replaces a mutant that a proof shows changes no output.
+     - medium
+     - No such listing. The proof and the mutant bars apply, and a real survivor is answered with a test beside the locked bench. No enable was added.
+     - ``mutants`` at both levels on the folded RTL in rel30-1: 29 of 30 and 19 of 20 in the slice, 29 of 30 and 20 of 20 at the top, the survivors release 2.1's
+   * - D-5
+     - The plan named an insertion budget of 300 ps at SS that the specification had dropped. Release 2.0 reads 376 to 416 ps at the top's flops, and holding 300 ps would need more trunk buffers, against the power goal.
+     - medium
+     - Insertion has no limit of its own. The skew limits, the clock slew limit and sign-off's bound on port registers stay.
+     - ``clocks`` and ``electrical`` at both levels and the own skew check (34.9 ps across the die at SS), in rel30-1; the clock-network line of the power breakdown (run record Release 3.0)

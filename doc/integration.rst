@@ -32,6 +32,16 @@ Release 2.1 adds two status bits for software, ``DRAIN.WAITING`` at the top and 
 * Chain 11 of each slice (``scan_in`` and ``scan_out`` bits 24K + 11) is one flop longer, 263 flops, and the chain list changes. The new flop takes position 210, and the flops behind it move one place on, so their polarity in the list changes with their parity. A spare inverter in front of the chain's output buffer keeps the chain non-inverting as a whole. The chain list comes with the new netlist, and the test patterns of chain 11 must follow it.
 * Software sees the two new bits, bit 8 of the top's ``DRAIN`` (0x0002) and bit 1 of each slice's ``PORT`` (0x8000 + 0x1000K + 0xC04). Both read as zero in release 2.0, so software that writes reserved bits as zero runs unchanged. The HOLLOW-MGB interface (Status bits) gives their use.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the base layers with release 2.1's function in the RTL, made to draw less power at the power virus (HOLLOW-MGB specification, Release 3.0). For chip integration the following changes from release 2.1:
+
+* Nothing changes at the pins, ports, clocks, modes, register map or port budgets. The outlines, the pin places, the bumps, the supply pins and the constraints are those of release 2.1, and software sees no change.
+* Every layer is new, and every view is rebuilt and replaces release 2.1's. The slice's clock tree is built from smaller buffers, so its timing views change, and the top's trunk to the slices is set again from them. The mean clock arrival at the top's registers is 417 ps at SS and 268 ps at FF (flow figures of release run rel30-1), against which the port budgets count.
+* The scan chains are those that the stitch makes on the new placement: 24 chains of 262 to 263 flops in each slice and 18 of 84 to 243 at the top. ``PORT.DISCARDED``'s flop is an ordinary scan flop again, placed and stitched with the others, and the chain lists come with the netlists.
+* The block draws less at the power virus. The figures are in the README's targets table and the run record Release 3.0.
+
 Hand-off views
 --------------
 

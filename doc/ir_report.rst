@@ -452,6 +452,84 @@ limit. ``scripts/ir_spots.py`` on rel21-1's voltage files gives the same ten wor
 levels as release 2.0's (section Release 2.0, Worst ten spots), instance for instance and to the
 microvolt. None of the spare groups used lies within 5 um of a listed spot.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of both levels for lower power at the power virus, on release 2.1's
+grid, bumps and slice feed (HOLLOW-MGB specification, Release 3.0). Sign-off analysed both levels
+in release run rel30-1 (commit c3bed86) with the same power virus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - share at virus power
+   * - slice, release 2.1 (rel21-1)
+     - 38.69
+     - 0.505% (3.53 mV)
+     - 0.510% (3.57 mV)
+     - 0.8%
+   * - slice, release 3.0 (rel30-1)
+     - 38.21
+     - 0.516% (3.61 mV)
+     - 0.537% (3.76 mV)
+     - 0.8%
+   * - top, release 2.1 (rel21-1)
+     - 372.99
+     - 1.182% (8.28 mV)
+     - 1.084% (7.59 mV)
+     - 1.6%
+   * - top, release 3.0 (rel30-1)
+     - 365.04
+     - 1.103% (7.72 mV)
+     - 0.897% (6.28 mV)
+     - 1.6%
+
+The two levels add to 1.62% on VDD at virus power, 2.02% at 1.25 times, against the 3% limit.
+The top's drop fell with its power. Its release 2.1 worst spot, the tree buffer
+``clkbuf_1_0_0_core_clk`` at (198.8, 213.6) um, is gone from the list, and the worst now lies at
+x = 78 to 96 um, y = 107 to 142 um, among the GID map's registers and repeaters. The slice's drop rose by 0.027
+points although its power fell. Its worst spots are buffers of the new tree, built from BUFx4f to
+BUFx12f by load, beside the south edge where release 2.1's were too, and the largest sits behind
+the head stage's clock gate. ``scripts/ir_spots.py`` on rel30-1's voltage files gives:
+
+Top::
+
+   VDD: worst 7.72 mV (1.103%) over 158450 instances
+   VSS: worst 6.28 mV (0.897%) over 158450 instances
+   
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VDD     85.455  118.530  M1       7.723    1.103  load_slew13577                      M5 x 87.324 (1.8 um)
+   VDD     20.456   90.288  M1       7.659    1.094  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
+   VDD     84.213  113.670  M1       7.387    1.055  _18667_                             M5 x 81.924 (2.2 um)
+   VDD     85.104  107.730  M1       7.271    1.039  FILLER_396_1566                     M5 x 81.924 (3.1 um)
+   VDD     78.840  127.710  M1       7.233    1.033  clkbuf_2_2__f__05079_               M5 x 76.524 (2.3 um)
+   VDD     85.131  141.750  M1       7.213    1.030  u_gid_map.gid_header[480]$_DFF_P_   M5 x 87.324 (2.1 um)
+   VDD     95.256  123.390  M1       7.193    1.028  FILLER_455_1755                     M5 x 92.724 (2.5 um)
+   VDD    254.800  200.880  M1       6.773    0.968  u_slice1                            M8 y 202.915 (1.2 um)
+   VDD     80.487  119.610  M1       6.715    0.959  u_gid_map.gid_header[133]$_DFF_P_   M5 x 81.924 (1.4 um)
+   VDD    368.848  200.880  M1       6.698    0.957  u_slice2                            M9 x 370.313 (0.5 um)
+
+Slice::
+
+   VDD: worst 3.61 mV (0.516%) over 50321 instances
+   VSS: worst 3.76 mV (0.537%) over 50321 instances
+   
+   net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
+   VSS     29.862    7.020  M1       3.756    0.537  clkbuf_2_0__f__06752_               M5 x 27.732 (2.1 um)
+   VSS     56.781    4.320  M1       3.648    0.521  u_landing.landing_header[306]$_DFF_P_M5 x 54.732 (2.0 um)
+   VDD     41.850   73.170  M1       3.612    0.516  clkbuf_leaf_7__06759_               M5 x 44.124 (2.2 um)
+   VDD     26.406    7.290  M1       3.410    0.487  clkbuf_leaf_2__06752_               M5 x 27.924 (1.5 um)
+   VDD     54.702    4.050  M1       3.383    0.483  clkbuf_0__06756_                    M5 x 54.924 (0.2 um)
+   VSS     51.327    4.320  M1       3.306    0.472  hold4326                            M5 x 49.332 (1.9 um)
+   VSS     48.708   78.300  M1       3.250    0.464  clkbuf_leaf_9__06759_               M5 x 49.332 (0.6 um)
+   VDD     20.358    7.830  M1       3.248    0.464  clkbuf_leaf_0__06752_               M5 x 22.524 (2.1 um)
+   VSS     62.586    7.560  M1       3.245    0.464  clkbuf_leaf_9__06752_               M5 x 60.132 (2.4 um)
+   VDD     47.547   78.570  M1       3.154    0.451  u_rewrite.rewrite_checksum_carry[5]$_DFF_P_M5 x 49.524 (1.9 um)
+
 What was not run
 ----------------
 

@@ -1038,3 +1038,78 @@ Release 2.1 uses three groups of the slice and two of the top, and none is used 
      - all
 
 The slice keeps 65 of its 66 spare flops and the top all 78 (66 on ``core_clk`` and 12 on ``reg_clk``). Group 13 has no AOI22 or OAI22 left and group 9 no OAI22, so a later change beside ``slice_config``'s ``PORT`` logic that needs one must reach a further group.
+
+Release 3.0: power recovery at the power virus
+----------------------------------------------
+
+Release 3.0 takes power out of the standard cells at the power virus while everything seen at the ports and registers stays as in release 2.1, cycle for cycle. It is a new layout of the base layers. Its RTL is release 2.1's, with the release 2.1 patch folded into ``rtl/`` and the testbench locked at release 2.1's bench, so the function, the latency, the flow control and every register are release 2.1's. Levels, ports, pins, clocks, modes, the register map, ``HDR_BUF_DEPTH`` = 3, the outlines, the power grid, the bumps and the locked limits stay. Release 2.1's metal-only ECO stages and fingerprints rebuild from its own commit (61d3e0c).
+
+Each level's goal is sign-off's ``power_mw`` less ``macro_power_mw`` at the virus, at most 90% of release 2.1's: 17.228 mW in the slice and 34.320 mW in the top's own cells, whose macro power counts the slices and RAMs (release run rel21-1: 19.142 and 38.134 mW). The goals are in the level configurations.
+
+Where the power was
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` breaks a sign-off run's power down by kind and unit (run record Release 2.1 power breakdown). In release 2.1 the slice's 19.142 mW were 43% clock network (5.07 mW in the registers' clock pins, 3.15 mW in the tree), 28% register data, 17% logic, 7% repeaters and port buffers and 4.5% hold buffers. The top's 38.134 mW were 31% the spine's repeaters on the ``bcast_*`` and ``cfg_*`` nets, 20% clock network, 14% the 6,944 hold buffers between the slices' copy outputs and the ``copyK_*`` ports, and 8% the buffers on those ports. ``workload`` draws less than ``workload_single`` at both levels, so the virus stays ``workload_single``.
+
+Power design
+~~~~~~~~~~~~
+
+The changes follow the breakdown. They are all in the layout flow, because every header stage loads in every cycle of the virus, where a clock enable on a register that reloads its value saves nothing. No enable was added.
+
+* Hold repair works only on ends that miss its margin. Left alone it also padded ends that met the margin narrowly, which put three buffers on each copy port that met hold by 14 ps.
+* After each hold repair, every hold buffer is taken out again while the worst hold path through it keeps the margin at both corners without the buffer's delay. On the top's ingress inputs, whose clock path shares nothing with their reference register, repair had left ten buffers on a path 62 ps over the margin. These paths are also the top's slowest setup paths.
+* Setup repair at global routing changes the cells of failing paths alone. Sizing every cell together made 4,685 cells of the top larger or faster on paths that met, and hold repair then buffered behind them.
+* The top's spine repeaters are sized for the cycle. The spine met setup by 90 ps and more at global routing, so each repeater from the slices back to the launch registers becomes the smallest buffer of its threshold voltage that keeps 60 ps of setup and a 150 ps edge at every pin of its net.
+* The slice's clock tree is built from LVT BUFx4f, BUFx6f and BUFx12f sized by load, in place of BUFx12f alone. The top keeps BUFx12f alone, because a mixed tree moved the ingress registers' clock against their reference and cost 14 ps of port setup.
+* The top's trunk delay is set on the mean of the slow and fast gaps between the slices' registers and the top's. The two trees scale apart between corners, and on the slow gap alone the slices stood 23 ps early at FF, where the copy ports then needed hold buffers.
+* The scan inputs at both levels and the slices' ``copy_ready`` at the top hold still in the virus, so their ends get larger hold margins of their own (20 ps in the slice, 40 ps at the top at global routing). Routing the trunk took up to 30 ps of hold from the slices' inputs at the slow corner.
+
+The landing registers' hold buffers on the ``bcast_*`` inputs stay (Design review, D-1). Power recovery by sizing after the last repair gave back nothing at either level and is not in the flow. The run record Release 3.0 power gives the trials.
+
+Results
+~~~~~~~
+
+Release run rel30-1 (``make signoff`` on a clean checkout of commit c3bed86) gave these figures. Power is sign-off's at the virus, at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice, release 2.1
+     - slice, release 3.0
+     - top, release 2.1
+     - top, release 3.0
+   * - standard cells
+     - 19.142 mW
+     - 18.664 mW (2.5% less)
+     - 38.134 mW
+     - 33.928 mW (11.0% less)
+   * - clock network (tree and gates)
+     - 3.175 mW
+     - 2.869 mW
+     - 3.322 mW
+     - 3.719 mW
+   * - hold buffers
+     - 4,117
+     - 3,220
+     - 10,803
+     - 6,960
+   * - setup at SS
+     - +19.8 ps
+     - +23.8 ps
+     - +38.9 ps
+     - +45.2 ps
+   * - hold
+     - +3.6 ps (FF)
+     - +4.4 ps (FF)
+     - +4.9 ps (SS)
+     - +10.2 ps (FF)
+   * - IR drop, worst rail
+     - 0.510%
+     - 0.537%
+     - 1.182%
+     - 1.103%
+
+The top meets its goal, 11.0% under release 2.1. The slice's IR drop is 0.027 points above release 2.1's, at a BUFx12f of the new tree behind the head stage's clock gate beside the south edge, and within its 0.8% share.
+
+The slice's goal is missed after three attempts (larger sink clusters, power recovery and the tree sized by load). Its registers' clock pins and data take 10.4 mW and load in every cycle of the virus, and the tree that feeds them is 2.9 mW, most of it the clock pins' own load. Ten percent needs fewer or quieter registers in the header stages, such as a header stored once and carried by an index, whose read mux costs area that the outline goal barely leaves. The goal stays in ``signoff/pending``.

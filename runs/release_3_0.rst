@@ -1,0 +1,293 @@
+Release 3.0
+===========
+
+Release 3.0 takes power out of the standard cells at the power virus with release 2.1's function
+(HOLLOW-MGB specification, Release 3.0). Release run rel30-1 was ``make signoff`` on a clean
+checkout of commit c3bed86 with an empty build folder. It synthesized and laid out both levels,
+signed off ``mgb_slice`` and then ``hollow_mgb`` with ``--record``, and ran the own checks on the
+final layouts. The whole run took 121 minutes.
+
+Layout
+------
+
+Synthesis, both layouts and the slice's views took about 8 minutes. The flow's last
+timing at detailed routing read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (SS)
+     - hold (SS / FF)
+     - cells
+     - SLVT
+     - hold buffers
+   * - ``mgb_slice``
+     - +24.1 ps
+     - +24.3 / +3.6 ps
+     - 23,278
+     - 0.4%
+     - 3,212 (and 8 on the scan inputs)
+   * - ``hollow_mgb``
+     - +47.3 ps
+     - +20.3 / +9.7 ps
+     - 43,268
+     - 7.8%
+     - 6,910
+
+At the top the trunk took three delay buffers (gap -5.3 ps on the mean of the corners), the
+hold buffer cut took 19 buffers out at the clock tree and 61 at global routing, and 1,293 of the
+3,486 spine repeaters were made smaller. Global routing ended with 18 gcell edges over the
+adjusted capacity after repair (20 after the first pass) at the top and none in the slice, and
+detailed routing with no violation at both levels.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mgb_slice``
+     - release 2.1 (rel21-1)
+     - ``hollow_mgb``
+     - release 2.1 (rel21-1)
+   * - verdict
+     - SIGNOFF OPEN, 28 passed, open: goals (the power goal)
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 29 passed, open: levels (the slice's OPEN)
+     - SIGNOFF PASS
+   * - standard-cell power, virus
+     - 18.664 mW
+     - 19.142 mW
+     - 33.928 mW
+     - 38.134 mW
+   * - power, virus
+     - 38.212 mW
+     - 38.690 mW
+     - 365.038 mW
+     - 372.992 mW
+   * - clock power (tree and gates)
+     - 2.869 mW
+     - 3.175 mW
+     - 3.719 mW
+     - 3.322 mW
+   * - setup slack (SS)
+     - +23.8 ps
+     - +19.8 ps
+     - +45.2 ps
+     - +38.9 ps
+   * - hold slack
+     - +4.4 ps (FF)
+     - +3.6 ps (FF)
+     - +10.2 ps (FF)
+     - +4.9 ps (SS)
+   * - IR drop, worst rail
+     - 0.537% (VSS, 3.76 mV)
+     - 0.510%
+     - 1.103% (VDD, 7.72 mV)
+     - 1.182%
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - bench runs, RTL time
+     - 31.4 s
+     - 43 to 45 s
+     - 37.6 s
+     -
+
+The slice's goal row and the top's ``levels`` row, which needs the slice's PASS, are the only open
+items (``signoff/pending``). The mutant survivors are release 2.1's (slice 17 and 99, top 25), since
+the RTL is release 2.1's. Sign-off's ``faults`` check planted the seven slice and three top bench
+faults and saw each fail its run.
+
+The power breakdown of rel30-1 (``scripts/power_breakdown.py``, section Power breakdown below)
+gives the slice 1,130 hold buffers on the ``bcast_*`` nets, 0.642 mW, as in release 2.1
+(Design review, D-1).
+
+Own checks
+----------
+
+``make checks CHECK_STAGE=final`` ran at the end of the release run. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, placed and final, both levels
+     - pass (slice 30, 39 and 10 items, top 83, 42 and 18); slice utilization 56.55% with the spares, spare reach 13.9 um (slice), 27.9, 26.8 and 22.8 um (bay, band, register interface), pin-strip spacing 49.95 um, spare area 1.84% and 2.92% placed
+   * - SLVT
+     - slice 0.4%, top 10.6% of its own cells, block 2.0% (limit 35%)
+   * - scan shift
+     - 24 slice chains of 262 to 263 flops, 18 top chains of 84 to 243, all shifted
+   * - four-state reset
+     - pass on the RTL and both netlists
+   * - skew
+     - 13.5 ps (SS) and 14.0 ps (FF) in each slice, 34.9 ps and 29.1 ps across the die
+   * - flat timing, ``func`` and ``shift``
+     - setup +28.8 ps (SS), hold +23.1 ps (SS) and +4.8 ps (FF); across a slice boundary +49.7 ps and +14.2 ps
+
+Power breakdown
+---------------
+
+``scripts/power_breakdown.py`` on rel30-1's sign-off runs of both levels, with the clock-pin runs
+of ``scripts/power_breakdown.tcl``, at ``workload_single``. The tables reconcile with sign-off's
+figures as in the run record Release 2.1 power breakdown.
+
+Slice::
+
+   =============================  =============================================  =====  ==================
+   category                       item                                           cells  workload_single mW
+   =============================  =============================================  =====  ==================
+   Clock network                  all                                             6681               7.927
+   Clock network                  register clock pins                             6294               5.058
+   Clock network                  tree buffers and inverters                       369               2.848
+   Clock network                  clock gates                                       18               0.021
+   Registers (data part) by unit  all                                             6294               5.376
+   Registers (data part) by unit  u_rewrite                                        725               1.151
+   Registers (data part) by unit  u_out                                           1154               0.821
+   Registers (data part) by unit  u_template                                       615               0.815
+   Registers (data part) by unit  u_head                                           556               0.790
+   Registers (data part) by unit  u_walk                                           602               0.691
+   Registers (data part) by unit  u_landing                                        548               0.604
+   Registers (data part) by unit  u_buffer                                        1643               0.492
+   Registers (data part) by unit  u_config                                         451               0.012
+   Logic by unit                  all                                             9525               3.266
+   Logic by unit                  u_rewrite                                       1609               1.060
+   Logic by unit                  u_out                                           2318               0.894
+   Logic by unit                  u_walk                                          1777               0.534
+   Logic by unit                  u_template                                       969               0.248
+   Logic by unit                  u_buffer                                         590               0.186
+   Logic by unit                  other: output ports                              609               0.163
+   Logic by unit                  u_head                                           590               0.159
+   Logic by unit                  u_config                                        1053               0.021
+   Logic by unit                  u_landing                                         10               0.001
+   Repeaters and port buffers     all                                             2121               1.290
+   Repeaters and port buffers     on copy port nets                                580               0.610
+   Repeaters and port buffers     elsewhere                                        910               0.432
+   Repeaters and port buffers     on bcast_* and cfg_* nets                        631               0.248
+   Hold buffers                   all                                             3220               0.707
+   Hold buffers                   register D, u_landing, from bcast_* ports       1130               0.642
+   Hold buffers                   register SI (scan)                              1304               0.053
+   Hold buffers                   RAM addr_in                                       11               0.011
+   Hold buffers                   logic of u_template                              457               0.001
+   Hold buffers                   RAM wd_in                                        250               0.000
+   Hold buffers                   logic of u_template, u_walk                       27               0.000
+   Hold buffers                   register SI (scan), from scan_* ports             23               0.000
+   Hold buffers                   logic of u_walk                                   11               0.000
+   Hold buffers                   logic of u_config, u_head, u_template, u_walk      4               0.000
+   Hold buffers                   RAM ce_in                                          1               0.000
+   Hold buffers                   register D, u_out                                  2               0.000
+   Spare cells                    all                                              495               0.097
+   Spare cells                    flip-flops                                        66               0.097
+   Spare cells                    other cells                                      429               0.000
+   Fill, decap and tap cells      all                                            28276               0.000
+   Unclassified                   all                                                0               0.000
+   Standard cells                 total                                          28336              18.664
+   RAMs                           fakeram7_64x256, Liberty                           1               3.679
+   RAMs                           fakeram_256x128, Liberty                           1               3.452
+   RAMs                           fakeram_256x64, Liberty                            1               3.417
+   RAMs                           specification estimate                             3               9.000
+   Level                          total                                          28339              38.212
+   =============================  =============================================  =====  ==================
+
+Top::
+
+   =============================  ================================================  ======  ==================
+   category                       item                                              cells   workload_single mW
+   =============================  ================================================  ======  ==================
+   Clock network                  all                                                 4503               8.204
+   Clock network                  register clock pins                                 4221               4.485
+   Clock network                  tree buffers and inverters                           268               3.701
+   Clock network                  clock gates                                           14               0.018
+   Registers (data part) by unit  all                                                 4221               3.607
+   Registers (data part) by unit  u_key_table                                         1255               1.432
+   Registers (data part) by unit  u_ingress                                           1085               0.807
+   Registers (data part) by unit  u_gid_map                                            658               0.749
+   Registers (data part) by unit  u_bcast                                              550               0.608
+   Registers (data part) by unit  u_reg_engine                                         574               0.012
+   Registers (data part) by unit  u_reset                                               14               0.000
+   Registers (data part) by unit  u_reg_front                                           85               0.000
+   Logic by unit                  all                                                 7646               2.319
+   Logic by unit                  u_key_table                                         2161               0.674
+   Logic by unit                  other: mgb_slice pins                                586               0.583
+   Logic by unit                  u_gid_map                                           1150               0.570
+   Logic by unit                  u_bcast                                              588               0.289
+   Logic by unit                  u_ingress                                           1648               0.190
+   Logic by unit                  u_reg_engine                                        1342               0.012
+   Logic by unit                  other: output ports                                   25               0.000
+   Logic by unit                  u_reg_front                                          144               0.000
+   Logic by unit                  u_reset                                                1               0.000
+   Repeaters and port buffers     all                                                11884              15.247
+   Repeaters and port buffers     on bcast_* and cfg_* nets                           3750               9.628
+   Repeaters and port buffers     on copy port nets                                   4625               3.418
+   Repeaters and port buffers     elsewhere                                           3509               2.200
+   Hold buffers                   all                                                 6960               4.453
+   Hold buffers                   output ports (copy)                                 2571               2.617
+   Hold buffers                   register D, u_ingress, from in_* ports              1105               0.543
+   Hold buffers                   register D and logic, u_ingress, from in_* ports    1086               0.529
+   Hold buffers                   register SI (scan)                                  1079               0.345
+   Hold buffers                   register D, u_ingress                                636               0.314
+   Hold buffers                   logic of u_ingress, from in_* ports                  132               0.072
+   Hold buffers                   register D, u_key_table                               72               0.026
+   Hold buffers                   logic of u_key_table and register SI (scan)            7               0.004
+   Hold buffers                   logic of u_bcast and register SI (scan)                4               0.002
+   Hold buffers                   RAM wd_in                                            199               0.000
+   Hold buffers                   mgb_slice scan_in pins, from scan_* ports             24               0.000
+   Hold buffers                   register SI (scan), from scan_* ports                 21               0.000
+   Hold buffers                   logic of u_key_table                                  10               0.000
+   Hold buffers                   register D, u_reg_engine                               3               0.000
+   Hold buffers                   RAM we_in                                              2               0.000
+   Hold buffers                   mgb_slice copy_ready pins, from copy0_* ports          1               0.000
+   Hold buffers                   mgb_slice copy_ready pins, from copy1_* ports          1               0.000
+   Hold buffers                   mgb_slice copy_ready pins, from copy2_* ports          1               0.000
+   Hold buffers                   mgb_slice copy_ready pins, from copy3_* ports          1               0.000
+   Hold buffers                   mgb_slice copy_ready pins, from copy4_* ports          1               0.000
+   Hold buffers                   mgb_slice copy_ready pins, from copy5_* ports          1               0.000
+   Hold buffers                   mgb_slice copy_ready pins, from copy6_* ports          1               0.000
+   Hold buffers                   mgb_slice copy_ready pins, from copy7_* ports          1               0.000
+   Hold buffers                   register D, u_reg_front                                1               0.000
+   Spare cells                    all                                                  819               0.099
+   Spare cells                    flip-flops                                            78               0.099
+   Spare cells                    other cells                                          741               0.000
+   Fill, decap and tap cells      all                                               126627               0.000
+   Unclassified                   all                                                    0               0.000
+   Standard cells                 total                                              36033              33.928
+   RAMs                           fakeram7_256x256, Liberty                              2               7.429
+   RAMs                           fakeram_256x64, Liberty                                1               3.485
+   RAMs                           specification estimate                                 3              14.500
+   Partitions                     8 x mgb_slice                                          8             305.696
+   Level                          total                                              36044             365.038
+   =============================  ================================================  ======  ==================
+
+Against release 2.1 the top's hold buffers fell from 6.75 to 4.45 mW (10,803 to 6,960 cells) and
+its spine repeaters from 11.96 to 9.63 mW, while its clock tree rose from 3.31 to 3.70 mW (208 to
+268 buffers). The slice's tree fell from 3.15 to 2.85 mW and its hold buffers from 0.86 to 0.71
+mW; its registers' clock pins and data (10.43 mW) did not change.
+
+Activity
+--------
+
+``make activity`` on rel30-1's build (29 minutes) gave the virus a header toggle rate of 0.4984
+per bit and cycle at both levels and a copy rate of 0.9971 on every port, as in release 2.1.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit c3bed86 with an empty ``HOME`` passed in 13 minutes 19
+seconds, beside the release run.
+
+What was not run
+----------------
+
+* ``signoff run --release`` on rel30-1's build at both levels is recorded below, in the section
+  Release bars.
+* The slice's IR drop (0.537%, 0.027 points over release 2.1's) and the flat hold (+4.8 ps
+  against +6.7 ps) were not worked on after the release run.
+* ``workload`` was not broken down for release 3.0: no register enable was added, so its layout
+  gains are those of ``workload_single``.
+* The 2,571 hold buffers left on the top's copy ports and the 60 more tree buffers at the top
+  were not looked into.
