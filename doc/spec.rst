@@ -913,7 +913,7 @@ Release 2.1: status bits as a metal-only ECO
 
 Release 2.1 adds two status bits for software around the drain and discard features of release 1.1. ``DRAIN.WAITING`` at the top shows whether a drain marker still waits to enter the lookup pipeline, since a second ``DRAIN`` write replaces the waiting number. ``PORT.DISCARDED`` in each slice shows whether a discarding port has dropped a copy since software last cleared the bit, without two reads of ``DISCARDS``. The HOLLOW-MGB interface (Status bits, Where requests meet, Resets) gives their behaviour. Both bits were reserved and read as zero before. Levels, ports, pins, clocks, modes, the rest of the register map and the locked limits are those of release 2.0.
 
-Release 2.0's base layers are the released masks, and release 2.1 keeps them. The change is made in the metal layers alone, from release 2.0's spare cells, so no cell is added, removed, moved or resized. In the RTL only ``slice_config`` and ``mgb_reg_engine`` change. The frozen design is release 2.0 as make rebuilds it from its own RTL and scripts, and the changed RTL is synthesized on its own for the count and for equivalence.
+Release 3.0 folds this release's RTL into ``rtl/``, and the scripts, configurations and fingerprints below rebuild from release 2.1's own commit (61d3e0c). Release 2.0's base layers are the released masks, and release 2.1 keeps them. The change is made in the metal layers alone, from release 2.0's spare cells, so no cell is added, removed, moved or resized. In the RTL only ``slice_config`` and ``mgb_reg_engine`` change. The frozen design is release 2.0 as make rebuilds it from its own RTL and scripts, and the changed RTL is synthesized on its own for the count and for equivalence.
 
 Base layers
 ~~~~~~~~~~~
