@@ -274,11 +274,20 @@ Activity
 ``make activity`` on rel30-1's build (29 minutes) gave the virus a header toggle rate of 0.4984
 per bit and cycle at both levels and a copy rate of 0.9971 on every port, as in release 2.1.
 
+Views
+-----
+
+``make views-files`` on rel30-1's build, after the activity above, wrote 39 files in
+``build/views`` in 6 minutes. Every written SDC read back clean at SS and FF (slice 3,788
+commands, top 17,159). The IR report among them is the one committed at c3bed86, without this
+release's section.
+
 CI
 --
 
-``.ci/run`` on a clean clone of commit c3bed86 with an empty ``HOME`` passed in 13 minutes 19
-seconds, beside the release run.
+``.ci/run`` on a clean clone with an empty ``HOME`` passed in 13 minutes 19 seconds on commit
+c3bed86, beside the release run, and in 12 minutes 28 seconds on commit ae47670, beside the
+release bars' runs.
 
 What was not run
 ----------------
