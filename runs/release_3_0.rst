@@ -274,6 +274,31 @@ Activity
 ``make activity`` on rel30-1's build (29 minutes) gave the virus a header toggle rate of 0.4984
 per bit and cycle at both levels and a copy rate of 0.9971 on every port, as in release 2.1.
 
+Release bars
+------------
+
+``signoff run --release`` on rel30-1's build, each level with its own output folder, ran the
+whole sign-off again with the release bars, under which nothing may stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - failed
+     - record
+   * - ``mgb_slice``
+     - SIGNOFF FAIL, 29 passed
+     - ``goals``: standard-cell power 18.664 mW (at most 17.228)
+     - 23 of 23 figures within 2% of ``runs/signoff.csv``
+   * - ``hollow_mgb``
+     - SIGNOFF FAIL, 30 passed
+     - ``levels``: the slice's report says OPEN
+     - 24 of 24
+
+Every other check passed at both levels, so the slice's power goal is what stands between release
+3.0 and the release bars.
+
 Views
 -----
 
@@ -292,8 +317,6 @@ release bars' runs.
 What was not run
 ----------------
 
-* ``signoff run --release`` on rel30-1's build at both levels is recorded below, in the section
-  Release bars.
 * The slice's IR drop (0.537%, 0.027 points over release 2.1's) and the flat hold (+4.8 ps
   against +6.7 ps) were not worked on after the release run.
 * ``workload`` was not broken down for release 3.0: no register enable was added, so its layout

@@ -4,7 +4,7 @@ HOLLOW-MGB is the multicast group bridge of an eight-port InfiniBand-to-Ethernet
 
 <img src="doc/images/hollow_mgb.png" alt="Routed top level, release 3.0 (release run rel30-1)" width="480">
 
-Release 3.0 takes power out of the standard cells at the power virus, with everything seen at the ports and registers as in release 2.1 (HOLLOW-MGB specification, Release 3.0). Release 2.1's RTL is folded into `rtl/` and its testbench is locked. The changes are all in the layout flow: hold repair only where an end misses its margin, hold buffers taken out again where hold holds without them, setup repair on failing paths alone, the top's spine repeaters sized for the cycle and the slice's clock tree built from buffers sized by load. Release run rel30-1, `make signoff` on a clean checkout of commit c3bed86, took the top's own cells from 38.134 to 33.928 mW at the virus (11.0% less, goal 34.320 mW) and the slice's from 19.142 to 18.664 mW (2.5% less), with setup and hold better than release 2.1's at both levels. The slice misses its 10% goal after three attempts, since its registers and their clock take 72% of its power and load in every cycle of the virus, so sign-off gives SIGNOFF OPEN at `mgb_slice` on that goal alone and at `hollow_mgb` on the slice's verdict (29 checks passed, open: levels). Every own check passed on the release 3.0 layouts (`runs/release_3_0.rst`).
+Release 3.0 takes power out of the standard cells at the power virus, with everything seen at the ports and registers as in release 2.1 (HOLLOW-MGB specification, Release 3.0). Release 2.1's RTL is folded into `rtl/` and its testbench is locked. The changes are all in the layout flow: hold repair only where an end misses its margin, hold buffers taken out again where hold holds without them, setup repair on failing paths alone, the top's spine repeaters sized for the cycle and the slice's clock tree built from buffers sized by load. Release run rel30-1, `make signoff` on a clean checkout of commit c3bed86, took the top's own cells from 38.134 to 33.928 mW at the virus (11.0% less, goal 34.320 mW) and the slice's from 19.142 to 18.664 mW (2.5% less), with setup and hold better than release 2.1's at both levels. The slice misses its 10% goal after three attempts, since its registers and their clock take 72% of its power and load in every cycle of the virus, so sign-off gives SIGNOFF OPEN at `mgb_slice` on that goal alone and at `hollow_mgb` on the slice's verdict (29 checks passed, open: levels). Every own check passed on the release 3.0 layouts. `signoff run --release` on the same build failed only on that goal at `mgb_slice` (29 passed, record 23 of 23) and on `levels` at `hollow_mgb` (30 passed, record 24 of 24) (`runs/release_3_0.rst`).
 
 ## Targets and results
 
