@@ -31,7 +31,7 @@ module mgb_slice
   logic landing_valid;
   logic landing_marker;
   logic [GROUP_BITS-1:0] landing_group;
-  logic [HEADER_BITS-1:0] landing_header;
+  logic landing_load;
   logic [BCAST_META_BITS-1:0] landing_meta;
   logic landing_advance;
 
@@ -44,6 +44,7 @@ module mgb_slice
   logic [HEADER_BITS-1:0] head_header;
   logic [BCAST_META_BITS-1:0] head_meta;
   logic head_taken;
+  logic head_load;
   logic head_access_allowed;
   logic [63:0] head_row;
 
@@ -62,6 +63,8 @@ module mgb_slice
   logic [15:0] issue_lid;
   logic [23:0] issue_qp;
   logic [TEMPLATE_BITS-1:0] issue_template;
+  logic entry_load;
+  logic [HEADER_BITS-1:0] entry_header;
   logic [HEADER_BITS-1:0] walk_header;
   logic [BCAST_META_BITS-1:0] walk_meta;
   logic drain_event;
@@ -70,6 +73,7 @@ module mgb_slice
 
   // TEMPLATE
   logic template_valid;
+  logic template_load;
   logic [HEADER_BITS-1:0] template_header;
   logic [BCAST_META_BITS-1:0] template_meta;
   logic [15:0] template_lid;
@@ -115,13 +119,12 @@ module mgb_slice
     .bcast_valid(bcast_valid),
     .bcast_marker(bcast_marker),
     .bcast_group(bcast_group),
-    .bcast_header(bcast_header),
     .bcast_meta(bcast_meta),
     .advance(landing_advance),
+    .load(landing_load),
     .landing_valid(landing_valid),
     .landing_marker(landing_marker),
     .landing_group(landing_group),
-    .landing_header(landing_header),
     .landing_meta(landing_meta)
   );
 
@@ -132,9 +135,9 @@ module mgb_slice
     .landing_valid(landing_valid),
     .landing_marker(landing_marker),
     .landing_group(landing_group),
-    .landing_header(landing_header),
     .landing_meta(landing_meta),
     .landing_advance(landing_advance),
+    .head_load(head_load),
     .head_taken(head_taken),
     .buffer_full(buffer_full),
     .head_valid(head_valid),
@@ -142,7 +145,6 @@ module mgb_slice
     .head_drop(head_drop),
     .head_marker(head_marker),
     .head_node(head_node),
-    .head_header(head_header),
     .head_meta(head_meta),
     .count_headers(count_headers),
     .count_empty(count_empty),
@@ -152,6 +154,18 @@ module mgb_slice
     .cfg_row(head_address),
     .cfg_row_data({access_wdata, staging[31:0]}),
     .head_row(head_row)
+  );
+
+  // LANDING AND HEAD HEADERS
+  slice_header_pair u_head_headers (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .first_load(landing_load),
+    .first_data(bcast_header),
+    .second_load(head_load),
+    .first_header(),
+    .second_header(head_header)
   );
 
   slice_buffer u_buffer (
@@ -197,7 +211,8 @@ module mgb_slice
     .issue_lid(issue_lid),
     .issue_qp(issue_qp),
     .issue_template(issue_template),
-    .walk_header(walk_header),
+    .entry_load(entry_load),
+    .entry_header(entry_header),
     .walk_meta(walk_meta),
     .drain_event(drain_event),
     .drain_number(drain_number),
@@ -220,7 +235,7 @@ module mgb_slice
     .walk_header(walk_header),
     .walk_meta(walk_meta),
     .template_valid(template_valid),
-    .template_header(template_header),
+    .load(template_load),
     .template_meta(template_meta),
     .template_lid(template_lid),
     .template_qp(template_qp),
@@ -231,6 +246,18 @@ module mgb_slice
     .cfg_row(template_address),
     .cfg_row_data({access_wdata, staging}),
     .template_row(template_row)
+  );
+
+  // WALK AND TEMPLATE HEADERS
+  slice_header_pair u_walk_headers (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .first_load(entry_load),
+    .first_data(entry_header),
+    .second_load(template_load),
+    .first_header(walk_header),
+    .second_header(template_header)
   );
 
   slice_rewrite u_rewrite (

@@ -8,9 +8,9 @@ module slice_head
   input  logic landing_valid,
   input  logic landing_marker,
   input  logic [GROUP_BITS-1:0] landing_group,
-  input  logic [HEADER_BITS-1:0] landing_header,
   input  logic [BCAST_META_BITS-1:0] landing_meta,
   output logic landing_advance,
+  output logic head_load,
   input  logic head_taken,                      // the buffer or the walk takes the entry
   input  logic buffer_full,
   output logic head_valid,
@@ -18,7 +18,6 @@ module slice_head
   output logic head_drop,
   output logic head_marker,
   output logic [NODE_BITS-1:0] head_node,       // first node, or the marker number
-  output logic [HEADER_BITS-1:0] head_header,
   output logic [BCAST_META_BITS-1:0] head_meta,
   output logic count_headers,
   output logic count_empty,
@@ -33,7 +32,6 @@ module slice_head
   logic head_first;
   logic [NODE_BITS-1:0] head_group;            // way, and the number of a marker
   logic head_ready;
-  logic head_load;
   logic gated_clk;
   logic ram_read;
   logic ram_ce;
@@ -96,7 +94,6 @@ module slice_head
   always_ff @(posedge gated_clk) begin
     head_marker <= landing_marker;
     head_group <= landing_group[NODE_BITS-1:0];
-    head_header <= landing_header;
     head_meta <= landing_meta;
   end
 

@@ -8,17 +8,15 @@ module slice_landing
   input  logic bcast_valid,
   input  logic bcast_marker,
   input  logic [GROUP_BITS-1:0] bcast_group,
-  input  logic [HEADER_BITS-1:0] bcast_header,
   input  logic [BCAST_META_BITS-1:0] bcast_meta,
   input  logic advance,                         // the head stage takes the entry
+  output logic load,
   output logic landing_valid,
   output logic landing_marker,
   output logic [GROUP_BITS-1:0] landing_group,
-  output logic [HEADER_BITS-1:0] landing_header,
   output logic [BCAST_META_BITS-1:0] landing_meta
 );
 
-  logic load;
   logic gated_clk;
 
   assign load = !landing_valid || advance;
@@ -44,7 +42,6 @@ module slice_landing
   always_ff @(posedge gated_clk) begin
     landing_marker <= bcast_marker;
     landing_group <= bcast_group;
-    landing_header <= bcast_header;
     landing_meta <= bcast_meta;
   end
 

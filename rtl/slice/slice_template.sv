@@ -13,7 +13,7 @@ module slice_template
   input  logic [HEADER_BITS-1:0] walk_header,
   input  logic [BCAST_META_BITS-1:0] walk_meta,
   output logic template_valid,
-  output logic [HEADER_BITS-1:0] template_header,
+  output logic load,                            // the stage takes walk_header and the copy
   output logic [BCAST_META_BITS-1:0] template_meta,
   output logic [15:0] template_lid,
   output logic [23:0] template_qp,
@@ -29,7 +29,6 @@ module slice_template
   logic [TEMPLATE_BITS-1:0] template_index;
   logic ram_ce;
   logic [TEMPLATE_BITS-1:0] ram_address;
-  logic load;
   logic gated_clk;
   logic [7:0] old_tos;
   logic [15:0] old_checksum;
@@ -136,7 +135,6 @@ module slice_template
 
   always_ff @(posedge gated_clk) begin
     template_index <= issue_template;
-    template_header <= walk_header;
     template_meta <= walk_meta;
     template_lid <= issue_lid;
     template_qp <= issue_qp;

@@ -10,18 +10,19 @@ module slice_walk
   input  logic oldest_marker,
   input  logic [NODE_BITS-1:0] oldest_node,
   input  logic [HEADER_BITS-1:0] oldest_header,
+  input  logic [HEADER_BITS-1:0] head_header,
   input  logic [BCAST_META_BITS-1:0] oldest_meta,
   input  logic head_forward,
   input  logic head_marker,
   input  logic [NODE_BITS-1:0] head_node,
-  input  logic [HEADER_BITS-1:0] head_header,
   input  logic [BCAST_META_BITS-1:0] head_meta,
   output logic walk_load,
   output logic issue_valid,
   output logic [15:0] issue_lid,
   output logic [23:0] issue_qp,
   output logic [TEMPLATE_BITS-1:0] issue_template,
-  output logic [HEADER_BITS-1:0] walk_header,
+  output logic entry_load,                      // the walk takes entry_header
+  output logic [HEADER_BITS-1:0] entry_header,
   output logic [BCAST_META_BITS-1:0] walk_meta,
   output logic drain_event,
   output logic [NODE_BITS-1:0] drain_number,
@@ -52,7 +53,6 @@ module slice_walk
   logic entry_valid;
   logic entry_marker;
   logic [NODE_BITS-1:0] entry_node;
-  logic [HEADER_BITS-1:0] entry_header;
   logic [BCAST_META_BITS-1:0] entry_meta;
   logic ram_ce;
   logic [NODE_BITS-1:0] ram_address;
@@ -97,6 +97,7 @@ module slice_walk
   assign entry_node = buffer_empty ? head_node : oldest_node;
   assign entry_header = buffer_empty ? head_header : oldest_header;
   assign entry_meta = buffer_empty ? head_meta : oldest_meta;
+  assign entry_load = walk_load && entry_valid;
 
   // NODE RAM
   // A held walk reads its own node again, since the RAM output is lost after a cycle without a read.
@@ -149,14 +150,13 @@ module slice_walk
   // ENTRY DATA
   mgb_clock_gate u_entry_gate (
     .clk(core_clk),
-    .enable(walk_load && entry_valid),
+    .enable(entry_load),
     .test_enable(scan_en),
     .gated_clk(entry_clk)
   );
 
   always_ff @(posedge entry_clk) begin
     walk_marker <= entry_marker;
-    walk_header <= entry_header;
     walk_meta <= entry_meta;
   end
 
