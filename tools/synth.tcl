@@ -20,6 +20,13 @@ foreach ram $::env(RAMS) {
 # Flops are limited to those with a scan twin (DFFHQN to SDFH), so DFFHQx4, falling-edge,
 # asynchronous and latch cells are barred. Scan flops and clock gates come from the layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
+# The slice's header pairs read through 1,450 two-way muxes. As OAI22x1 they took 84 um2
+# more than the half-size xp5 cells and pushed the slice's outline a column wider, so the
+# slice may use those two cells.
+if {$level eq "mgb_slice"} {
+  unset_dont_use {AOI22xp5_ASAP7_75t_* OAI22xp5_ASAP7_75t_*}
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_thread_count 4
 
