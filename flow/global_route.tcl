@@ -115,6 +115,9 @@ repair_timing -setup -setup_margin $setup_margin -few_cells
 restore_port_buffers
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -hold_missed_only
 cut_hold_buffers $hold_cut_margin
+if {[info exists balance_setup]} {
+  balance_hold_buffers $balance_setup $hold_margin
+}
 
 # SPINE REPEATERS
 # The broadcast and configuration nets into the slices met setup by 90 ps

@@ -218,3 +218,50 @@ proc cut_hold_buffers {margin} {
   }
   puts "hold buffers cut: $cut"
 }
+
+# HOLD BUFFER BALANCE
+# A hold buffer comes in steps of about 13 ps at the fast corner and 28 ps
+# at the slow one, so an end that needed two steps and a half keeps three,
+# and its setup pays for the whole of the last. A hold buffer on an end under
+# the setup target takes a faster threshold voltage of the same size while
+# the hold through it stays at the floor at every corner, and one on an end
+# under the hold floor takes a slower one back while setup keeps the target.
+# The cells keep their footprint, so a routed layout keeps its wires.
+proc balance_hold_buffers {setup_target hold_floor} {
+  set faster 0
+  set slower 0
+  foreach inst [get_cells -quiet {hold* quiet_hold*}] {
+    set out [get_pins [get_full_name $inst]/Y]
+    set master [get_property $inst ref_name]
+    set base [regsub {_(R|L|SL)$} $master {}]
+    set flavour [lsearch {R L SL} [regsub {^.*_} $master {}]]
+    if {[get_property $out slack_max] < $setup_target} {
+      while {$flavour < 2 && [get_property $out slack_min] >= $hold_floor} {
+        replace_cell $inst ${base}_[lindex {R L SL} [expr {$flavour + 1}]]
+        if {[get_property $out slack_min] < $hold_floor} {
+          replace_cell $inst ${base}_[lindex {R L SL} $flavour]
+          break
+        }
+        incr flavour
+        incr faster
+        if {[get_property $out slack_max] >= $setup_target} {
+          break
+        }
+      }
+    } elseif {[get_property $out slack_min] < $hold_floor} {
+      while {$flavour > 0} {
+        replace_cell $inst ${base}_[lindex {R L SL} [expr {$flavour - 1}]]
+        if {[get_property $out slack_max] < $setup_target} {
+          replace_cell $inst ${base}_[lindex {R L SL} $flavour]
+          break
+        }
+        incr flavour -1
+        incr slower
+        if {[get_property $out slack_min] >= $hold_floor} {
+          break
+        }
+      }
+    }
+  }
+  puts "hold buffers made faster: $faster, slower: $slower"
+}

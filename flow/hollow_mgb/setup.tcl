@@ -58,6 +58,8 @@ set hold_cut_margin 20                   ;# ps of hold that a cut hold buffer le
 set quiet_inputs {scan_in* copy*_ready}
 set quiet_hold_margin 40                 ;# ps at global routing, since routing the trunk took up to 30
 set quiet_hold_buffer BUFx2_ASAP7_75t_R
+set final_balance_setup 45              ;# ps, on the hold buffers after routing
+set final_hold_floor 10
 
 # SPINE
 set spine_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}

@@ -43,6 +43,9 @@ set setup_margin 20
 set hold_setup_margin 20                 ;# setup that hold repair leaves, on the bcast_* input paths
 set hold_margin 10
 set hold_cut_margin 15                    ;# ps of hold that a cut hold buffer leaves at every corner
+set balance_setup 26                     ;# setup that the hold buffer balance aims at
+set final_balance_setup 24
+set final_hold_floor 7                   ;# ps after routing, against sign-off's extraction
 set quiet_inputs {scan_in*}
 set quiet_hold_margin 20                 ;# ps at global routing
 set quiet_hold_buffer BUFx2_ASAP7_75t_R
