@@ -39,6 +39,7 @@ include flow/layout.mk
 $(eval $(call content_stamp,build/mgb_slice/stamps/synth,$(SLICE_RTL) constraints/mgb_slice.func.sdc tools/synth.tcl))
 $(eval $(call content_stamp,build/hollow_mgb/stamps/synth,$(TOP_RTL) constraints/hollow_mgb.func.sdc tools/synth.tcl))
 include scripts/checks.mk
+include scripts/head_access.mk
 include scripts/activity.mk
 VIEWS_GOAL := views-files
 include flow/views.mk
@@ -104,4 +105,5 @@ views: $(SIGNOFF_INPUTS)
 
 # CI
 .PHONY: test
-test: bench-slice bench-top workloads synth-top early-top place-slice check-place-slice cells-slice equiv-slice early-slice
+test: bench-slice bench-top workloads synth-top early-top place-slice check-place-slice cells-slice equiv-slice early-slice \
+  check-head-access-case

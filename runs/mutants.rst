@@ -348,3 +348,32 @@ The sums differ by 2.5%, inside the spread between passes. Runs ``discard`` and 
 simulate 108 and 39 us against release 2.0's 102 and 35 us, and the other runs the same time
 within 2 us. On a lightly
 loaded machine (load about 3) the twelve runs of an earlier build of this bench took about 32 s.
+
+Release 3.0 header pairs
+------------------------
+
+The header pairs change ``slice_head``, ``slice_landing``, ``slice_walk`` and ``slice_template``,
+so the draws on the RTL of commit a8601f8 hold different mutants. In CI on commit 7e614a7
+(``.ci/run``) the slice's draw caught 29 of 30 and 19 of 20 control mutants, with survivors 18 and
+99, and the top's draw 29 of 30 and 20 of 20, with survivors 0 and 26. Slice 18 is mutant 17 above
+(the node row's word select), 99 is the same mutant as before, and top 26 is the earlier top 25,
+each renumbered and with its reason above. Top 0 is new::
+
+   note: survivor 0 (all): rtl/slice/slice_head.sv:66: u_slice0.u_head.head_valid stuck at 1 in 'head_valid && buffer_full', in the logic of u_slice0.u_config.head_access_allowed
+
+The mutant lets a chain head access go ahead while the buffer is full and the head stage is
+empty, and a header that lands then is held back one edge by the access. At the top it changes
+nothing: the register engine holds the lookup at the edge at which it sends the command, so the
+last header lands before the access can be pending, and a header behind a held head stage waits
+in both designs. The specification now says which goes first (section Table access and drain),
+and ``tests/head_access_tb.sv`` runs the slice alone with the header launched one edge after the
+command, which the top never does. It checks at every edge that the header enters the empty head
+stage first and the access follows, for a write and, after a core reset, for a read, and that all
+120 copies leave. The test passes on the RTL (``make check-head-access``, 0.1 s). On a copy of
+the RTL with the mutant (``tests/cases/head_access_early.patch``, ``make
+check-head-access-case``) it fails::
+
+   ERROR: tests/head_access_tb.sv:90: 339.031 ns: write: the chain head access was taken ahead of the header waiting for the empty head stage
+
+Both targets run in CI, and ``check-head-access`` is one of ``make checks``. Sign-off's draw runs
+the locked bench only, so mutant 0 stays a survivor there.

@@ -158,7 +158,8 @@ check-floorplan:
 
 # ALL CHECKS
 .PHONY: checks
-checks: check-floorplan check-slvt check-scan-shift check-reset-x check-reset-x-netlist check-skew check-flat-timing
+checks: check-floorplan check-slvt check-scan-shift check-reset-x check-reset-x-netlist check-skew check-flat-timing \
+  check-head-access
 
 # FAILING CASES
 # Each check on an input made to fail it, which must fail for the reason given.
@@ -174,7 +175,7 @@ define expect_failure
 endef
 
 .PHONY: check-cases
-check-cases: check-reset-x check-scan-shift-mgb_slice
+check-cases: check-reset-x check-scan-shift-mgb_slice check-head-access-case
 	@mkdir -p $(CHECKS)/cases
 	$(call expect_failure,$(call check_sim,reset_xcheck_tb,$(RESET_RTL_LIST)) +valid_unknown,in_valid driven X against the specification,reset_valid_unknown,in_ready is unknown)
 	$(call expect_failure,$(call check_sim,reset_xcheck_tb,$(RESET_RTL_LIST)) +reg_reset_cycles=0,reg_rst_n seen low at one edge only,reset_no_reg_reset,not asserted at power-up)
