@@ -10,6 +10,7 @@ if {[info exists final_balance_setup]} {
     read_spef -corner $corner $build/9_route.spef
   }
   balance_hold_buffers $final_balance_setup $final_hold_floor
+  balance_hold_registers $final_balance_setup $final_hold_floor
   write_stage_reports 10_final
 } else {
   read_db $build/9_route.odb

@@ -265,3 +265,37 @@ proc balance_hold_buffers {setup_target hold_floor} {
   }
   puts "hold buffers made faster: $faster, slower: $slower"
 }
+
+# A landing end can sit under the hold floor with 40 ps of setup and no hold
+# buffer of its own left to slow down, since the buffers before the pair's
+# two registers are shared. Its register then takes a faster Vt of the same
+# footprint, whose hold time at FF is shorter, while hold improves, setup
+# keeps the target and the paths that the register starts keep the floor.
+proc balance_hold_registers {setup_target hold_floor} {
+  set swapped 0
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slack_min] >= $hold_floor || [get_property $pin slack_max] < $setup_target} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set output [get_pins -quiet [get_full_name $inst]/QN]
+    set master [get_property $inst ref_name]
+    if {![string match SDFH* $master]} {
+      continue
+    }
+    set base [regsub {_(R|L|SL)$} $master {}]
+    set flavour [lsearch {R L SL} [regsub {^.*_} $master {}]]
+    while {$flavour < 2 && [get_property $pin slack_min] < $hold_floor} {
+      set before [get_property $pin slack_min]
+      replace_cell $inst ${base}_[lindex {R L SL} [expr {$flavour + 1}]]
+      if {[get_property $pin slack_min] <= $before || [get_property $pin slack_max] < $setup_target
+          || ($output ne "" && [get_property $output slack_min] < $hold_floor)} {
+        replace_cell $inst ${base}_[lindex {R L SL} $flavour]
+        break
+      }
+      incr flavour
+      incr swapped
+    }
+  }
+  puts "register Vt steps for hold: $swapped"
+}
