@@ -153,9 +153,129 @@ Three attempts missed the slice's goal.
   margin of 25 ps (the worst setup was under it) or of 15 ps (the router's repair took the change
   back as saving no area or costing slack). The step is not in the flow.
 
-The best, slice-r3-4, is 18.665 mW against the goal of 17.228 mW, 2.5% under release 2.1. What
-limits it is the registers: their clock pins and data are 10.4 mW and load in every cycle of the
-virus, and the tree that feeds them is 2.9 mW, most of it the clock pins' own load. Ten percent
-needs fewer or quieter registers in the header stages, such as a header stored once and carried
-by an index, which the plan leaves to a later revision since its read mux costs area that the
-outline goal barely leaves. The goal stays in ``signoff/pending``.
+The best of these, slice-r3-4, is 18.665 mW against the goal of 17.228 mW, 2.5% under release 2.1,
+and release run rel30-1 gave 18.664 mW. What limits it is the registers: their clock pins and
+data are 10.4 mW and load in every cycle of the virus, and the tree that feeds them is 2.9 mW,
+most of it the clock pins' own load.
+
+Slice, header pairs
+-------------------
+
+Of the six 512-bit header stages, two carry the header unchanged: the head stage takes the landing
+register's header, and the template stage takes the walk's. Each of these neighbours now keeps
+its headers in one pair of registers (``slice_header_pair``). The second stage takes the first
+stage's header by moving a pointer, and a new header goes to the register that the second stage
+leaves free, so at the virus one register of each pair loads and the other holds. A template that
+holds for the members of a chain is not clocked again either. The price is a two-way read mux
+on every bit of ``head_header`` and ``template_header`` and its select, which toggles in every
+cycle of the virus. The locked bench passes on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - slice cells (synthesis)
+     - standard cells
+     - setup / hold after routing
+   * - slice-r3-5
+     - both pairs, muxes from OAI22x1
+     - 2,786 um2, outline 108.864 um wide
+     - 17.041 mW (sign-off)
+     - +16.4 / +2.6 ps
+   * - slice-r3-6
+     - walk and template pair alone
+     - 2,753 um2, outline 108.864 um wide
+     -
+     - +17.9 / +3.6 ps
+   * - slice-r3-7
+     - both pairs, muxes from AOI22xp5 and OAI22xp5
+     - 2,631 um2, outline 105.408 um wide
+     - 16.501 mW (sign-off)
+     - +13.5 / +2.9 ps
+   * - slice-r3-7b
+     - hold buffers made faster by Vt at global routing, to 26 ps of setup
+     - as slice-r3-7
+     -
+     - +17.4 / +3.4 ps
+   * - slice-r3-7c
+     - slice-r3-7b with a hold margin of 13 ps
+     - as slice-r3-7
+     -
+     - +20.0 / -2.4 ps
+   * - slice-r3-7d
+     - slice-r3-7b with the balance again after routing (24 ps of setup, 7 ps of hold)
+     - as slice-r3-7
+     -
+     - +23.4 / +3.4 ps
+   * - slice-r3-7e
+     - slice-r3-7d with the hold buffer cut at 20 ps
+     - as slice-r3-7
+     -
+     - +21.4 / +2.7 ps
+   * - slice-r3-7f
+     - slice-r3-7d with one SLVT hold buffer on landing ends under the hold margin at global routing
+     - as slice-r3-7
+     -
+     - +17.2 / +5.2 ps
+   * - slice-r3-7g
+     - slice-r3-7d with faster Vt flops on landing ends under the hold floor after routing
+     - as slice-r3-7
+     -
+     - +23.4 / +4.4 ps (sign-off +23.2 / +3.77 ps)
+
+Against rel30-1's slice, the four stages' registers drew 2.90 mW in the two pairs instead of
+5.30 mW, and the tree 0.85 mW less. Repeaters, mostly the trees of the read muxes' selects, took
+0.97 mW more, hold buffers 0.42 mW more and logic 0.30 mW more (slice-r3-5). A wider outline is
+over the slice's area goal, and the walk and template pair alone keeps less than half of the
+saving, so both pairs stay and the muxes are built from the half-size xp5 cells, which synthesis
+otherwise bars. That also made the rest of the slice smaller, so the outline rule gives a
+105.408 um wide slice, one step narrower than release 2.1's (slice-r3-7).
+
+The landing registers now drive two flops a bit, and the landing setup at detailed routing fell to
++13.5 ps. Their window between setup at SS and hold at FF is about 30 ps (rel30-1: 37 ps), and a
+hold buffer is a step of about 28 ps at SS and 13 ps at FF, so an end that needed part of its last
+step lost the whole of it in setup. The flow now balances hold buffers by threshold voltage, at
+global routing and again on the routed parasitics, where a swap keeps the cell's footprint and
+its wires (slice-r3-7d). A larger hold margin instead crowded 907 hold buffers into the landing
+rows and lost hold (slice-r3-7c), and a cut at 20 ps kept buffers that cost setup (slice-r3-7e).
+
+Release run rel30-2 (section Release runs in the run record Release 3.0) signed slice-r3-7d's
+layout off at +23.4 ps of setup and +2.96 ps of hold at FF, under release 2.1's +3.6 ps, on
+landing ends with about 40 ps of setup (``bcast_header[78]``, ``[86]`` and ``[403]``). Their hold
+buffers sit before the fork to the pair's two registers and were already RVT, so the balance had
+nothing to slow down. One SLVT hold buffer on such ends at global routing went onto one register
+of a pair and left the other, so setup fell to +17.2 ps (slice-r3-7f). A faster Vt flop of the
+same footprint has a shorter hold time at FF: 27 landing registers took LVT flops after routing,
+and sign-off's slack on that layout read +23.2 ps and +3.77 ps (slice-r3-7g). SLVT flops gave no
+more.
+
+Top with the header pairs
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - standard cells
+     - setup / hold after routing
+   * - top-r3-8
+     - release 3.0 flow with slice-r3-7d views
+     -
+     - +32.1 / +9.9 ps
+   * - top-r3-8b
+     - slice with ``copy_ready`` among its quiet inputs
+     -
+     - +19.0 / +7.9 ps
+   * - top-r3-8c
+     - top-r3-8 with the hold buffer balance after routing (45 ps of setup, 10 ps of hold)
+     - 32.07 mW (sign-off, without the slices)
+     - +45.3 / +9.9 ps
+
+The slice's input buffer on ``copy_ready`` became a faster SLVT cell with the pairs, so the slice
+view asks 10 ps more hold at ``copy_ready`` and the top's quiet-input step put a second hold buffer
+in front of each slice, which cost 15 ps of setup there (top-r3-8). Padding ``copy_ready`` inside
+the slice moved its setup arc as well (top-r3-8b). The balance after routing made the top's hold
+buffers on those paths faster (top-r3-8c). The top's global routing ended with 24 gcell edges over
+the adjusted capacity after repair (top-r3-7: 18).

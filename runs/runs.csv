@@ -74,3 +74,15 @@ top-r3-5,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-3 wi
 top-r3-6,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-5 with a hold margin of 14 ps and the cut at 20 ps,544.320 x 259.200,,34.56,48.0,,8.1,,,,43227,7.8,,release_3_0_power.rst
 top-r3-6b,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-6 with the spine repeaters sized for the cycle; views of a slice whose hold repair left 17 ps of setup,544.320 x 259.200,,34.56,35.9,,-4.2,,,,39807,8.2,,release_3_0_power.rst
 top-r3-7,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-6b with slice-r3-4 views and quiet inputs at 40 ps,544.320 x 259.200,,34.56,47.3,,9.7,18,,,43268,7.8,,release_3_0_power.rst
+slice-r3-5,mgb_slice,routed,synthesis with the header pairs (muxes from OAI22x1),release 3.0 flow,108.864 x 108.000,56.3,,16.4,,2.6,,0,,22938,1.1,,release_3_0_power.rst
+slice-r3-6,mgb_slice,routed,synthesis with the walk and template pair alone,release 3.0 flow,108.864 x 108.000,56.0,,17.9,,3.6,,0,,23583,1.2,,release_3_0_power.rst
+slice-r3-7,mgb_slice,routed,synthesis with the header pairs (AOI22xp5 and OAI22xp5 allowed),release 3.0 flow,105.408 x 108.000,56.8,,13.5,,2.9,,0,,23510,0.8,,release_3_0_power.rst
+slice-r3-7b,mgb_slice,routed,as slice-r3-7,slice-r3-7 with hold buffers made faster at global routing to 26 ps of setup,105.408 x 108.000,56.8,,17.4,,3.4,,0,,23510,1.0,,release_3_0_power.rst
+slice-r3-7c,mgb_slice,routed,as slice-r3-7,slice-r3-7b with a hold margin of 13 ps,105.408 x 108.000,56.8,,20.0,-3.1,-2.4,,,,24503,0.8,,release_3_0_power.rst
+slice-r3-7d,mgb_slice,routed,as slice-r3-7,slice-r3-7b with the hold buffer balance after routing (24 ps setup and 7 ps hold),105.408 x 108.000,56.8,,23.4,,3.4,,0,,23510,1.0,,release_3_0_power.rst
+slice-r3-7e,mgb_slice,routed,as slice-r3-7,slice-r3-7d with the hold buffer cut at 20 ps,105.408 x 108.000,56.8,,21.4,,2.7,,,,23569,0.9,,release_3_0_power.rst
+top-r3-8,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-7 flow with slice-r3-7d views,544.320 x 259.200,,34.56,32.1,,9.9,24,0,,40565,8.2,,release_3_0_power.rst
+top-r3-8b,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-8 with copy_ready among the slice's quiet inputs,544.320 x 259.200,,34.56,19.0,,7.9,,,,40588,8.2,,release_3_0_power.rst
+top-r3-8c,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-8 with the hold buffer balance after routing (45 ps setup and 10 ps hold),544.320 x 259.200,,34.56,45.3,,9.9,24,0,,40565,8.3,,release_3_0_power.rst
+slice-r3-7f,mgb_slice,routed,as slice-r3-7,slice-r3-7d with one SLVT hold buffer on landing ends under the hold margin at global routing,105.408 x 108.000,56.8,,17.2,,5.2,,0,,23543,1.1,,release_3_0_power.rst
+slice-r3-7g,mgb_slice,routed,as slice-r3-7,slice-r3-7d with faster Vt flops on landing ends under the hold floor after routing,105.408 x 108.000,56.8,,23.4,,4.4,,0,,23510,1.0,,release_3_0_power.rst
