@@ -35,11 +35,11 @@ Release 2.1 adds two status bits for software, ``DRAIN.WAITING`` at the top and 
 Release 3.0
 -----------
 
-Release 3.0 is a new layout of the base layers with release 2.1's function in the RTL, made to draw less power at the power virus (HOLLOW-MGB specification, Release 3.0). For chip integration the following changes from release 2.1:
+Release 3.0 is a new layout of the base layers with release 2.1's function, made to draw less power at the power virus (HOLLOW-MGB specification, Release 3.0). For chip integration the following changes from release 2.1:
 
-* Nothing changes at the pins, ports, clocks, modes, register map or port budgets. The outlines, the pin places, the bumps, the supply pins and the constraints are those of release 2.1, and software sees no change.
-* Every layer is new, and every view is rebuilt and replaces release 2.1's. The slice's clock tree is built from smaller buffers, so its timing views change, and the top's trunk to the slices is set again from them. The mean clock arrival at the top's registers is 417 ps at SS and 268 ps at FF (flow figures of release run rel30-1), against which the port budgets count.
-* The scan chains are those that the stitch makes on the new placement: 24 chains of 262 to 263 flops in each slice and 18 of 84 to 243 at the top. ``PORT.DISCARDED``'s flop is an ordinary scan flop again, placed and stitched with the others, and the chain lists come with the netlists.
+* Nothing changes at the pins, ports, clocks, modes, register map or port budgets. The block's outline, pin places, bumps, supply pins and constraints are those of release 2.1, and software sees no change.
+* Every layer is new, and every view is rebuilt and replaces release 2.1's. Inside the block the slice is 105.408 um wide against 107.136 um, so the bay beside the slices is 6.912 um wider, and the slice's header stages keep their headers in pairs of registers. The top's trunk to the slices is set again from the slice's new timing views. The mean clock arrival at the top's registers is 418 ps at SS and 270 ps at FF (flow figures of release run rel30-4), against which the port budgets count.
+* The scan chains are those that the stitch makes on the new placement, and the chain lists come with the netlists. A header pair's register holds its header for two stages, so a scan dump shows each header once where release 2.1 showed it in two stage registers.
 * The block draws less at the power virus. The figures are in the README's targets table and the run record Release 3.0.
 
 Hand-off views

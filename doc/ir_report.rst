@@ -456,8 +456,10 @@ Release 3.0
 -----------
 
 Release 3.0 is a new layout of both levels for lower power at the power virus, on release 2.1's
-grid, bumps and slice feed (HOLLOW-MGB specification, Release 3.0). Sign-off analysed both levels
-in release run rel30-1 (commit c3bed86) with the same power virus.
+grid and bumps (HOLLOW-MGB specification, Release 3.0). The slice is 105.408 um wide against
+107.136 um, so the top feeds it through one column of M7 pins fewer, and ``scripts/bumps.py``
+wrote its feed points again from the release 3.0 top. Sign-off analysed both levels in release
+run rel30-4 (commit 5e58b05) with the same power virus.
 
 .. list-table::
    :header-rows: 1
@@ -472,63 +474,67 @@ in release run rel30-1 (commit c3bed86) with the same power virus.
      - 0.505% (3.53 mV)
      - 0.510% (3.57 mV)
      - 0.8%
-   * - slice, release 3.0 (rel30-1)
-     - 38.21
-     - 0.516% (3.61 mV)
-     - 0.537% (3.76 mV)
+   * - slice, release 3.0 (rel30-4)
+     - 36.17
+     - 0.585% (4.09 mV)
+     - 0.534% (3.74 mV)
      - 0.8%
    * - top, release 2.1 (rel21-1)
      - 372.99
      - 1.182% (8.28 mV)
      - 1.084% (7.59 mV)
      - 1.6%
-   * - top, release 3.0 (rel30-1)
-     - 365.04
-     - 1.103% (7.72 mV)
-     - 0.897% (6.28 mV)
+   * - top, release 3.0 (rel30-4)
+     - 348.12
+     - 1.104% (7.73 mV)
+     - 1.010% (7.07 mV)
      - 1.6%
 
-The two levels add to 1.62% on VDD at virus power, 2.02% at 1.25 times, against the 3% limit.
-The top's drop fell with its power. Its release 2.1 worst spot, the tree buffer
-``clkbuf_1_0_0_core_clk`` at (198.8, 213.6) um, is gone from the list, and the worst now lies at
-x = 78 to 96 um, y = 107 to 142 um, among the GID map's registers and repeaters. The slice's drop rose by 0.027
-points although its power fell. Its worst spots are buffers of the new tree, built from BUFx4f to
-BUFx12f by load, beside the south edge where release 2.1's were too, and the largest sits behind
-the head stage's clock gate. ``scripts/ir_spots.py`` on rel30-1's voltage files gives:
+The two levels add to 1.69% on VDD at virus power, 2.11% at 1.25 times, against the 3% limit,
+as in release 2.1. The top's drop fell with its power, and its worst spots lie where rel30-1's did,
+at the MLID RAM's corner and among the GID map's repeaters at x = 85 to 95 um. The slice's drop is
+0.075 points over release 2.1's although its power fell by 2.5 mW, and within its 0.8% share. Its
+worst spot is ``rebuffer1288``, a BUFx8 in the tree of the head pair's read select, which toggles
+in every cycle of the virus, in the landing rows beside the south edge. The pair's clock buffers
+and the landing's hold buffers beside it make the next spots. No change was made for it.
+``scripts/ir_spots.py`` on rel30-4's voltage files gives:
 
 Top::
 
-   VDD: worst 7.72 mV (1.103%) over 158450 instances
-   VSS: worst 6.28 mV (0.897%) over 158450 instances
+   VDD: worst 7.73 mV (1.104%) over 162368 instances
+   VSS: worst 7.07 mV (1.010%) over 162368 instances
    
    net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
-   VDD     85.455  118.530  M1       7.723    1.103  load_slew13577                      M5 x 87.324 (1.8 um)
-   VDD     20.456   90.288  M1       7.659    1.094  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
-   VDD     84.213  113.670  M1       7.387    1.055  _18667_                             M5 x 81.924 (2.2 um)
-   VDD     85.104  107.730  M1       7.271    1.039  FILLER_396_1566                     M5 x 81.924 (3.1 um)
-   VDD     78.840  127.710  M1       7.233    1.033  clkbuf_2_2__f__05079_               M5 x 76.524 (2.3 um)
-   VDD     85.131  141.750  M1       7.213    1.030  u_gid_map.gid_header[480]$_DFF_P_   M5 x 87.324 (2.1 um)
-   VDD     95.256  123.390  M1       7.193    1.028  FILLER_455_1755                     M5 x 92.724 (2.5 um)
-   VDD    254.800  200.880  M1       6.773    0.968  u_slice1                            M8 y 202.915 (1.2 um)
-   VDD     80.487  119.610  M1       6.715    0.959  u_gid_map.gid_header[133]$_DFF_P_   M5 x 81.924 (1.4 um)
-   VDD    368.848  200.880  M1       6.698    0.957  u_slice2                            M9 x 370.313 (0.5 um)
+   VDD     20.456   90.288  M1       7.727    1.104  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
+   VDD     90.531  110.430  M1       7.686    1.098  FILLER_406_1668                     M5 x 87.324 (3.1 um)
+   VDD     10.773  102.330  M1       7.545    1.078  rebuffer15763                       M5 x 9.024 (1.7 um)
+   VDD     92.016  103.950  M1       7.217    1.031  FILLER_383_1695                     M5 x 87.324 (4.6 um)
+   VDD    387.045  140.130  M1       7.103    1.015  FILLER_516_7159                     M5 x 389.724 (2.6 um)
+   VSS     92.097  103.680  M1       7.073    1.010  FILLER_381_1697                     M5 x 87.132 (4.9 um)
+   VDD    359.721  119.070  M1       6.982    0.997  FILLER_438_6653                     M5 x 357.324 (2.3 um)
+   VDD     91.746  147.150  M1       6.874    0.982  rebuffer6120                        M5 x 92.724 (1.8 um)
+   VDD     10.611   95.850  M1       6.819    0.974  rebuffer2598                        M5 x 9.024 (1.5 um)
+   VDD    381.753  140.130  M1       6.601    0.943  FILLER_517_7061                     M5 x 384.324 (2.5 um)
 
 Slice::
 
-   VDD: worst 3.61 mV (0.516%) over 50321 instances
-   VSS: worst 3.76 mV (0.537%) over 50321 instances
+   VDD: worst 4.09 mV (0.585%) over 48743 instances
+   VSS: worst 3.74 mV (0.534%) over 48743 instances
    
    net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
-   VSS     29.862    7.020  M1       3.756    0.537  clkbuf_2_0__f__06752_               M5 x 27.732 (2.1 um)
-   VSS     56.781    4.320  M1       3.648    0.521  u_landing.landing_header[306]$_DFF_P_M5 x 54.732 (2.0 um)
-   VDD     41.850   73.170  M1       3.612    0.516  clkbuf_leaf_7__06759_               M5 x 44.124 (2.2 um)
-   VDD     26.406    7.290  M1       3.410    0.487  clkbuf_leaf_2__06752_               M5 x 27.924 (1.5 um)
-   VDD     54.702    4.050  M1       3.383    0.483  clkbuf_0__06756_                    M5 x 54.924 (0.2 um)
-   VSS     51.327    4.320  M1       3.306    0.472  hold4326                            M5 x 49.332 (1.9 um)
-   VSS     48.708   78.300  M1       3.250    0.464  clkbuf_leaf_9__06759_               M5 x 49.332 (0.6 um)
-   VDD     20.358    7.830  M1       3.248    0.464  clkbuf_leaf_0__06752_               M5 x 22.524 (2.1 um)
-   VSS     62.586    7.560  M1       3.245    0.464  clkbuf_leaf_9__06752_               M5 x 60.132 (2.4 um)
-   VDD     47.547   78.570  M1       3.154    0.451  u_rewrite.rewrite_checksum_carry[5]$_DFF_P_M5 x 49.524 (1.9 um)
+   VDD     62.640    7.290  M1       4.092    0.585  rebuffer1288                        M5 x 60.324 (2.3 um)
+   VDD     46.656   71.550  M1       3.972    0.567  clkbuf_0__06763_                    M5 x 44.124 (2.5 um)
+   VSS     85.779    4.320  M1       3.738    0.534  hold5445                            M5 x 88.756 (2.9 um)
+   VSS     46.656   71.280  M1       3.668    0.524  clkbuf_0__06763_                    M5 x 49.332 (2.6 um)
+   VSS     14.688    5.400  M1       3.634    0.519  clkbuf_leaf_0__06768_               M5 x 16.932 (2.2 um)
+   VDD     85.779    4.050  M1       3.617    0.517  hold5445                            M5 x 88.948 (3.1 um)
+   VDD     24.138    5.670  M1       3.422    0.489  clkbuf_leaf_1__06768_               M5 x 22.524 (1.6 um)
+   VSS     62.640    7.020  M1       3.420    0.489  rebuffer1288                        M5 x 60.132 (2.4 um)
+   VSS     19.710    5.400  M1       3.353    0.479  _22004_                             M5 x 22.332 (2.6 um)
+   VDD     18.306    5.130  M1       3.346    0.478  rebuffer1292                        M5 x 17.124 (1.1 um)
+
+Release run rel30-1, before the header pairs, read 0.516% and 0.537% in the slice and 1.103% and
+0.897% at the top (commit c3bed86).
 
 What was not run
 ----------------

@@ -94,6 +94,8 @@ Slice micro-architecture
 
 A header and its group travel through the head, walk and template stage registers. The landing register and the buffer hold only headers that wait behind a chain (Design review, DR-1).
 
+From release 3.0 the landing register and the head stage keep their headers in one pair of header registers, and the walk and template stages in another (section Release 3.0). The rest of each stage's fields are its own registers.
+
 * Landing register. It loads whatever the launch register presents at each edge, because the launch register does not wait. A header leaves it at the next edge whenever the head stage can take it. It holds a header only when the flag has made sure that nothing arrives (see Flow control).
 * Head stage. The chain head RAM is read, at the set, at the edge that moves a header from the landing register into the head stage. In the head stage's cycle the row is on ``rd_out`` and the stage selects the way's 16 bits. If the stage has to hold, it captures those 16 bits and leaves the RAM free. A header whose head is not valid is dropped here and counted in ``EMPTY``. It takes no buffer entry and no walk cycle (Design review, R2-3). A header with members goes on with its first node.
 * Buffer. ``HDR_BUF_DEPTH`` = 3 entries of header, metadata, group, first node and marker flag, in arrival order. The walk takes the oldest entry, or the head stage's header directly when the buffer is empty. The plan had 2 entries. The third keeps ``slice_space`` high when groups with 2, 1 and 0 members on the port arrive in turn, so the ingress keeps its full rate there (testbench run ``mixed``).
@@ -1042,7 +1044,7 @@ The slice keeps 65 of its 66 spare flops and the top all 78 (66 on ``core_clk`` 
 Release 3.0: power recovery at the power virus
 ----------------------------------------------
 
-Release 3.0 takes power out of the standard cells at the power virus while everything seen at the ports and registers stays as in release 2.1, cycle for cycle. It is a new layout of the base layers. Its RTL is release 2.1's, with the release 2.1 patch folded into ``rtl/`` and the testbench locked at release 2.1's bench, so the function, the latency, the flow control and every register are release 2.1's. Levels, ports, pins, clocks, modes, the register map, ``HDR_BUF_DEPTH`` = 3, the outlines, the power grid, the bumps and the locked limits stay. Release 2.1's metal-only ECO stages and fingerprints rebuild from its own commit (61d3e0c).
+Release 3.0 takes power out of the standard cells at the power virus while everything seen at the ports and registers stays as in release 2.1, cycle for cycle. It is a new layout of the base layers. The release 2.1 patch is folded into ``rtl/``, the testbench is locked at release 2.1's bench, and the slice's header stages keep their headers in pairs of registers (below), so the function, the latency, the flow control and every register that a read shows are release 2.1's. Levels, ports, pins, clocks, modes, the register map, ``HDR_BUF_DEPTH`` = 3, the top's outline, the power grid, the bumps and the locked limits stay. The slice's outline follows its smaller cell area by the same rule, 105.408 by 108.000 um against 107.136, and the top's bay takes the width that the four slice columns give up. Release 2.1's metal-only ECO stages and fingerprints rebuild from its own commit (61d3e0c).
 
 Each level's goal is sign-off's ``power_mw`` less ``macro_power_mw`` at the virus, at most 90% of release 2.1's: 17.228 mW in the slice and 34.320 mW in the top's own cells, whose macro power counts the slices and RAMs (release run rel21-1: 19.142 and 38.134 mW). The goals are in the level configurations.
 
@@ -1054,7 +1056,9 @@ Where the power was
 Power design
 ~~~~~~~~~~~~
 
-The changes follow the breakdown. They are all in the layout flow, because every header stage loads in every cycle of the virus, where a clock enable on a register that reloads its value saves nothing. No enable was added.
+The changes follow the breakdown. Every header stage loads in every cycle of the virus, where a clock enable on a register that reloads its value saves nothing, so the slice's registers are taken out of the header's path instead.
+
+* Header pairs. Of the slice's six 512-bit header stages, two only carry the header on: the head stage takes the landing register's header, and the template stage takes the walk's. Each of these neighbours keeps its headers in one pair of registers (``slice_header_pair``). The second stage takes the first stage's header by moving a one-bit pointer, and a new header goes to the register that the second stage leaves free, so at the virus one register of each pair loads at each edge and the other holds. A template held for the members of a chain is not clocked again. Both pointers are reset, the pair's two clock gates open only for a new header, and the data registers have no reset, as before. The second stage reads its header through a two-way mux on every bit, built from ``AOI22xp5`` and ``OAI22xp5``, which synthesis may use in the slice alone. The 1,450 muxes as ``OAI22x1`` took 84 um2 more and would have pushed the outline a column wider, over the slice's area goal (Design review, D-3).
 
 * Hold repair works only on ends that miss its margin. Left alone it also padded ends that met the margin narrowly, which put three buffers on each copy port that met hold by 14 ps.
 * After each hold repair, every hold buffer is taken out again while the worst hold path through it keeps the margin at both corners without the buffer's delay. On the top's ingress inputs, whose clock path shares nothing with their reference register, repair had left ten buffers on a path 62 ps over the margin. These paths are also the top's slowest setup paths.
@@ -1063,13 +1067,14 @@ The changes follow the breakdown. They are all in the layout flow, because every
 * The slice's clock tree is built from LVT BUFx4f, BUFx6f and BUFx12f sized by load, in place of BUFx12f alone. The top keeps BUFx12f alone, because a mixed tree moved the ingress registers' clock against their reference and cost 14 ps of port setup.
 * The top's trunk delay is set on the mean of the slow and fast gaps between the slices' registers and the top's. The two trees scale apart between corners, and on the slow gap alone the slices stood 23 ps early at FF, where the copy ports then needed hold buffers.
 * The scan inputs at both levels and the slices' ``copy_ready`` at the top hold still in the virus, so their ends get larger hold margins of their own (20 ps in the slice, 40 ps at the top at global routing). Routing the trunk took up to 30 ps of hold from the slices' inputs at the slow corner.
+* Hold buffers are balanced by threshold voltage. A hold buffer is a step of about 13 ps at FF and 28 ps at SS, so an end that needed part of its last step paid the whole of it in setup. At global routing, and again on the routed parasitics, a hold buffer on an end under a setup target takes a faster Vt of the same footprint while the hold through it keeps a floor, and one on an end under the floor takes a slower one back while setup keeps the target (slice: 26 ps and 10 ps at global routing, 24 ps and 7 ps after routing; top: 45 ps and 10 ps after routing). A landing register under the floor with setup to spare takes an LVT flop, whose hold time at FF is shorter, since the buffers before a pair's two registers are shared. The cells keep their footprint, so the routed wires stay.
 
 The landing registers' hold buffers on the ``bcast_*`` inputs stay (Design review, D-1). Power recovery by sizing after the last repair gave back nothing at either level and is not in the flow. The run record Release 3.0 power gives the trials.
 
 Results
 ~~~~~~~
 
-Release run rel30-1 (``make signoff`` on a clean checkout of commit c3bed86) gave these figures. Power is sign-off's at the virus, at TT.
+Release run rel30-4 (``make signoff`` on a clean checkout of commit 5e58b05) gave these figures, with SIGNOFF PASS at both levels. Power is sign-off's at the virus, at TT.
 
 .. list-table::
    :header-rows: 1
@@ -1081,35 +1086,38 @@ Release run rel30-1 (``make signoff`` on a clean checkout of commit c3bed86) gav
      - top, release 3.0
    * - standard cells
      - 19.142 mW
-     - 18.664 mW (2.5% less)
+     - 16.538 mW (13.6% less)
      - 38.134 mW
-     - 33.928 mW (11.0% less)
+     - 33.472 mW (12.2% less)
+   * - registers' clock pins
+     - 5.07 mW
+     - 3.71 mW
+     - 4.47 mW
+     - 4.47 mW
    * - clock network (tree and gates)
      - 3.175 mW
-     - 2.869 mW
+     - 2.088 mW
      - 3.322 mW
-     - 3.719 mW
+     - 3.286 mW
    * - hold buffers
      - 4,117
-     - 3,220
+     - 3,807
      - 10,803
-     - 6,960
+     - 5,915
    * - setup at SS
      - +19.8 ps
-     - +23.8 ps
+     - +23.2 ps
      - +38.9 ps
-     - +45.2 ps
+     - +44.2 ps
    * - hold
      - +3.6 ps (FF)
-     - +4.4 ps (FF)
+     - +3.8 ps (FF)
      - +4.9 ps (SS)
-     - +10.2 ps (FF)
+     - +5.9 ps (FF)
    * - IR drop, worst rail
      - 0.510%
-     - 0.537%
+     - 0.585%
      - 1.182%
-     - 1.103%
+     - 1.104%
 
-The top meets its goal, 11.0% under release 2.1. The slice's IR drop is 0.027 points above release 2.1's, at a BUFx12f of the new tree behind the head stage's clock gate beside the south edge, and within its 0.8% share.
-
-The slice's goal is missed after three attempts (larger sink clusters, power recovery and the tree sized by load). Its registers' clock pins and data take 10.4 mW and load in every cycle of the virus, and the tree that feeds them is 2.9 mW, most of it the clock pins' own load. Ten percent needs fewer or quieter registers in the header stages, such as a header stored once and carried by an index, whose read mux costs area that the outline goal barely leaves. The goal stays in ``signoff/pending``.
+Both levels meet their goals. In the slice the header pairs took the registers' clock pins, their data and the tree down by 3.2 mW together, and the pairs' read selects added 1.2 mW in buffers. The slice's IR drop is 0.075 points over release 2.1's, within its 0.8% share, at a buffer of the head pair's read select in the landing rows beside the south edge. Release run rel30-1, before the header pairs, gave the slice 18.664 mW and the top 33.928 mW.
