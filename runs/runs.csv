@@ -86,3 +86,5 @@ top-r3-8b,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-8 w
 top-r3-8c,hollow_mgb,routed,synthesis of the release 2.1 RTL (folded),top-r3-8 with the hold buffer balance after routing (45 ps setup and 10 ps hold),544.320 x 259.200,,34.56,45.3,,9.9,24,0,,40565,8.3,,release_3_0_power.rst
 slice-r3-7f,mgb_slice,routed,as slice-r3-7,slice-r3-7d with one SLVT hold buffer on landing ends under the hold margin at global routing,105.408 x 108.000,56.8,,17.2,,5.2,,0,,23543,1.1,,release_3_0_power.rst
 slice-r3-7g,mgb_slice,routed,as slice-r3-7,slice-r3-7d with faster Vt flops on landing ends under the hold floor after routing,105.408 x 108.000,56.8,,23.4,,4.4,,0,,23510,1.0,,release_3_0_power.rst
+rel30-4-slice,mgb_slice,routed,synthesis of commit 5e58b05 (header pairs),release run rel30-4,105.408 x 108.000,56.8,,23.4,0.0,4.4,0,0,,23510,1.0,,release_3_0.rst
+rel30-4-top,hollow_mgb,routed,synthesis of commit 5e58b05,release run rel30-4 with the slice's views,544.320 x 259.200,,34.56,36.1,0.0,5.3,6,0,,42676,11.7,,release_3_0.rst

@@ -65,12 +65,12 @@ The project needs the installed `signoff` command, which is its sign-off, the AS
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the CI test: `make test` (the lock check, design and bench checks with coverage and mutants at both levels, the extra power workloads on the RTL, synthesis, the slice through placement with its spares and floorplan check, equivalence, early constraint checks) |
+| `.ci/run` | the CI test: `make test` (the lock check, design and bench checks with coverage and mutants at both levels, the extra power workloads on the RTL, synthesis, the slice through placement with its spares and floorplan check, equivalence, early constraint checks, the chain head access test and its failing case) |
 | `make layout` | both levels through placement, spares included |
 | `make route` | clock trees, routing, fill and GDS of both levels |
 | `make signoff` | both levels laid out and signed off with `signoff run --record`, slice first, then the own checks on the final layouts |
 | `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release` | the release run: the same without `--record`, so that sign-off compares its figures with `runs/signoff.csv`, and with the release bars |
-| `make checks` | the project's own checks (floorplan with spares and synchronizers, SLVT, scan shift, four-state reset, skew, flat timing) |
+| `make checks` | the project's own checks (floorplan with spares and synchronizers, SLVT, scan shift, four-state reset, skew, flat timing, the slice's chain head access test) |
 | `make activity` | the power-virus activity (SAIF) of each level from its final netlist, with the measured header toggle and copy rates |
 | `make views` | the activity, then the hand-off views of both levels in `build/views` (GDS, LEF, netlist, SPEF per corner, slice Liberty per corner, SDC per mode, activity, IR report); needs `make signoff` first |
 | `make picture-LEVEL` | a level's layout picture, `doc/images/LEVEL.png` |
