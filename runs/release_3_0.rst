@@ -342,7 +342,7 @@ Views
 CI
 --
 
-``.ci/run`` on a clean clone with an empty ``HOME`` passed in 12 minutes 51 seconds on commit 917e3df, beside the release runs, and in 14 minutes 9 seconds on commit 7e614a7, before the chain head access test was added.
+``.ci/run`` on a clean clone with an empty ``HOME`` passed in 12 minutes 14 seconds on commit ac10d4c, in 12 minutes 51 seconds on commit 917e3df, beside the release runs, and in 14 minutes 9 seconds on commit 7e614a7, before the chain head access test was added.
 
 What was not run
 ----------------
