@@ -267,15 +267,21 @@ proc cover_from {bounds reach with_flops offset} {
   }
   set width [expr {$x_high - $x_low}]
   set height [expr {$y_high - $y_low}]
+  # Reach is measured to a group's outline, so a line of groups along a
+  # narrow region covers the group's own width and height more than a point
+  # would: a sample at the region's edge, (width - group width) / 2 from the
+  # outline across the line, is in reach up to reach - that + half the
+  # group's extent along the line, on either side.
+  set group_extent [expr {[lindex [group_rows $with_flops] 1] + [[$::db findMaster $::spare_tie_high] getWidth] + 3 * $::row_height}]
   if {$offset eq "gaps"} {
     # no lattice, only the samples still out of reach
   } elseif {$width < $reach} {
-    set count [expr {int(ceil(double($height) / (2 * $reach - $width)))}]
+    set count [expr {int(ceil(double($height) / (2 * $reach - $width + $group_extent)))}]
     for {set index 0} {$index < $count} {incr index} {
       lappend points [list [expr {$x_low + $width / 2}] [expr {$y_low + ($index + 0.5) * $height / $count}]]
     }
   } elseif {$height < $reach} {
-    set count [expr {int(ceil(double($width) / (2 * $reach - $height)))}]
+    set count [expr {int(ceil(double($width) / (2 * $reach - $height + $group_extent)))}]
     for {set index 0} {$index < $count} {incr index} {
       lappend points [list [expr {$x_low + ($index + 0.5) * $width / $count}] [expr {$y_low + $height / 2}]]
     }
