@@ -30,6 +30,23 @@ foreach inst [$block getInsts] {
   lappend strips $strip
 }
 
+# CLOCK GATES
+# The tree puts each clock gate at the root of its branch, so its clock
+# arrives well before the registers' mean, against which the ports' budgets
+# count. With ideal clocks the gates' enable paths looked easy, and placement
+# spread their logic; after the tree they were the level's worst setup paths.
+# Where the level sets a lead, the gates' clock pins take it here.
+if {[info exists gate_clock_lead]} {
+  set pins {}
+  foreach inst [get_cells *] {
+    set cell [get_lib_cells -quiet -of_objects $inst]
+    if {$cell ne "" && [get_property $cell is_clock_gate]} {
+      lappend pins [get_pins [get_full_name $inst]/CLK]
+    }
+  }
+  set_clock_latency [expr {-$gate_clock_lead}] $pins
+  puts "clock gates led by $gate_clock_lead ps at placement: [llength $pins]"
+}
 global_placement -timing_driven -density $place_density
 
 foreach strip $strips {

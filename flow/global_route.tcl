@@ -198,7 +198,8 @@ if {[llength $blocks] > 0} {
 # The scan inputs, and the slices' copy_ready at the top, lost up to 21 ps of
 # hold from global to detailed routing, against the margin of the toggling
 # nets. They hold still in the power virus, so the ends that they reach get
-# a larger margin of their own, one buffer at a time beside the pin.
+# a larger margin of their own, one buffer at a time beside the pin. Each
+# pattern of quiet_inputs comes with its margin.
 proc buffered_loads {net} {
   set loads {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -212,12 +213,39 @@ proc buffered_loads {net} {
   return $loads
 }
 
-foreach port [get_ports $quiet_inputs] {
-  foreach pin [buffered_loads [get_nets -of_objects $port]] {
-    for {set added 0} {$added < 4 && [get_property $pin slack_min] < $quiet_hold_margin} {incr added} {
-      insert_buffer -buffer_cell $quiet_hold_buffer -load_pins $pin -buffer_name quiet_hold -net_name quiet_hold
+foreach {pattern quiet_hold_margin} $quiet_inputs {
+  foreach port [get_ports $pattern] {
+    foreach pin [buffered_loads [get_nets -of_objects $port]] {
+      for {set added 0} {$added < 4 && [get_property $pin slack_min] < $quiet_hold_margin} {incr added} {
+        insert_buffer -buffer_cell $quiet_hold_buffer -load_pins $pin -buffer_name quiet_hold -net_name quiet_hold
+      }
     }
   }
+}
+
+# INPUT PORTS
+# The ingress inputs lost up to 14 ps of hold from global to detailed
+# routing, and sign-off's extraction reads up to 4 ps less than the flow's,
+# so where the level sets a port margin their ends get a buffer beside the
+# pin until they keep it. A buffer that takes setup under the repair margin
+# is taken out again.
+if {[info exists port_hold_inputs]} {
+  set added_total 0
+  foreach port [get_ports $port_hold_inputs] {
+    foreach pin [buffered_loads [get_nets -of_objects $port]] {
+      for {set added 0} {$added < 2 && [get_property $pin slack_min] < $port_hold_margin} {incr added} {
+        set before [lmap cell [get_cells -quiet port_hold*] {get_full_name $cell}]
+        insert_buffer -buffer_cell $quiet_hold_buffer -load_pins $pin -buffer_name port_hold -net_name port_hold
+        set new [lmap cell [get_cells -quiet port_hold*] {expr {[get_full_name $cell] in $before ? [continue] : [get_full_name $cell]}}]
+        if {[get_property $pin slack_max] < $setup_margin} {
+          remove_buffers $new
+          break
+        }
+        incr added_total
+      }
+    }
+  }
+  puts "port hold buffers: $added_total"
 }
 detailed_placement
 check_placement -verbose

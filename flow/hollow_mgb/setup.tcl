@@ -55,9 +55,13 @@ set setup_margin 35
 set hold_setup_margin 10                 ;# setup that hold repair leaves
 set hold_margin 14                       ;# routing takes up to 11 ps of hold on the ports
 set hold_cut_margin 20                   ;# ps of hold that a cut hold buffer leaves at every corner; the ports lose 12 in routing
-set quiet_inputs {scan_in* copy*_ready}
-set quiet_hold_margin 40                 ;# ps at global routing, since routing the trunk took up to 30
+# ps at global routing: routing the trunk took up to 30 from the scan inputs;
+# copy_ready lost 2 and kept 38 ps of hold with 37 of setup at sign-off (top-r3-9b)
+set quiet_inputs {scan_in* 40 copy*_ready 25}
 set quiet_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_inputs {in_header* in_meta*}
+set port_hold_margin 24                  ;# ps at global routing: routing took up to 14, sign-off reads up to 4 less
+set gate_clock_lead 180                  ;# ps, clock gates ahead of the registers' mean arrival (184 in rel30-4, 199 in top-r3-9)
 set final_balance_setup 45              ;# ps, on the hold buffers after routing
 set final_hold_floor 10
 

@@ -46,6 +46,5 @@ set hold_cut_margin 15                    ;# ps of hold that a cut hold buffer l
 set balance_setup 26                     ;# setup that the hold buffer balance aims at
 set final_balance_setup 24
 set final_hold_floor 7                   ;# ps after routing, against sign-off's extraction
-set quiet_inputs {scan_in*}
-set quiet_hold_margin 20                 ;# ps at global routing
+set quiet_inputs {scan_in* 20}          ;# ps at global routing
 set quiet_hold_buffer BUFx2_ASAP7_75t_R
