@@ -874,6 +874,7 @@ A spare group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, 
 * In the slice, every standard cell lies within 15 um (Manhattan) of a group.
 * At the top, every standard cell of the bay, the spine band and the register interface lies within 30 um of a group. Each of the north and south pin strips holds a group without flops at least every 50 um (Design review, B-1).
 * The band and the register interface are narrower than the reach and get one line of groups each. The bay gets one line along each column that its RAMs leave free over the core's height, and the rest of it is covered greedily, one group at a time where it reaches the most cells still out of reach.
+* Reach is measured to a group's outline, so the groups of a line stand apart by twice the reach less the region's width, plus a group's width and height. Until release 3.0 they stood as if they were points, and the top's compare column, 6.912 um wider with release 3.0's slice, took 9 groups where 8 reach (section Release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -1066,7 +1067,9 @@ The changes follow the breakdown. Every header stage loads in every cycle of the
 * The top's spine repeaters are sized for the cycle. The spine met setup by 90 ps and more at global routing, so each repeater from the slices back to the launch registers becomes the smallest buffer of its threshold voltage that keeps 60 ps of setup and a 150 ps edge at every pin of its net.
 * The slice's clock tree is built from LVT BUFx4f, BUFx6f and BUFx12f sized by load, in place of BUFx12f alone. The top keeps BUFx12f alone, because a mixed tree moved the ingress registers' clock against their reference and cost 14 ps of port setup.
 * The top's trunk delay is set on the mean of the slow and fast gaps between the slices' registers and the top's. The two trees scale apart between corners, and on the slow gap alone the slices stood 23 ps early at FF, where the copy ports then needed hold buffers.
-* The scan inputs at both levels and the slices' ``copy_ready`` at the top hold still in the virus, so their ends get larger hold margins of their own (20 ps in the slice, 40 ps at the top at global routing). Routing the trunk took up to 30 ps of hold from the slices' inputs at the slow corner.
+* The scan inputs at both levels and the slices' ``copy_ready`` at the top hold still in the virus, so their ends get larger hold margins of their own at global routing: 20 ps in the slice, and at the top 40 ps on the scan inputs and 25 ps on ``copy_ready``. Routing the trunk took up to 30 ps of hold from the slices' scan inputs at the slow corner, and ``copy_ready`` lost 2 ps.
+* The top's ingress header and meta inputs keep 24 ps of hold at global routing, one BUFx2 at a time beside the pin, unless the buffer takes setup under the repair margin. From global to detailed routing they lost up to 14 ps of hold on the flow's parasitics, and sign-off's extraction read up to 4 ps less again.
+* The tree puts each clock gate at the root of its branch, 184 to 199 ps ahead of the registers' mean arrival, against which the ports' budgets count. With ideal clocks at placement, a gate's enable path from an input port looked easy, and placement once took the logic of ``in_valid`` into the ingress skid buffer's gate 60 um away. At the top the gates' clock pins take a latency of -180 ps during global placement, so that timing-driven placement sees those paths as the tree will make them.
 * Hold buffers are balanced by threshold voltage. A hold buffer is a step of about 13 ps at FF and 28 ps at SS, so an end that needed part of its last step paid the whole of it in setup. At global routing, and again on the routed parasitics, a hold buffer on an end under a setup target takes a faster Vt of the same footprint while the hold through it keeps a floor, and one on an end under the floor takes a slower one back while setup keeps the target (slice: 26 ps and 10 ps at global routing, 24 ps and 7 ps after routing; top: 45 ps and 10 ps after routing). A landing register under the floor with setup to spare takes an LVT flop, whose hold time at FF is shorter, since the buffers before a pair's two registers are shared. The cells keep their footprint, so the routed wires stay.
 
 The landing registers' hold buffers on the ``bcast_*`` inputs stay (Design review, D-1). Power recovery by sizing after the last repair gave back nothing at either level and is not in the flow. The run record Release 3.0 power gives the trials.

@@ -279,3 +279,120 @@ in front of each slice, which cost 15 ps of setup there (top-r3-8). Padding ``co
 the slice moved its setup arc as well (top-r3-8b). The balance after routing made the top's hold
 buffers on those paths faster (top-r3-8c). The top's global routing ended with 24 gcell edges over
 the adjusted capacity after repair (top-r3-7: 18).
+
+Top with the release 3.0 spares
+-------------------------------
+
+Release run rel30-4 signed off both levels, but the own floorplan check failed at the top's
+placement: the spare cells took 3.14% of the placed standard-cell area against the 3% cap. The
+narrower slice left the bay 6.912 um wider, and that width goes to the compare column east of the
+key RAMs (HOLLOW-MGB specification, Floorplan). The column's line of groups grew from 7 to 9, and
+the greedy cover of what the lines leave in the bay from 6 to 9, so the top had 61 groups against
+rel30-1's 57. A line of groups along a region narrower than the reach was spaced by twice the
+reach less the region's width, as if the groups were points. Reach is measured to a group's
+outline, so a line covers the group's width and height more than that. Counted with the outline,
+the spine band takes 11 groups (12 before), the register interface 5 (6), the compare column 8
+(9) and the top 57 in all. The slice's lattice has no lines, and its spare stage wrote the same
+database as before.
+
+The new placement moved the top's timing (top-r3-9). Sign-off read +30.5 ps of setup, on
+``in_valid`` into the ingress skid buffer's clock gate, and +1.4 ps of hold at FF, on
+``in_meta[46]`` into ``u_ingress.skid_meta[10]``, under release 2.1's +38.9 and +4.9 ps, and the
+own flat timing read +13.8 and +0.8 ps.
+
+* Setup. The tree puts each clock gate at the root of its branch, 184 ps (rel30-4) to 199 ps
+  (top-r3-9) ahead of the registers' mean arrival, against which the ports' budgets count. With
+  ideal clocks at placement the enable path from ``in_valid`` looked easy, and placement took its
+  AND and OA gates to the compare column at x = 65 um, 60 um from the pin and the gate (rel30-4
+  had them at x = 3 um). The gates' clock pins now take a latency of -180 ps during global
+  placement, so that timing-driven placement sees those paths as they will be.
+* Hold. From global to detailed routing the ingress inputs lost up to 14 ps of hold on the flow's
+  parasitics (the worst end went from 14.7 to 5.3 ps), and sign-off read 1.4 ps on the same path.
+  Their ends now get a BUFx2 beside the pin at global routing until they keep 24 ps, unless the
+  buffer takes setup under the 35 ps repair margin. That put 801 buffers on nets that toggle in
+  the virus (top-r3-9b).
+* With both, the worst setup was ``copy_ready`` into the slices, +37.4 ps behind two quiet-input
+  buffers, with 38.5 ps of hold at FF. The quiet margin of ``copy_ready`` is now 25 ps, and the scan
+  inputs keep 40 ps (top-r3-9c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - spare area at placement
+     - sign-off setup / hold
+     - flat setup / hold
+     - standard cells (sign-off)
+     - global-route overflow
+   * - top-r3-9
+     - spare lines spaced with the group's outline, 57 groups
+     - 2.89%
+     - +30.5 / +1.4 ps
+     - +13.8 / +0.8 ps
+     -
+     - 17 edges
+   * - top-r3-9b
+     - clock gates led by 180 ps at placement, ingress inputs kept to 24 ps of hold at global routing
+     - 2.90%
+     - +37.4 / +11.0 ps
+     - +27.4 / +7.5 ps
+     - 33.528 mW
+     - 20 edges
+   * - top-r3-9c
+     - ``copy_ready`` at a quiet margin of 25 ps
+     - 2.90%
+     - +49.1 / +10.2 ps
+     - +37.8 / +7.5 ps
+     - 33.529 mW
+     - 20 edges
+   * - top-r3-9d
+     - top-r3-9c with slice-r3-8's views (below)
+     - 2.91%
+     - +52.0 / +6.7 ps
+     - +44.6 / -10.5 ps
+     - 37.555 mW
+     - 13 edges
+
+Sign-off figures here come from ``signoff run ... --only slack,power`` (``--only timing`` for
+top-r3-9) on each trial's layout, and the flat figures from ``make check-flat-timing``. Release run
+rel30-5 built top-r3-9c's flow from a clean checkout.
+
+Slice IR drop
+-------------
+
+Release run rel30-4's slice read 0.585% on VDD at the virus, within its 0.8% share but over release
+2.1's 0.510%. Its worst spots are the head pair's select tree, its clock buffers and the landing
+hold buffers in the rows beside the south edge, each 2.3 to 2.9 um from the nearest M5 strap, which
+the slice runs at the kit's 5.4 um. Trial slice-r3-8 ran the slice's M5 straps at 2.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - IR drop, worst rail
+     - standard cells
+     - sign-off setup / hold
+     - global-route overflow
+   * - rel30-4 (slice)
+     - 0.585% (VDD)
+     - 16.538 mW
+     - +23.2 / +3.8 ps
+     - 0 edges
+   * - slice-r3-8
+     - 0.448% (VSS; VDD 0.348%)
+     - 16.545 mW
+     - +21.6 / +4.4 ps
+     - 1 edge
+
+The slice alone met release 2.1's IR drop, but its views moved the top. Its copy outputs left the
+slice earlier at FF (mean of the minimum clock-to-output arcs 184.2 ps against 189.1 ps, and 226.9
+against 239.2 ps on ``copy_valid``), and the trunk took one delay buffer instead of two, so the
+slices' registers stood 15 ps ahead of the top's at FF. The copy ports meet hold at global routing
+close to the margin, and top-r3-9d's hold repair there put 8,007 buffers on the copy ports against
+none in top-r3-9c, on nets that toggle in the virus (49,393 cells against 41,795), and the top's
+own cells drew 37.555 mW, over the goal of 34.320 mW. Its flat hold at FF failed at -10.5 ps, on
+``in_valid`` into ``u_reg_engine.header_counted``. The release keeps the
+slice's M5 at 5.4 um, so the slice's IR drop stays over release 2.1's. Taking slice-r3-8's grid
+needs a trunk and copy-port hold that hold across such a change of the slice's views, which was
+not done.

@@ -88,3 +88,8 @@ slice-r3-7f,mgb_slice,routed,as slice-r3-7,slice-r3-7d with one SLVT hold buffer
 slice-r3-7g,mgb_slice,routed,as slice-r3-7,slice-r3-7d with faster Vt flops on landing ends under the hold floor after routing,105.408 x 108.000,56.8,,23.4,,4.4,,0,,23510,1.0,,release_3_0_power.rst
 rel30-4-slice,mgb_slice,routed,synthesis of commit 5e58b05 (header pairs),release run rel30-4,105.408 x 108.000,56.8,,23.4,0.0,4.4,0,0,,23510,1.0,,release_3_0.rst
 rel30-4-top,hollow_mgb,routed,synthesis of commit 5e58b05,release run rel30-4 with the slice's views,544.320 x 259.200,,34.56,36.1,0.0,5.3,6,0,,42676,11.7,,release_3_0.rst
+top-r3-9,hollow_mgb,routed,synthesis of commit 5e58b05,rel30-4's flow with the spare lines spaced by the group's outline (57 groups),544.320 x 259.200,,34.56,28.1,0.0,5.3,17,0,,40750,12.8,,release_3_0_power.rst
+top-r3-9b,hollow_mgb,routed,synthesis of commit 5e58b05,top-r3-9 with the clock gates led by 180 ps at placement and the ingress inputs kept to 24 ps of hold at global routing,544.320 x 259.200,,34.56,47.7,0.0,12.1,20,0,,41803,,,release_3_0_power.rst
+top-r3-9c,hollow_mgb,routed,synthesis of commit 5e58b05,top-r3-9b with copy_ready at a quiet margin of 25 ps,544.320 x 259.200,,34.56,46.9,0.0,12.1,20,0,,41795,10.4,,release_3_0_power.rst
+slice-r3-8,mgb_slice,routed,synthesis of commit 5e58b05,rel30-4's slice with M5 straps at 2.7 um,105.408 x 108.000,56.8,,23.5,,4.0,1,0,,23582,0.8,,release_3_0_power.rst
+top-r3-9d,hollow_mgb,routed,synthesis of commit 5e58b05,top-r3-9c with slice-r3-8's views,544.320 x 259.200,,34.56,43.7,0.0,7.8,13,0,,49393,7.0,,release_3_0_power.rst
