@@ -7,20 +7,20 @@ hollow_mgb,bench_ready_ingress_rate_pct,82.1
 hollow_mgb,bench_traffic_end_ns,155779
 hollow_mgb,bench_traffic_start_ns,140735
 hollow_mgb,bench_workload_ingress_rate_pct,100
-hollow_mgb,cell_area_um2,3760.63
+hollow_mgb,cell_area_um2,3716.12
 hollow_mgb,core_area_um2,140277
 hollow_mgb,die_area_um2,141088
 hollow_mgb,excepted_endpoints,340
 hollow_mgb,exceptions,14
-hollow_mgb,hold_slack_ns,0.005935
+hollow_mgb,hold_slack_ns,0.010178
 hollow_mgb,max_delays_ns,0.833
 hollow_mgb,period_ns,0.833
-hollow_mgb,power_mw,348.115
-hollow_mgb,setup_slack_ns,0.044212
-hollow_mgb,standard_cell_power_mw,33.4723
+hollow_mgb,power_mw,348.272
+hollow_mgb,setup_slack_ns,0.049132
+hollow_mgb,standard_cell_power_mw,33.5294
 hollow_mgb,synth_cells,11900
 hollow_mgb,timed_endpoints,37752
-hollow_mgb,wire_length_um,671593
+hollow_mgb,wire_length_um,668770
 mgb_slice,bench_copy_rate_pct,100
 mgb_slice,bench_discard_ingress_rate_pct,82.1
 mgb_slice,bench_first_copy_cycles,10
