@@ -38,7 +38,7 @@ Release 3.0
 Release 3.0 is a new layout of the base layers with release 2.1's function, made to draw less power at the power virus (HOLLOW-MGB specification, Release 3.0). For chip integration the following changes from release 2.1:
 
 * Nothing changes at the pins, ports, clocks, modes, register map or port budgets. The block's outline, pin places, bumps, supply pins and constraints are those of release 2.1, and software sees no change.
-* Every layer is new, and every view is rebuilt and replaces release 2.1's. Inside the block the slice is 105.408 um wide against 107.136 um, so the bay beside the slices is 6.912 um wider, and the slice's header stages keep their headers in pairs of registers. The top's trunk to the slices is set again from the slice's new timing views. The mean clock arrival at the top's registers is 418 ps at SS and 270 ps at FF (flow figures of release run rel30-4), against which the port budgets count.
+* Every layer is new, and every view is rebuilt and replaces release 2.1's. Inside the block the slice is 105.408 um wide against 107.136 um, so the bay beside the slices is 6.912 um wider, and the slice's header stages keep their headers in pairs of registers. The top's trunk to the slices is set again from the slice's new timing views. The mean clock arrival at the top's registers is 405 ps at SS and 259 ps at FF (flow figures of release run rel30-5), against which the port budgets count.
 * The scan chains are those that the stitch makes on the new placement, and the chain lists come with the netlists. A header pair's register holds its header for two stages, so a scan dump shows each header once where release 2.1 showed it in two stage registers.
 * The block draws less at the power virus. The figures are in the README's targets table and the run record Release 3.0.
 

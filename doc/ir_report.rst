@@ -459,7 +459,8 @@ Release 3.0 is a new layout of both levels for lower power at the power virus, o
 grid and bumps (HOLLOW-MGB specification, Release 3.0). The slice is 105.408 um wide against
 107.136 um, so the top feeds it through one column of M7 pins fewer, and ``scripts/bumps.py``
 wrote its feed points again from the release 3.0 top. Sign-off analysed both levels in release
-run rel30-4 (commit 5e58b05) with the same power virus.
+run rel30-5 (commit acd40ff) with the same power virus. The slice's layout is release run
+rel30-4's (commit 5e58b05), and so are its figures.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +475,7 @@ run rel30-4 (commit 5e58b05) with the same power virus.
      - 0.505% (3.53 mV)
      - 0.510% (3.57 mV)
      - 0.8%
-   * - slice, release 3.0 (rel30-4)
+   * - slice, release 3.0 (rel30-5)
      - 36.17
      - 0.585% (4.09 mV)
      - 0.534% (3.74 mV)
@@ -484,37 +485,42 @@ run rel30-4 (commit 5e58b05) with the same power virus.
      - 1.182% (8.28 mV)
      - 1.084% (7.59 mV)
      - 1.6%
-   * - top, release 3.0 (rel30-4)
-     - 348.12
-     - 1.104% (7.73 mV)
-     - 1.010% (7.07 mV)
+   * - top, release 3.0 (rel30-5)
+     - 348.27
+     - 1.130% (7.91 mV)
+     - 1.137% (7.96 mV)
      - 1.6%
 
-The two levels add to 1.69% on VDD at virus power, 2.11% at 1.25 times, against the 3% limit,
-as in release 2.1. The top's drop fell with its power, and its worst spots lie where rel30-1's did,
-at the MLID RAM's corner and among the GID map's repeaters at x = 85 to 95 um. The slice's drop is
-0.075 points over release 2.1's although its power fell by 2.5 mW, and within its 0.8% share. Its
-worst spot is ``rebuffer1288``, a BUFx8 in the tree of the head pair's read select, which toggles
-in every cycle of the virus, in the landing rows beside the south edge. The pair's clock buffers
-and the landing's hold buffers beside it make the next spots. No change was made for it.
-``scripts/ir_spots.py`` on rel30-4's voltage files gives:
+On VDD the two levels add to 1.72% (0.585% and 1.130%) at virus power, 2.14% at 1.25 times,
+against the 3% limit (release 2.1: 1.69% and 2.11%); on VSS to 1.67%. The top's drop fell with its power against release 2.1,
+and it is 0.03 points over rel30-4's 1.104%. Its worst spot is now ``clkbuf_1_0_0_core_clk``, a
+buffer of the top's clock tree in the channel between slices 0 and 1 (x = 204 um), 3.4 um from the
+nearest M5 strap. The MLID RAM's corner and the repeaters beside the compare column at x = 92 um
+follow, where rel30-4's worst spots were. The slice's drop is 0.075 points over release 2.1's
+although its power fell by 2.5 mW, and within its 0.8% share. Its worst spot is ``rebuffer1288``,
+a BUFx8 in the tree of the head pair's read select, which toggles in every cycle of the virus, in
+the landing rows beside the south edge. The pair's clock buffers and the landing's hold buffers
+beside it make the next spots. Trial slice-r3-8 ran the slice's M5 straps at 2.7 um and read
+0.448%, but its timing views put 8,007 hold buffers on the top's copy ports, so the release keeps
+the kit's 5.4 um (run record Release 3.0 power, Slice IR drop). ``scripts/ir_spots.py`` on
+rel30-5's voltage files gives:
 
 Top::
 
-   VDD: worst 7.73 mV (1.104%) over 162368 instances
-   VSS: worst 7.07 mV (1.010%) over 162368 instances
+   VDD: worst 7.91 mV (1.130%) over 162283 instances
+   VSS: worst 7.96 mV (1.137%) over 162283 instances
    
    net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
-   VDD     20.456   90.288  M1       7.727    1.104  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
-   VDD     90.531  110.430  M1       7.686    1.098  FILLER_406_1668                     M5 x 87.324 (3.1 um)
-   VDD     10.773  102.330  M1       7.545    1.078  rebuffer15763                       M5 x 9.024 (1.7 um)
-   VDD     92.016  103.950  M1       7.217    1.031  FILLER_383_1695                     M5 x 87.324 (4.6 um)
-   VDD    387.045  140.130  M1       7.103    1.015  FILLER_516_7159                     M5 x 389.724 (2.6 um)
-   VSS     92.097  103.680  M1       7.073    1.010  FILLER_381_1697                     M5 x 87.132 (4.9 um)
-   VDD    359.721  119.070  M1       6.982    0.997  FILLER_438_6653                     M5 x 357.324 (2.3 um)
-   VDD     91.746  147.150  M1       6.874    0.982  rebuffer6120                        M5 x 92.724 (1.8 um)
-   VDD     10.611   95.850  M1       6.819    0.974  rebuffer2598                        M5 x 9.024 (1.5 um)
-   VDD    381.753  140.130  M1       6.601    0.943  FILLER_517_7061                     M5 x 384.324 (2.5 um)
+   VSS    203.958  210.060  M1       7.957    1.137  clkbuf_1_0_0_core_clk               M5 x 200.532 (3.4 um)
+   VDD    203.958  210.330  M1       7.911    1.130  clkbuf_1_0_0_core_clk               M5 x 200.724 (3.2 um)
+   VDD     91.989  106.110  M1       7.896    1.128  load_slew14311                      M5 x 87.324 (4.6 um)
+   VDD     91.989  148.230  M1       7.764    1.109  rebuffer6008                        M5 x 92.724 (2.8 um)
+   VDD     20.456   90.288  M1       7.665    1.095  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
+   VDD     91.746  111.510  M1       7.092    1.013  FILLER_410_1686                     M5 x 92.724 (2.3 um)
+   VDD     10.827   95.850  M1       6.946    0.992  _18615_                             M5 x 9.024 (1.7 um)
+   VDD    100.818  119.070  M1       6.836    0.977  load_slew14327                      M5 x 98.124 (2.6 um)
+   VSS     91.935  149.040  M1       6.758    0.965  rebuffer6037                        M5 x 92.532 (3.8 um)
+   VDD    371.224  200.880  M1       6.490    0.927  u_slice2                            M9 x 370.313 (0.0 um)
 
 Slice::
 

@@ -898,7 +898,7 @@ A spare group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, 
      - 3%
      - bay 28.1 um, band 26.5 um, register interface 21.8 um (30 um); 49.95 um between strip groups (50 um)
 
-The figures are those of the floorplan check in release run rel20-1. The slice's outline is sized with room for its spares up to their cap and rounds its width down, so it stays 107.136 x 108.000 um and starts at 56.6% with the spares placed.
+The figures are those of the floorplan check in release run rel20-1. The slice's outline is sized with room for its spares up to their cap and rounds its width down, so it stays 107.136 x 108.000 um and starts at 56.6% with the spares placed. In release 3.0 (release run rel30-5) the slice keeps its 33 groups (1.83% of the placed standard cells, 1.66% of the final, worst reach 13.9 um) in its 105.408 um outline, and the top has 57 groups, 2.90% of its placed standard cells and 2.55% of the final, with worst reach 28.2 um in the bay, 29.4 um in the band and 25.2 um in the register interface, and 49.19 um between strip groups.
 
 A metal-only ECO of a later release may use only these cells. It reconnects a spare's inputs from its tie nets to the new logic and its output to the load, routes the changed nets incrementally and keeps every base layer. Release 2.1 is the first such ECO, with a stage of its own (section Release 2.1), and release 1.1's ECO stage scripts are kept in release 1.1's commit. A metal-only ECO configuration freezes the base layers with ``[frozen]``.
 
@@ -1077,7 +1077,7 @@ The landing registers' hold buffers on the ``bcast_*`` inputs stay (Design revie
 Results
 ~~~~~~~
 
-Release run rel30-4 (``make signoff`` on a clean checkout of commit 5e58b05) gave these figures, with SIGNOFF PASS at both levels. Power is sign-off's at the virus, at TT.
+Release run rel30-5 (``make signoff`` on a clean checkout of commit acd40ff) gave these figures, with SIGNOFF PASS at both levels and every own check passing. The slice's layout is rel30-4's (commit 5e58b05). Power is sign-off's at the virus, at TT.
 
 .. list-table::
    :header-rows: 1
@@ -1091,36 +1091,36 @@ Release run rel30-4 (``make signoff`` on a clean checkout of commit 5e58b05) gav
      - 19.142 mW
      - 16.538 mW (13.6% less)
      - 38.134 mW
-     - 33.472 mW (12.2% less)
+     - 33.529 mW (12.1% less)
    * - registers' clock pins
      - 5.07 mW
      - 3.71 mW
      - 4.47 mW
-     - 4.47 mW
+     - 4.48 mW
    * - clock network (tree and gates)
      - 3.175 mW
      - 2.088 mW
      - 3.322 mW
-     - 3.286 mW
+     - 3.488 mW
    * - hold buffers
      - 4,117
      - 3,807
      - 10,803
-     - 5,915
+     - 4,987
    * - setup at SS
      - +19.8 ps
      - +23.2 ps
      - +38.9 ps
-     - +44.2 ps
+     - +49.1 ps
    * - hold
      - +3.6 ps (FF)
      - +3.8 ps (FF)
      - +4.9 ps (SS)
-     - +5.9 ps (FF)
+     - +10.2 ps (FF)
    * - IR drop, worst rail
      - 0.510%
      - 0.585%
      - 1.182%
-     - 1.104%
+     - 1.137%
 
-Both levels meet their goals. In the slice the header pairs took the registers' clock pins, their data and the tree down by 3.2 mW together, and the pairs' read selects added 1.2 mW in buffers. The slice's IR drop is 0.075 points over release 2.1's, within its 0.8% share, at a buffer of the head pair's read select in the landing rows beside the south edge. Release run rel30-1, before the header pairs, gave the slice 18.664 mW and the top 33.928 mW.
+Both levels meet their goals. In the slice the header pairs took the registers' clock pins, their data and the tree down by 3.2 mW together, and the pairs' read selects added 1.2 mW in buffers. The slice's IR drop is 0.075 points over release 2.1's, within its 0.8% share, at a buffer of the head pair's read select in the landing rows beside the south edge; denser M5 straps in the slice met release 2.1's figure, but their timing views moved the slice's copy outputs and the top then needed 8,007 hold buffers on its copy ports, so the release keeps the kit's 5.4 um (run record Release 3.0 power). At the top the own flat timing reads +37.8 ps of setup and +7.5 ps of hold, against release 2.1's +17.9 and +6.7 ps. Release run rel30-4 (commit 5e58b05) gave the top 33.472 mW with the same slice, but its spare cells took 3.14% of the top's placed standard cells, over the cap. Release run rel30-1, before the header pairs, gave the slice 18.664 mW and the top 33.928 mW.

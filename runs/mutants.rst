@@ -354,7 +354,7 @@ Release 3.0 header pairs
 
 The header pairs change ``slice_head``, ``slice_landing``, ``slice_walk`` and ``slice_template``,
 so the draws on the RTL of commit a8601f8 hold different mutants. In CI on commit 7e614a7
-(``.ci/run``) and in release run rel30-4 the slice's draw caught 29 of 30 and 19 of 20 control mutants, with survivors 18 and
+(``.ci/run``) and in release runs rel30-4 and rel30-5 the slice's draw caught 29 of 30 and 19 of 20 control mutants, with survivors 18 and
 99, and the top's draw 28 of 30 and 20 of 20, with survivors 0 and 26. Slice 18 is mutant 17 above
 (the node row's word select), 99 is the same mutant as before, and top 26 is the earlier top 25,
 each renumbered and with its reason above. Top 0 is new::
