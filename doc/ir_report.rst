@@ -501,8 +501,10 @@ although its power fell by 2.5 mW, and within its 0.8% share. Its worst spot is 
 a BUFx8 in the tree of the head pair's read select, which toggles in every cycle of the virus, in
 the landing rows beside the south edge. The pair's clock buffers and the landing's hold buffers
 beside it make the next spots. Trial slice-r3-8 ran the slice's M5 straps at 2.7 um and read
-0.448%, but its timing views put 8,007 hold buffers on the top's copy ports, so the release keeps
-the kit's 5.4 um (run record Release 3.0 power, Slice IR drop). ``scripts/ir_spots.py`` on
+0.448%, but its timing views put 8,007 hold buffers on the top's copy ports. Trial top-r3-9f
+changed the top's flow so that it takes that slice, after the release run had started and
+without a whole sign-off, so the release keeps the kit's 5.4 um (run record Release 3.0 power,
+Slice IR drop). ``scripts/ir_spots.py`` on
 rel30-5's voltage files gives:
 
 Top::

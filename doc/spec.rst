@@ -1123,4 +1123,4 @@ Release run rel30-5 (``make signoff`` on a clean checkout of commit acd40ff) gav
      - 1.182%
      - 1.137%
 
-Both levels meet their goals. In the slice the header pairs took the registers' clock pins, their data and the tree down by 3.2 mW together, and the pairs' read selects added 1.2 mW in buffers. The slice's IR drop is 0.075 points over release 2.1's, within its 0.8% share, at a buffer of the head pair's read select in the landing rows beside the south edge; denser M5 straps in the slice met release 2.1's figure, but their timing views moved the slice's copy outputs and the top then needed 8,007 hold buffers on its copy ports, so the release keeps the kit's 5.4 um (run record Release 3.0 power). At the top the own flat timing reads +37.8 ps of setup and +7.5 ps of hold, against release 2.1's +17.9 and +6.7 ps. Release run rel30-4 (commit 5e58b05) gave the top 33.472 mW with the same slice, but its spare cells took 3.14% of the top's placed standard cells, over the cap. Release run rel30-1, before the header pairs, gave the slice 18.664 mW and the top 33.928 mW.
+Both levels meet their goals. In the slice the header pairs took the registers' clock pins, their data and the tree down by 3.2 mW together, and the pairs' read selects added 1.2 mW in buffers. The slice's IR drop is 0.075 points over release 2.1's, within its 0.8% share, at a buffer of the head pair's read select in the landing rows beside the south edge; denser M5 straps in the slice met release 2.1's figure, but their timing views moved the slice's copy outputs and the top then needed 8,007 hold buffers on its copy ports. A top flow that takes them was found in trial after the release run had started and has had no whole sign-off, so the release keeps the kit's 5.4 um (run record Release 3.0 power). At the top the own flat timing reads +37.8 ps of setup and +7.5 ps of hold, against release 2.1's +17.9 and +6.7 ps. Release run rel30-4 (commit 5e58b05) gave the top 33.472 mW with the same slice, but its spare cells took 3.14% of the top's placed standard cells, over the cap. Release run rel30-1, before the header pairs, gave the slice 18.664 mW and the top 33.928 mW.

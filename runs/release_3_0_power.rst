@@ -392,7 +392,61 @@ slices' registers stood 15 ps ahead of the top's at FF. The copy ports meet hold
 close to the margin, and top-r3-9d's hold repair there put 8,007 buffers on the copy ports against
 none in top-r3-9c, on nets that toggle in the virus (49,393 cells against 41,795), and the top's
 own cells drew 37.555 mW, over the goal of 34.320 mW. Its flat hold at FF failed at -10.5 ps, on
-``in_valid`` into ``u_reg_engine.header_counted``. The release keeps the
-slice's M5 at 5.4 um, so the slice's IR drop stays over release 2.1's. Taking slice-r3-8's grid
-needs a trunk and copy-port hold that hold across such a change of the slice's views, which was
-not done.
+``in_valid`` into ``u_reg_engine.header_counted``.
+
+Two more trials kept slice-r3-8's slice and changed the top's flow after release run rel30-5 had
+started. Neither is in rel30-5's flow or in the committed scripts.
+
+* top-r3-9e: the trunk also takes delay on the slices' side while the slices stand more than 12 ps
+  ahead of the top's registers at FF (rel30-5: 11.9 ps, with no hold buffer on the copy ports). It
+  took two delay buffers, but global routing still put 4,283 hold buffers on the copy ports.
+* The copy ports' hold grows from global to detailed routing: in rel30-5 their worst end read
+  25.7 ps on placement parasitics and 34.2 ps after routing without a buffer, and sign-off read
+  58.6 ps at FF, while top-r3-9d's global-route estimate had them under the 14 ps margin. In
+  top-r3-9f the copy ports leave the hold repair at global routing (a hold false path to them
+  only while that repair runs) and keep the clock-tree stage's repair. Global routing then put
+  198 hold buffers in all, none on the copy ports, whose worst end read 24.2 ps after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - top's own cells (sign-off)
+     - sign-off setup / hold
+     - flat setup / hold
+     - cells
+     - global-route overflow
+   * - rel30-5 (release, rel30-4's slice)
+     - 33.529 mW
+     - +49.1 / +10.2 ps
+     - +37.8 / +7.5 ps
+     - 41,795
+     - 20 edges
+   * - top-r3-9d
+     - 37.555 mW
+     - +52.0 / +6.7 ps
+     - +44.6 / -10.5 ps
+     - 49,393
+     - 13 edges
+   * - top-r3-9e
+     - 35.282 mW
+     - +53.3 / +11.8 ps
+     - +41.5 / +7.6 ps
+     - 45,578
+     - 7 edges
+   * - top-r3-9f
+     - 33.185 mW
+     - +52.3 / +11.7 ps
+     - +42.7 / +7.6 ps
+     - 41,311
+     - 7 edges
+
+With slice-r3-8's slice, top-r3-9f meets the power goal and release 2.1's setup, hold and flat
+figures, and its floorplan check passes at placement and on the final layout. Its top-level IR
+run counted the slices only by their Liberty power (58.558 mW for the level, against 348.272 mW
+in rel30-5) beside slice-r3-8's partial sign-off of power and IR alone, so the top's IR drop with
+that slice was not judged. Only ``--only slack,power`` and ``--only power,ir`` of sign-off, the flat timing
+and the floorplan checks ran on it; a whole sign-off of both levels and the other own checks did not, so release 3.0 keeps
+rel30-5's slice and its IR drop of 0.585%. A later release run can take the three changes: the
+slice's M5 straps at 2.7 um, the trunk's 12 ps floor at FF, and the copy ports out of the hold
+repair at global routing.

@@ -95,3 +95,5 @@ slice-r3-8,mgb_slice,routed,synthesis of commit 5e58b05,rel30-4's slice with M5 
 top-r3-9d,hollow_mgb,routed,synthesis of commit 5e58b05,top-r3-9c with slice-r3-8's views,544.320 x 259.200,,34.56,43.7,0.0,7.8,13,0,,49393,7.0,,release_3_0_power.rst
 rel30-5-slice,mgb_slice,routed,synthesis of commit acd40ff (header pairs),release run rel30-5 (the layout of rel30-4),105.408 x 108.000,56.8,,23.4,0.0,4.4,0,0,,23510,1.0,,release_3_0.rst
 rel30-5-top,hollow_mgb,routed,synthesis of commit acd40ff,release run rel30-5 with the slice's views,544.320 x 259.200,,34.56,46.9,0.0,12.1,20,0,,41795,10.4,,release_3_0.rst
+top-r3-9e,hollow_mgb,routed,synthesis of commit acd40ff,top-r3-9d with the trunk held to 12 ps of slice lead at FF,544.320 x 259.200,,34.56,49.8,0.0,12.3,7,0,,45578,7.6,,release_3_0_power.rst
+top-r3-9f,hollow_mgb,routed,synthesis of commit acd40ff,top-r3-9e with the copy ports out of the hold repair at global routing,544.320 x 259.200,,34.56,46.0,0.0,12.0,7,0,,41311,8.4,,release_3_0_power.rst

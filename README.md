@@ -4,7 +4,7 @@ HOLLOW-MGB is the multicast group bridge of an eight-port InfiniBand-to-Ethernet
 
 <img src="doc/images/hollow_mgb.png" alt="Routed top level, release 3.0 (release run rel30-5)" width="480">
 
-Release 3.0 takes power out of the standard cells at the power virus, with everything seen at the ports and registers as in release 2.1 (HOLLOW-MGB specification, Release 3.0). Release 2.1's RTL is folded into `rtl/` and its testbench is locked. In each slice the landing register and the head stage, and the walk and the template stage, keep their 512-bit headers in a pair of registers read by pointer, so at the virus two of the six header stages no longer load in every cycle. The layout flow repairs hold only where an end misses its margin, takes hold buffers out again where hold holds without them, balances hold buffers by threshold voltage against setup, repairs setup on failing paths alone, sizes the top's spine repeaters for the cycle and builds the slice's clock tree from buffers sized by load. At the top the clock gates lead the registers during placement, and the ingress inputs keep a hold margin of their own at global routing. Release run rel30-5, `make signoff` on a clean checkout of commit acd40ff, gave SIGNOFF PASS at `mgb_slice` (29 checks passed) and at `hollow_mgb` (30 passed), and every own check passed. The slice's standard cells draw 16.538 mW at the virus against release 2.1's 19.142 mW (13.6% less, goal 17.228 mW) and the top's own cells 33.529 mW against 38.134 mW (12.1% less, goal 34.320 mW). Sign-off's setup and hold at both levels, and the own flat timing, are no worse than release 2.1's. `signoff run --release` on the same build gave SIGNOFF PASS at both levels (slice 30 checks passed, record 23 of 23; top 31 passed, record 24 of 24). The slice's IR drop, 0.585%, is within its 0.8% share but over release 2.1's 0.510%. A slice with denser M5 straps read 0.448%, but its timing views put 8,007 hold buffers on the top's copy ports, so it was not taken (`runs/release_3_0.rst`, `runs/release_3_0_power.rst`).
+Release 3.0 takes power out of the standard cells at the power virus, with everything seen at the ports and registers as in release 2.1 (HOLLOW-MGB specification, Release 3.0). Release 2.1's RTL is folded into `rtl/` and its testbench is locked. In each slice the landing register and the head stage, and the walk and the template stage, keep their 512-bit headers in a pair of registers read by pointer, so at the virus two of the six header stages no longer load in every cycle. The layout flow repairs hold only where an end misses its margin, takes hold buffers out again where hold holds without them, balances hold buffers by threshold voltage against setup, repairs setup on failing paths alone, sizes the top's spine repeaters for the cycle and builds the slice's clock tree from buffers sized by load. At the top the clock gates lead the registers during placement, and the ingress inputs keep a hold margin of their own at global routing. Release run rel30-5, `make signoff` on a clean checkout of commit acd40ff, gave SIGNOFF PASS at `mgb_slice` (29 checks passed) and at `hollow_mgb` (30 passed), and every own check passed. The slice's standard cells draw 16.538 mW at the virus against release 2.1's 19.142 mW (13.6% less, goal 17.228 mW) and the top's own cells 33.529 mW against 38.134 mW (12.1% less, goal 34.320 mW). Sign-off's setup and hold at both levels, and the own flat timing, are no worse than release 2.1's. `signoff run --release` on the same build gave SIGNOFF PASS at both levels (slice 30 checks passed, record 23 of 23; top 31 passed, record 24 of 24). The slice's IR drop, 0.585%, is within its 0.8% share but over release 2.1's 0.510%. A slice with denser M5 straps read 0.448%, but its timing views put 8,007 hold buffers on the top's copy ports. A top flow that takes that slice within the goals and bars that were judged was found in trial after the release run had started and has had no whole sign-off, so release 3.0 does not take it (`runs/release_3_0.rst`, `runs/release_3_0_power.rst`).
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Figures come from release run rel30-5 (commit acd40ff) unless the last column na
 
 ## Open items
 
-* **Slice IR drop over release 2.1's.** The slice's worst drop is 0.585% on VDD at the virus, within its 0.8% share but 0.075 points over release 2.1's 0.510%, although its power fell. The worst spot is a BUFx8 in the tree of the head pair's read select, which toggles in every cycle of the virus, in the landing rows beside the south edge, with the pair's clock buffers next to it (`doc/ir_report.rst`). One attempt was made: with the slice's M5 straps at 2.7 um in place of 5.4 um, the slice read 0.448% (trial slice-r3-8), but its timing views moved its copy outputs 5 ps earlier at FF, and the top then put 8,007 hold buffers on the copy ports and failed its flat hold (trial top-r3-9d, `runs/release_3_0_power.rst`). The release keeps 5.4 um.
+* **Slice IR drop over release 2.1's.** The slice's worst drop is 0.585% on VDD at the virus, within its 0.8% share but 0.075 points over release 2.1's 0.510%, although its power fell. The worst spot is a BUFx8 in the tree of the head pair's read select, which toggles in every cycle of the virus, in the landing rows beside the south edge, with the pair's clock buffers next to it (`doc/ir_report.rst`). Three attempts were made. With the slice's M5 straps at 2.7 um in place of 5.4 um, the slice read 0.448% (trial slice-r3-8), but its timing views moved its copy outputs 5 ps earlier at FF, and the top then put 8,007 hold buffers on the copy ports and failed its flat hold (trial top-r3-9d, `runs/release_3_0_power.rst`). Two more trials changed the top's flow for that slice: a floor on the slices' lead at FF in the trunk still left 4,283 hold buffers on the copy ports (top-r3-9e, 35.282 mW), and with the copy ports also out of the hold repair at global routing, whose estimate had them under the margin while routing gives them 24 ps and more, the top drew 33.185 mW with setup +52.3 ps, hold +11.7 ps and flat timing +42.7/+7.6 ps (top-r3-9f). That combination was found after release run rel30-5 had started and has had no whole sign-off, so release 3.0 keeps 5.4 um and its slice IR drop stays over release 2.1's; the three changes are written in the run record for the next release run.
 * **Top global-route overflow.** The release 3.0 top reaches detailed routing with 20 gcell edges one track over the adjusted capacity after repair (6 in rel30-4, 16 in release 2.0), all with free tracks, 11 beside the key RAMs' pin edges and 9 in the spine band, and detailed routing ends with no violation. Release 2.0's three attempts at the cause cleared the band but not the key RAMs' corners (`runs/top_global_route.rst`). It stays in `signoff/pending` as the project's own row.
 * **Thin hold margin in the slice.** Sign-off's slice hold is +3.8 ps at FF against release 2.1's +3.6 ps. The landing registers of the head pair share their hold buffers across the pair's two flops, and 27 of them needed LVT flops after routing to clear the bar (`runs/release_3_0_power.rst`).
 * **Listed weaknesses.** Two-member groups rotating over the ports reach 82.2% of the ingress rate against the 8/9 bound, by the flow-control rule as specified (`runs/ingress_flow_control.rst`). Slice mutants 18 and 99, and top mutants 0 and 26, survive in sign-off's draws, with their reasons; top mutant 0 is caught by the slice test `tests/head_access_tb.sv` beside the locked bench (`runs/mutants.rst`). SRAM timing and power rest on typical-only views and the specification's power estimates, so those figures are estimates. `reg_rdata` is undefined on a write acknowledge, since the top's read data register keeps its release 1.0 load condition. The select of each header pair's read mux toggles in every cycle of the virus, and its buffer trees take about 1.2 mW of the slice's saving. The top's copy ports meet hold at global routing close to the margin, so a few picoseconds' change in the slice's views moves thousands of them under it (trial top-r3-9d). The slice bench's runs took 41.3 s on the RTL in rel30-5's sign-off, beside other runs, against the 40 s aim. The top's spare area at placement (2.90%) and the spine band's spare reach (29.4 um) are close to their bars of 3% and 30 um, and the 801 hold buffers on the ingress inputs toggle in the virus.
