@@ -300,7 +300,7 @@ RAM contents survive both resets. After a core reset alone, software sets ``CTRL
 Register port
 -------------
 
-The register port is a four-phase request and acknowledge handshake on ``reg_clk`` with a 16-bit word address and 32-bit data, specified in the HOLLOW-MGB interface (Register port). The host sets the address, write flag and data, raises ``reg_req`` and holds them all until it sees ``reg_ack`` high. It then lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. Read data is valid while ``reg_ack`` is high. An access takes a few ``reg_clk`` cycles and is not starved by traffic. Unmapped addresses are acknowledged, read as zero and ignore writes.
+The register port is a four-phase request and acknowledge handshake on ``reg_clk`` with a 16-bit word address and 32-bit data, specified in the HOLLOW-MGB interface (Register port). The host sets the address, write flag and data, raises ``reg_req`` and holds them all until it sees ``reg_ack`` high. It then lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. Read data is valid while ``reg_ack`` is high. The HOLLOW-MGB interface (Register port) bounds the acknowledge. Unmapped addresses are acknowledged, read as zero and ignore writes.
 
 In release 1.0 a ``DRAIN`` write is acknowledged only once its marker has entered the lookup pipeline, so a port that stops taking copies stalls the lookup and with it the register port. From release 1.1 the write is acknowledged once the number is stored. The marker waits in the core, and the register port stays free for the ``PORT`` write that lets the lookup move again.
 
@@ -433,7 +433,7 @@ Known limits
 * From release 1.1 a drain marker waits while the lookup is stalled, so the drain procedure ends only when every port takes copies again or has its slice discarding.
 * While ``DISCARD`` is 1 the port's copies are lost, and only its slice's ``DISCARDS`` records how many.
 * Fields at byte 64 and beyond are not rewritten. With an Ethernet layout and a GRH, the DETH Q_Key lies there, and with VLAN tags also parts of the BTH. ICRC and FCS are recomputed downstream.
-* A key or MLID access costs the ingress two cycles, a chain head access stops launches for a few cycles, and a node or template access holds one slice for two cycles.
+* Key, MLID and chain head accesses stop the lookup pipeline for a fixed number of edges each, given in the HOLLOW-MGB interface (Where requests meet), and a node or template access holds one slice's walk for two edges.
 * A register port reset can cut a request, which is then performed at most once with no acknowledge and loses its read data.
 * Two-member groups rotating over the ports reach 82.2% of the ingress rate against the bound of 8/9 (testbench run ``mixed``). The interface promises no figure for that case.
 * The top's drop rests on 16 um pads (1.532% against its 1.6% share in rel-1). Smaller pads need the analysis again.

@@ -259,9 +259,9 @@ Both data ports follow the usual valid/ready rules. ``in_valid`` and the header 
 
 ``in_ready`` is low while ``CTRL.ENABLE`` is 0 and while the core is in reset. Otherwise it falls only when some slice is out of header buffer space, for a table access that needs the lookup pipeline (see below), for one cycle to insert a drain marker, or when the ingress buffer is full. With ``CTRL.ENABLE`` set and no register access in progress, the block guarantees:
 
-* With every ``copyK_ready`` high and every group having at most one member on each port, the block takes a header at every edge (ingress rate 100%).
-* A slice that holds headers with members emits one copy at every edge while its ``copyK_ready`` is high, with no idle edge between the copies of consecutive headers (copy rate 100%). A group with N members on a port holds that port for exactly N edges when its chain has no node without a valid member, and a group with no member on a port costs that port nothing.
-* A header taken at edge 0 by an idle block is offered as a copy, on a port where the group has a member, after edge 10: ``copyK_valid`` is first high in the cycle that follows edge 10. The limit is 14.
+* With every ``copyK_ready`` high and every group having at most one member on each port, in a chain with no node without a valid member, the block takes a header at every edge (ingress rate 100%).
+* While ``copyK_ready`` is high, a slice emits one copy at every edge from a header's first copy to its last, when its chain has no node without a valid member, and a header that entered the head stage before the previous header's chain ended follows it with no idle edge, unless a drain marker lies between them (copy rate 100%). A group with N members on a port holds that port for exactly N edges when its chain has no node without a valid member, and a group with no member on a port costs that port nothing.
+* A header taken at edge 0 by an idle block is offered as a copy, on a port where the group's first node has a valid member, after edge 10: ``copyK_valid`` is first high in the cycle that follows edge 10. The limit is 14.
 * Headers that cannot get buffer space are never dropped. ``in_ready`` stays low instead.
 
 The copy guarantees hold for a port whose slice has ``DISCARD`` at 0. From release 1.1 a slice with ``DISCARD`` at 1 offers no copy and counts as a port with ``copyK_ready`` always high for the ingress guarantees (see Port discard).
@@ -269,7 +269,7 @@ The copy guarantees hold for a port whose slice has ``DISCARD`` at 0. From relea
 Register port
 -------------
 
-The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``, and holds them all until it sees ``reg_ack`` high. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. A write returns no data, and ``reg_rdata`` is then undefined. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low. Every input is sampled on ``reg_clk``. An access takes a few ``reg_clk`` cycles. It is never starved by traffic.
+The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``, and holds them all until it sees ``reg_ack`` high. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. A write returns no data, and ``reg_rdata`` is then undefined. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low. Every input is sampled on ``reg_clk``. With the core out of reset and both clocks at their specified rates, ``reg_ack`` rises at most 4 ``reg_clk`` cycles after the edge that first samples ``reg_req`` high, and falls at most 3 cycles after the edge that first samples it low. Traffic never delays an access.
 
 Addresses that the map below does not name read as zero and ignore writes. They are still acknowledged.
 
@@ -402,7 +402,7 @@ Slice registers
      - 0
      - from release 1.1. Copies discarded at this slice, written and read like ``COPIES``
 
-In release 1.0 the local addresses 0xC04 and 0xC05 are not named, so they read as zero and ignore writes.
+Counters are 32 bits and wrap to zero. In release 1.0 the local addresses 0xC04 and 0xC05 are not named, so they read as zero and ignore writes.
 
 Word ``w`` of a RAM row holds row bits ``32w+31 : 32w``.
 
@@ -487,7 +487,7 @@ A RAM row is written whole. A write of any word but the last goes to a staging r
 Drain markers
 ~~~~~~~~~~~~~
 
-A write to ``DRAIN`` stores its number and asks for one drain marker. The marker enters the lookup pipeline in the first cycle in which the ingress buffer can take it without a header transfer, so it lies behind every header taken before the write. It follows those headers through the lookup and through every slice, makes no copy and is counted nowhere. When it leaves a slice's walk, that slice's ``DRAIN`` takes its number.
+A write to ``DRAIN`` stores its number and asks for one drain marker. The marker enters the lookup pipeline in the first cycle in which the ingress buffer can take it without a header transfer, so it lies behind every header taken before the write. It follows those headers through the lookup and through every slice, makes no copy and is counted nowhere. In each slice the marker takes the walk for one edge, as a node with no valid member does. When it leaves a slice's walk, that slice's ``DRAIN`` takes its number.
 
 In release 1.0 the write is acknowledged once the marker has entered the lookup pipeline. A lookup stalled by a port that takes no copies then holds the register port as well. From release 1.1 the write is acknowledged once the number is stored, and the marker waits in the core until the ingress buffer can take it. The register port performs other accesses meanwhile, so software can set ``DISCARD`` on the stuck port's slice. From release 2.1 ``DRAIN.WAITING`` shows whether a marker still waits (see Status bits). The cases in which a waiting marker meets another request are listed below.
 
@@ -587,7 +587,7 @@ Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 * Table access against traffic: the access takes one RAM cycle, and the stages that read that RAM wait for it. Every lookup and every walk step reads a row either wholly before or wholly after a write to it. Which one, for a header already inside, is free.
-* A write to the key, MLID or chain head RAM, or a read of them, may cost the ingress port a few cycles. A chain head access stops the lookup pipeline from launching headers until it is done.
+* Table accesses against the ingress: a read of the key or MLID RAM, or a write of a row's last word, stops the lookup pipeline for 2 edges. Every access to a chain head address, a write to staging included, stops the launches until it is done, which is 6 edges for a read or a write of word 1 and 4 edges for a write of word 0. At line rate ``in_ready`` is then low for as many cycles. A write of a key, MLID, node or template word other than the last fills staging only and costs nothing. A node or template read, or a write of its last word, holds the slice's walk for 2 edges, which can cost the ingress one cycle through that slice's buffer space.
 * A header inside the block can read, after a table write, a row that software changed for another group. To reuse a group index, node or template safely, software removes the old entry, writes ``DRAIN`` with a new number and waits until every slice's ``DRAIN`` reads that number. A marker follows every header taken before the write was performed through the lookup and through every slice. When a slice shows its number, no header taken before it will read any table of that slice or of the top again.
 * Counter write against a count in the same cycle: the written value wins. A counter read returns the value from before or after a count in the same cycle, the order is free.
 * ``COPIES`` or ``DISCARDS`` written at edge w: the copies transferred or discarded at edge w-1 are not counted, because their count falls at w, where the write wins. Copies transferred or discarded at w and later are added to the written value. A write to ``DISCARDS`` follows this rule at an edge with two discards as with one. Seen from the register port the edge w is not known, so a copy that moves while the write is in progress may or may not be counted.

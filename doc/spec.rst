@@ -179,7 +179,7 @@ The register port reaches the tables through ``mgb_reg_engine``, which owns all 
 
 * Key A, key B and MLID. The compare stage and the stages before it hold. The key RAMs keep ``ce_in`` high with the held address. An access costs the ingress two cycles.
 * Chain node and template. The walk, template and first rewrite stages hold. The walk reads its registered node address again.
-* Chain head. The slice makes the access at an edge at which no header enters the head stage. The top stops launching from the moment it sends the command until the slice's ``cfg_done`` returns, so such an edge comes within a few cycles. Back-pressure on ``copy_ready`` cannot delay it, because a held head stage keeps its captured head. A header that waits in the landing register in front of an empty head stage enters it ahead of the access, even while the header buffer is full.
+* Chain head. The slice makes the access at an edge at which no header enters the head stage. The top stops launching from the moment it sends any command to a chain head address, a staging write included, until the slice's ``cfg_done`` returns, so the access is made three edges after the edge that sends the command. Back-pressure on ``copy_ready`` cannot delay it, because a held head stage keeps its captured head. A header that waits in the landing register in front of an empty head stage enters it ahead of the access, even while the header buffer is full.
 
 The macros have no write mask, so a row is written whole from a 224-bit staging register that commits on the row's last word. There is one staging register in the top and one in each slice.
 
