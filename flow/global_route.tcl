@@ -87,8 +87,8 @@ proc upsize_driver {net} {
 }
 
 # The functional constraints hold scan_en at 0, so its network has no slew
-# there. Shift mode drives it and sign-off holds it to the limits in both
-# modes, so the check sees it live.
+# there. Shift mode times it against a budget and sign-off holds it to the
+# limits in both modes, so the check sees it live.
 unset_case_analysis [get_ports scan_en]
 
 # Routing added up to 13% to the slew of long nets over the global-route
@@ -247,6 +247,49 @@ if {[info exists port_hold_inputs]} {
   }
   puts "port hold buffers: $added_total"
 }
+
+# SCAN ENABLE
+# Shift mode times scan_en from the mean clock arrival, like the scan inputs,
+# and a scan flop beside the slice's port then missed hold by 24 ps at FF,
+# since its clock comes late and the port buffer drives it directly, as did
+# the top's register interface flops by 11 ps (rel30-5's layouts). The
+# enable is timed here as shift mode drives it. Each net of its tree whose
+# ends keep less than the margin gets one buffer ahead of those ends, for at
+# most eight rounds.
+unset_case_analysis [get_ports scan_en]
+foreach clock [all_clocks] {
+  set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 -add_delay [get_ports scan_en]
+}
+set added_total 0
+for {set round 0} {$round <= 8} {incr round} {
+  set short {}
+  set worst {}
+  foreach pin [buffered_loads [get_nets -of_objects [get_ports scan_en]]] {
+    set slack [get_property $pin slack_min]
+    if {$slack < $scan_enable_hold_margin} {
+      dict lappend short [get_full_name [get_nets -of_objects $pin]] $pin
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {[dict size $short] == 0} {
+    break
+  }
+  puts "scan enable round $round: [dict size $short] nets, worst end $worst ps"
+  if {$round == 8} {
+    break
+  }
+  dict for {net pins} $short {
+    insert_buffer -buffer_cell $quiet_hold_buffer -load_pins $pins -buffer_name scan_enable_hold -net_name scan_enable_hold
+    incr added_total
+  }
+}
+puts "scan enable hold buffers: $added_total in $round rounds"
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock -min [get_ports scan_en]
+}
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -58,6 +58,7 @@ set hold_cut_margin 20                   ;# ps of hold that a cut hold buffer le
 # ps at global routing: routing the trunk took up to 30 from the scan inputs;
 # copy_ready lost 2 and kept 38 ps of hold with 37 of setup at sign-off (top-r3-9b)
 set quiet_inputs {scan_in* 40 copy*_ready 25}
+set scan_enable_hold_margin 40           ;# ps at global routing, as the scan inputs
 set quiet_hold_buffer BUFx2_ASAP7_75t_R
 set port_hold_inputs {in_header* in_meta*}
 set port_hold_margin 24                  ;# ps at global routing: routing took up to 14, sign-off reads up to 4 less

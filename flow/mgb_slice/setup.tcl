@@ -47,4 +47,5 @@ set balance_setup 26                     ;# setup that the hold buffer balance a
 set final_balance_setup 24
 set final_hold_floor 7                   ;# ps after routing, against sign-off's extraction
 set quiet_inputs {scan_in* 20}          ;# ps at global routing
+set scan_enable_hold_margin 20           ;# ps at global routing, as the scan inputs
 set quiet_hold_buffer BUFx2_ASAP7_75t_R
