@@ -6,6 +6,11 @@ read_db $build/final.odb
 set ::env(VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# The views serve both modes of the level above, so scan_en is left free and
+# they carry its setup and hold to core_clk, which shift mode times there.
+unset_case_analysis [get_ports scan_en]
+
 source $platform/setRC.tcl
 read_spef $build/9_route.spef
 

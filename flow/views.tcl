@@ -62,11 +62,13 @@ switch $view {
   liberty {
     # TIMING VIEW
     # The SPEF is read again after the SDC, whose port loads are timed
-    # wrongly until then.
+    # wrongly until then. scan_en is left free, so that the view carries its
+    # setup and hold for shift mode at the level above.
     set corner [lindex $corners 0]
     set ::clock_tree_built 1
     read_signoff_parasitics
     read_sdc $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
     read_signoff_parasitics
     write_timing_model -corner $corner -library_name ${level}_$corner $out/${level}_$corner.lib
   }
