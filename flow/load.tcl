@@ -270,7 +270,10 @@ proc balance_hold_buffers {setup_target hold_floor} {
 # buffer of its own left to slow down, since the buffers before the pair's
 # two registers are shared. Its register then takes a faster Vt of the same
 # footprint, whose hold time at FF is shorter, while hold improves, setup
-# keeps the target and the paths that the register starts keep the floor.
+# keeps the target and the paths that the register starts keep the floor or
+# stay above the end's own hold. The scan path from a pair's register to its
+# twin, a few ps over the floor, otherwise barred the landing ends whose swap
+# raised the worst hold of the two.
 proc balance_hold_registers {setup_target hold_floor} {
   set swapped 0
   foreach pin [all_registers -data_pins] {
@@ -289,7 +292,7 @@ proc balance_hold_registers {setup_target hold_floor} {
       set before [get_property $pin slack_min]
       replace_cell $inst ${base}_[lindex {R L SL} [expr {$flavour + 1}]]
       if {[get_property $pin slack_min] <= $before || [get_property $pin slack_max] < $setup_target
-          || ($output ne "" && [get_property $output slack_min] < $hold_floor)} {
+          || ($output ne "" && [get_property $output slack_min] < min($hold_floor, $before))} {
         replace_cell $inst ${base}_[lindex {R L SL} $flavour]
         break
       }
