@@ -133,6 +133,22 @@ check-flat-timing:
 	done; \
 	exit $$status
 
+# SCAN ENABLE
+# The arrival of scan_en at every scan-enable and test-enable pin in shift
+# mode, for the slice alone and for the top flat with its slices: a report,
+# with no verdict of its own, since sign-off judges the slack.
+.PHONY: report-scan-enable
+report-scan-enable:
+	@test -n "$(PNR)" || { echo "FAIL: PNR is not set, include the tools make file"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@for level in mgb_slice hollow_mgb; do \
+	  log=$(CHECKS)/scan_enable.$$level.log; \
+	  echo "scan_enable.$$level"; \
+	  LEVEL=$$level MODE=shift $(PNR) scripts/scan_enable.tcl > $$log 2>&1 && grep -q '^SCAN ENABLE REPORT DONE' $$log \
+	    || { tail -5 $$log; exit 1; }; \
+	  grep -E '^(core|reg)_clk ' $$log; \
+	done
+
 # FLOORPLAN
 # Utilization, channels, pins, macros, chains, synchronizers and spares, by the
 # layout's own check, on the starting floorplan and the placed design of each
