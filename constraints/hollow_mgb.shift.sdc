@@ -7,10 +7,6 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 300 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# MODE
-# Scan shift is held on, so every register loads from its chain.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -59,6 +55,21 @@ set_input_delay {*}$reg -max 5000 $reg_scan_in
 set_input_delay {*}$reg -min 0 $reg_scan_in
 set_output_delay {*}$reg -max 5000 $reg_scan_out
 set_output_delay {*}$reg -min 0 $reg_scan_out
+
+# scan_en has the same budget against both clocks, so the enable network is
+# timed to every scan flop and clock gate test pin in place of a constant.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$reg -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg -min 0 -add_delay [get_ports scan_en]
+
+# The tester drives scan_en against both shift clocks, so the flops of each
+# clock take it by the other clock's budget too, within the shift period and
+# in place of the crossings' functional bound below.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CLOCK CROSSINGS
 # The two clocks stay asynchronous in shift mode. The crossings keep their functional bound of

@@ -3,10 +3,6 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# MODE
-# Scan shift is held on, so every register loads from its chain.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -44,7 +40,9 @@ set_input_delay {*}$core -max 383 [get_ports copy_ready]
 set_input_delay {*}$core -min 0 [get_ports copy_ready]
 
 # scan ports, half the shift period each side
-set_input_delay {*}$core -max 5000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# scan_en has the same budget, so the enable network is timed to every scan
+# flop and clock gate test pin in place of a constant.
+set_input_delay {*}$core -max 5000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 5000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
