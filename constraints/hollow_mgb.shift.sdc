@@ -66,10 +66,16 @@ set_input_delay {*}$reg -min 0 -add_delay [get_ports scan_en]
 # The tester drives scan_en against both shift clocks, so the flops of each
 # clock take it by the other clock's budget too, within the shift period and
 # in place of the crossings' functional bound below.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
+# The register interface's flops take scan_en only once the layout has made
+# them scan flops, so the pair towards reg_clk stands only where they have.
+if {[llength [get_pins -quiet -of_objects [all_registers -clock reg_clk] -filter "name == SE"]] > 0} {
+  # scan_en from core_clk's budget to the reg_clk scan flops, in one shift period
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+}
 
 # CLOCK CROSSINGS
 # The two clocks stay asynchronous in shift mode. The crossings keep their functional bound of
