@@ -249,7 +249,7 @@ class Level:
                 self.kind[name] = ("spare", "flip-flops" if view.register() else "other cells")
             elif view.register():
                 self.kind[name] = ("register", unit_of(name) or "other")
-            elif name.startswith(("hold", "quiet_hold", "port_hold")):
+            elif name.startswith(("hold", "quiet_hold", "port_hold", "scan_enable_hold")):
                 self.kind[name] = ("hold", self.hold_target(name))
             elif REPEATER.match(name):
                 self.kind[name] = ("repeater", self.repeater_role(name))
