@@ -300,24 +300,24 @@ The plan for release 3.0 (power out of the standard cells at the power virus, wi
      - The plan clocked the slice's landing registers at the mean arrival to open their window. Every slice flop already stood within about 11 ps of the mean, and at one corner a later clock adds to setup what it takes from hold, so setup plus hold on the landing paths stays about 23 ps. A move of more than 3.6 ps breaks hold at FF, and hold repair then puts delay cells on the ``bcast_header`` inputs, which toggle at about 0.5 per bit and cycle in the virus.
      - high
      - The landing registers keep their place in the tree and their hold buffers. The slice's hold repair leaves 20 ps of setup on the landing paths, and slice hold is held at no worse than release 2.1's. The hold-buffer count on the ``bcast_*`` nets is part of the power breakdown.
-     - ``slack`` at both corners and modes at ``mgb_slice`` in release run rel30-5 (setup +23.2 ps, hold +3.8 ps at FF), and the breakdown's count of hold buffers on the ``bcast_*`` nets, 1,130 per slice in release 2.1 (run record Release 2.1 power breakdown) and 1,187 in rel30-5 (the slice of rel30-4), where each landing bit feeds the head pair's two registers (run record Release 3.0). The landing clock stays in place; the flow balances the landing ends' hold buffers and flops by threshold voltage instead (run record Release 3.0 power)
+     - ``slack`` at both corners and modes at ``mgb_slice`` in release run rel30-6 (setup +23.2 ps, hold +3.862 ps at FF), and the breakdown's count of hold buffers on the ``bcast_*`` nets, 1,130 per slice in release 2.1 (run record Release 2.1 power breakdown) and 1,187 in rel30-5 and rel30-6, where each landing bit feeds the head pair's two registers (run record Release 3.0). The landing clock stays in place; the flow balances the landing ends' hold buffers and flops by threshold voltage instead (run record Release 3.0 power)
    * - D-2
      - The resets are synchronous. A counter or ``PORT`` clocked only on its event or write gets no edge while ``core_rst_n`` is asserted, so after a core reset with no write ``DISCARD`` still reads 1 where the locked bench's ``discard_reset`` run expects 0, and the four-state run sees ``CTRL.ENABLE`` X after the first reset.
      - high
      - Every new enable opens while its register's reset is asserted. Release 3.0's only new enables are the clock gates of the slice's header pairs, whose data registers have no reset, as the stage registers before them had none. The pairs' two pointer flops are reset and clocked at every edge, and under reset the first stage's header goes to the register that its pointer then names.
-     - the locked bench's reset runs (``discard_reset``, ``reset_traffic``, ``reset_min+reset_handshake``) at both levels and the four-state reset simulation on the RTL and both netlists, all passing in rel30-5
+     - the locked bench's reset runs (``discard_reset``, ``reset_traffic``, ``reset_min+reset_handshake``) at both levels and the four-state reset simulation on the RTL and both netlists, all passing in rel30-6
    * - D-3
      - The slice outline comes from its synthesized cell area by rule, and the rule's next width step (11,757 um2) is over the locked goal of 11,690 um2. The plan allowed the outline to grow.
      - high
      - The outline can shrink but not grow, and the synthesized cell area grows by at most about 40 um2. The header pairs' read muxes as ``OAI22x1`` took 84 um2 more and pushed the outline a column wider, so they are built from ``AOI22xp5`` and ``OAI22xp5``, which the slice's synthesis may use. The slice's synthesized area is then 71 um2 under release 2.1's, and the rule gives an outline of 105.408 by 108.000 um. The top keeps its outline and widens its bay by the width that the slice columns give up.
-     - ``goals`` on ``die_area_um2`` at both levels (11,384 and 141,088 um2) and the floorplan check of utilization and channels, in rel30-5; trials slice-r3-5 to slice-r3-7 (run record Release 3.0 power)
+     - ``goals`` on ``die_area_um2`` at both levels (11,384 and 141,088 um2) and the floorplan check of utilization and channels, in rel30-6; trials slice-r3-5 to slice-r3-7 (run record Release 3.0 power)
    * - D-4
      - The plan listed mutants that force a clock enable high as survivors, but a listed row leaves sign-off OPEN, never PASS. Sign-off already replaces a mutant that a proof shows changes no output.
      - medium
      - No such listing. The proof and the mutant bars apply, and a real survivor is answered with a test beside the locked bench. The header pairs brought one new survivor at the top (mutant 0, a chain head access taken ahead of a header entering an empty head stage), which the top never reaches. ``tests/head_access_tb.sv`` runs the slice alone and fails on it.
-     - ``mutants`` at both levels in rel30-5: 29 of 30 and 19 of 20 in the slice (survivors 18 and 99, release 2.1's 17 and 99), 28 of 30 and 20 of 20 at the top (survivors 0 and 26, against a bar of 26 of 30); ``make check-head-access-case`` (run record Mutant survivors, Release 3.0 header pairs)
+     - ``mutants`` at both levels in rel30-6: 29 of 30 and 19 of 20 in the slice (survivors 18 and 99, release 2.1's 17 and 99), 29 of 30 and 20 of 20 at the top (survivor 26, against a bar of 26 of 30; mutant 0, a survivor in rel30-5, set aside by sign-off's rule); ``make check-head-access-case`` (run record Mutant survivors, Release 3.0 header pairs)
    * - D-5
      - The plan named an insertion budget of 300 ps at SS that the specification had dropped. Release 2.0 reads 376 to 416 ps at the top's flops, and holding 300 ps would need more trunk buffers, against the power goal.
      - medium
      - Insertion has no limit of its own. The skew limits, the clock slew limit and sign-off's bound on port registers stay.
-     - ``clocks`` and ``electrical`` at both levels and the own skew check (34.7 ps across the die at SS), in rel30-5; the clock-network line of the power breakdown (run record Release 3.0)
+     - ``clocks`` and ``electrical`` at both levels and the own skew check (25.8 ps across the die at SS), in rel30-6; the clock-network line of the power breakdown (run record Release 3.0)

@@ -37,8 +37,8 @@ Release 3.0
 
 Release 3.0 is a new layout of the base layers with release 2.1's function, made to draw less power at the power virus (HOLLOW-MGB specification, Release 3.0). For chip integration the following changes from release 2.1:
 
-* Nothing changes at the pins, ports, clocks, modes, register map or port budgets. The block's outline, pin places, bumps, supply pins and constraints are those of release 2.1, and software sees no change.
-* Every layer is new, and every view is rebuilt and replaces release 2.1's. Inside the block the slice is 105.408 um wide against 107.136 um, so the bay beside the slices is 6.912 um wider, and the slice's header stages keep their headers in pairs of registers. The top's trunk to the slices is set again from the slice's new timing views. The mean clock arrival at the top's registers is 405 ps at SS and 259 ps at FF (flow figures of release run rel30-5), against which the port budgets count.
+* Nothing changes at the pins, ports, clocks, modes or register map. The block's outline, pin places, bumps and supply pins are those of release 2.1, and software sees no change. The port budgets are release 2.1's, and ``scan_en`` now has one of its own in the shift mode, where it was held at 1 before (see Port budgets and Scan).
+* Every layer is new, and every view is rebuilt and replaces release 2.1's. Inside the block the slice is 105.408 um wide against 107.136 um, so the bay beside the slices is 6.912 um wider, and the slice's header stages keep their headers in pairs of registers. The top's trunk to the slices is set again from the slice's new timing views. The mean clock arrival at the top's registers is 375 ps at SS and 235 ps at FF (flow figures of release run rel30-6), against which the port budgets count.
 * The scan chains are those that the stitch makes on the new placement, and the chain lists come with the netlists. A header pair's register holds its header for two stages, so a scan dump shows each header once where release 2.1 showed it in two stage registers.
 * The block draws less at the power virus. The figures are in the README's targets table and the run record Release 3.0.
 
@@ -72,8 +72,8 @@ Hand-off views
      - the slices' nets at the top, which come from the slice's own SPEF
    * - Liberty (slice only)
      - ``mgb_slice_slow.lib``, ``mgb_slice_typical.lib``, ``mgb_slice_fast.lib``
-     - ``write_timing_model``, one corner per session, with that corner's SPEF and the ``func`` constraints read without driving cells (``VIEWS`` set)
-     - scan shift arcs, since ``scan_en`` is held at 0 in ``func``
+     - ``write_timing_model``, one corner per session, with that corner's SPEF and the ``func`` constraints read without driving cells (``VIEWS`` set) and with ``scan_en`` left free
+     - see Timing abstracts
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the committed constraints read with both corners loaded and written back by ``write_sdc``, with ``set_units`` added and the library name taken out of the driving cells
@@ -232,6 +232,10 @@ Each budget is the time taken outside the block, counted from the mean clock arr
      - ``scan_in``, ``scan_out``
      - ``core_clk``, bit 192 on ``reg_clk``
      - 5 ns
+   * - scan enable, shift mode
+     - ``scan_en`` in
+     - ``core_clk`` and ``reg_clk``
+     - 5 ns
 
 The functional ports keep their budgets in the shift mode. Sign-off found the top's port registers within 8.2 ps of their mean arrival in rel-1, against its limit of 41.65 ps.
 
@@ -374,14 +378,15 @@ The chain lengths are those of slice-10 and top-13.
      - 0
      - functional clock, timed as ``func``
 
+In the shift mode ``scan_en`` has the budget of the other scan ports against both clocks (see Port budgets), so it may change up to 5 ns after a clock edge counted from the mean arrival at the block's registers. From the pin it reaches the last scan-enable or test-enable pin in the block 2.71 ns later at SS (1.39 ns at FF), a test-enable pin of a slice's staging gate and a scan flop of a slice's rewrite stage, so ``scan_en`` must settle at the pin at least 2.95 ns before the first capture edge. The figures come from the project's scan-enable report on release run rel30-6, flat with the slices on the routed parasitics, and sign-off passed the same paths at SS and FF.
+
 Both reset pins are held high during shift and capture. Both stages of each reset synchronizer and the first stage of the request and done synchronizers are not on the chains. The chains are stitched by location in the layout, so their order changes with each placement, and the chain lists come with the netlist.
 
 Timing abstracts
 ----------------
 
-Each level's views are written from its routed database and its extracted parasitics. The LEF view blocks every layer that the level uses over its whole outline (M1 to M7 for the slice). The Liberty views, one per corner, model each port's setup, hold and clock-to-output arcs and the clock pin's insertion. They leave out:
+Each level's views are written from its routed database and its extracted parasitics. The LEF view blocks every layer that the level uses over its whole outline (M1 to M7 for the slice). The Liberty views, one per corner, model each port's setup, hold and clock-to-output arcs and the clock pin's insertion. They are written from the functional constraints with ``scan_en`` left free, so ``scan_en`` has setup and hold arcs to ``core_clk`` for the shift mode. Shift timing is also checked by the project's flat timing check, which times both levels flat in both modes. The views leave out:
 
-* The shift mode. The views are written from the functional constraints with ``scan_en`` at 0, so ``scan_en`` has no arc. Shift timing is checked by sign-off on each level and by the project's flat timing check, which times both levels flat in both modes.
 * Power. The views have no power or leakage tables, and the block's power comes from the power-virus run (see Power).
 * The spread of the clock inside the level. The clock pin carries one insertion, its minimum and maximum, and the skew behind it is checked by the project's skew check.
 * The drivers named in the constraints. Arcs start at the pin, and the chip's own driver is timed against them.

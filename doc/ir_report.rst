@@ -459,8 +459,9 @@ Release 3.0 is a new layout of both levels for lower power at the power virus, o
 grid and bumps (HOLLOW-MGB specification, Release 3.0). The slice is 105.408 um wide against
 107.136 um, so the top feeds it through one column of M7 pins fewer, and ``scripts/bumps.py``
 wrote its feed points again from the release 3.0 top. Sign-off analysed both levels in release
-run rel30-5 (commit acd40ff) with the same power virus. The slice's layout is release run
-rel30-4's (commit 5e58b05), and so are its figures.
+run rel30-6 (commit 63bd3ee), which laid the block out again once ``scan_en`` was timed in shift
+mode, with the same power virus. Release run rel30-5 (commit acd40ff) is the layout before that
+change.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +481,11 @@ rel30-4's (commit 5e58b05), and so are its figures.
      - 0.585% (4.09 mV)
      - 0.534% (3.74 mV)
      - 0.8%
+   * - slice, release 3.0 (rel30-6)
+     - 36.17
+     - 0.586% (4.10 mV)
+     - 0.535% (3.75 mV)
+     - 0.8%
    * - top, release 2.1 (rel21-1)
      - 372.99
      - 1.182% (8.28 mV)
@@ -490,56 +496,61 @@ rel30-4's (commit 5e58b05), and so are its figures.
      - 1.130% (7.91 mV)
      - 1.137% (7.96 mV)
      - 1.6%
+   * - top, release 3.0 (rel30-6)
+     - 348.11
+     - 1.223% (8.56 mV)
+     - 1.021% (7.15 mV)
+     - 1.6%
 
-On VDD the two levels add to 1.72% (0.585% and 1.130%) at virus power, 2.14% at 1.25 times,
-against the 3% limit (release 2.1: 1.69% and 2.11%); on VSS to 1.67%. The top's drop fell with its power against release 2.1,
-and it is 0.03 points over rel30-4's 1.104%. Its worst spot is now ``clkbuf_1_0_0_core_clk``, a
-buffer of the top's clock tree in the channel between slices 0 and 1 (x = 204 um), 3.4 um from the
-nearest M5 strap. The MLID RAM's corner and the repeaters beside the compare column at x = 92 um
-follow, where rel30-4's worst spots were. The slice's drop is 0.075 points over release 2.1's
-although its power fell by 2.5 mW, and within its 0.8% share. Its worst spot is ``rebuffer1288``,
-a BUFx8 in the tree of the head pair's read select, which toggles in every cycle of the virus, in
-the landing rows beside the south edge. The pair's clock buffers and the landing's hold buffers
-beside it make the next spots. Trial slice-r3-8 ran the slice's M5 straps at 2.7 um and read
-0.448%, but its timing views put 8,007 hold buffers on the top's copy ports. Trial top-r3-9f
-changed the top's flow so that it takes that slice, after the release run had started and
-without a whole sign-off, so the release keeps the kit's 5.4 um (run record Release 3.0 power,
-Slice IR drop). ``scripts/ir_spots.py`` on
-rel30-5's voltage files gives:
+On VDD the two levels add to 1.81% (0.586% and 1.223%) at virus power, 2.26% at 1.25 times,
+against the 3% limit (release 2.1: 1.69% and 2.11%); on VSS to 1.56%. The top's drop is 0.041
+points over release 2.1's and 0.093 over rel30-5's. Its worst spot is ``rebuffer3585``, a
+repeater beside the key table's compare column at x = 92 um, where rel30-5's third spot was, 0.9 um
+from the nearest M5 strap; the MLID RAM's corner follows, as in rel30-5. The top's layout changed
+from global placement on, since the slice's views now carry ``scan_en``'s arcs, and no attempt at
+the spot was made in that round (run record Scan enable in shift mode). The slice's drop is 0.076
+points over release 2.1's although its power fell by 2.5 mW, and within its 0.8% share. Its worst
+spot is ``rebuffer1288``, a BUFx8 in the tree of the head pair's read select, which toggles in
+every cycle of the virus, in the landing rows beside the south edge. The pair's clock buffers and
+the landing's hold buffers beside it make the next spots. Trial slice-r3-8 ran the slice's M5
+straps at 2.7 um and read 0.448%, but its timing views put 8,007 hold buffers on the top's copy
+ports. Trial top-r3-9f changed the top's flow so that it takes that slice, without a whole
+sign-off, so the release keeps the kit's 5.4 um (run record Release 3.0 power, Slice IR drop).
+``scripts/ir_spots.py`` on rel30-6's voltage files gives:
 
 Top::
 
-   VDD: worst 7.91 mV (1.130%) over 162283 instances
-   VSS: worst 7.96 mV (1.137%) over 162283 instances
+   VDD: worst 8.56 mV (1.223%) over 163040 instances
+   VSS: worst 7.15 mV (1.021%) over 163040 instances
    
    net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
-   VSS    203.958  210.060  M1       7.957    1.137  clkbuf_1_0_0_core_clk               M5 x 200.532 (3.4 um)
-   VDD    203.958  210.330  M1       7.911    1.130  clkbuf_1_0_0_core_clk               M5 x 200.724 (3.2 um)
-   VDD     91.989  106.110  M1       7.896    1.128  load_slew14311                      M5 x 87.324 (4.6 um)
-   VDD     91.989  148.230  M1       7.764    1.109  rebuffer6008                        M5 x 92.724 (2.8 um)
-   VDD     20.456   90.288  M1       7.665    1.095  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
-   VDD     91.746  111.510  M1       7.092    1.013  FILLER_410_1686                     M5 x 92.724 (2.3 um)
-   VDD     10.827   95.850  M1       6.946    0.992  _18615_                             M5 x 9.024 (1.7 um)
-   VDD    100.818  119.070  M1       6.836    0.977  load_slew14327                      M5 x 98.124 (2.6 um)
-   VSS     91.935  149.040  M1       6.758    0.965  rebuffer6037                        M5 x 92.532 (3.8 um)
-   VDD    371.224  200.880  M1       6.490    0.927  u_slice2                            M9 x 370.313 (0.0 um)
+   VDD     91.935  113.130  M1       8.563    1.223  rebuffer3585                        M5 x 92.724 (0.9 um)
+   VDD     20.456   90.288  M1       7.666    1.095  u_key_table.u_mlid.u_macro          M5 x 21.428 (0.9 um)
+   VDD     91.746  106.110  M1       7.408    1.058  FILLER_391_1686                     M5 x 87.324 (4.4 um)
+   VDD     92.070  148.230  M1       7.342    1.049  FILLER_546_1696                     M5 x 92.724 (2.7 um)
+   VDD     95.499  119.070  M1       7.238    1.034  load_slew14170                      M5 x 98.124 (2.6 um)
+   VSS     92.718  113.400  M1       7.150    1.021  _13963_                             M5 x 92.532 (0.5 um)
+   VSS     93.069  145.800  M1       7.108    1.015  load_slew14913                      M5 x 92.532 (0.7 um)
+   VDD    100.764  119.070  M1       7.100    1.014  rebuffer7721                        M5 x 98.124 (2.6 um)
+   VDD    105.921  119.070  M1       6.766    0.967  _16603_                             M5 x 103.524 (2.3 um)
+   VDD     10.719   94.230  M1       6.635    0.948  FILLER_346_190                      M5 x 9.024 (1.6 um)
 
 Slice::
 
-   VDD: worst 4.09 mV (0.585%) over 48743 instances
-   VSS: worst 3.74 mV (0.534%) over 48743 instances
+   VDD: worst 4.10 mV (0.586%) over 48750 instances
+   VSS: worst 3.75 mV (0.535%) over 48750 instances
    
    net       x_um     y_um  layer  drop_mv drop_pct  instance                            nearest strap
-   VDD     62.640    7.290  M1       4.092    0.585  rebuffer1288                        M5 x 60.324 (2.3 um)
-   VDD     46.656   71.550  M1       3.972    0.567  clkbuf_0__06763_                    M5 x 44.124 (2.5 um)
-   VSS     85.779    4.320  M1       3.738    0.534  hold5445                            M5 x 88.756 (2.9 um)
-   VSS     46.656   71.280  M1       3.668    0.524  clkbuf_0__06763_                    M5 x 49.332 (2.6 um)
-   VSS     14.688    5.400  M1       3.634    0.519  clkbuf_leaf_0__06768_               M5 x 16.932 (2.2 um)
-   VDD     85.779    4.050  M1       3.617    0.517  hold5445                            M5 x 88.948 (3.1 um)
-   VDD     24.138    5.670  M1       3.422    0.489  clkbuf_leaf_1__06768_               M5 x 22.524 (1.6 um)
-   VSS     62.640    7.020  M1       3.420    0.489  rebuffer1288                        M5 x 60.132 (2.4 um)
-   VSS     19.710    5.400  M1       3.353    0.479  _22004_                             M5 x 22.332 (2.6 um)
-   VDD     18.306    5.130  M1       3.346    0.478  rebuffer1292                        M5 x 17.124 (1.1 um)
+   VDD     62.640    7.290  M1       4.100    0.586  rebuffer1288                        M5 x 60.324 (2.3 um)
+   VDD     46.656   71.550  M1       3.968    0.567  clkbuf_0__06763_                    M5 x 44.124 (2.5 um)
+   VSS     85.779    4.320  M1       3.748    0.535  hold5445                            M5 x 88.756 (2.9 um)
+   VSS     46.656   71.280  M1       3.665    0.524  clkbuf_0__06763_                    M5 x 49.332 (2.6 um)
+   VSS     14.688    5.400  M1       3.640    0.520  clkbuf_leaf_0__06768_               M5 x 16.932 (2.2 um)
+   VDD     85.779    4.050  M1       3.639    0.520  hold5445                            M5 x 88.948 (3.1 um)
+   VSS     62.640    7.020  M1       3.421    0.489  rebuffer1288                        M5 x 60.132 (2.4 um)
+   VDD     24.138    5.670  M1       3.418    0.488  clkbuf_leaf_1__06768_               M5 x 22.524 (1.6 um)
+   VSS     19.710    5.400  M1       3.355    0.479  _22004_                             M5 x 22.332 (2.6 um)
+   VDD     18.306    5.130  M1       3.350    0.479  rebuffer1292                        M5 x 17.124 (1.1 um)
 
 Release run rel30-1, before the header pairs, read 0.516% and 0.537% in the slice and 1.103% and
 0.897% at the top (commit c3bed86).

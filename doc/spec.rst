@@ -330,7 +330,7 @@ The core clock is set by the minimum-size frame rate of eight 100 Gb/s ports. A 
      - 300 ps
      - 8 ps
 
-In ``shift``, ``scan_en`` is high and both clocks run at 100 MHz. Capture runs at the functional clock and is timed as ``func``. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), in both modes, with 5% derate on cells and nets and 10% on the typical-only macros.
+In ``shift``, ``scan_en`` is high and both clocks run at 100 MHz. ``scan_en`` is then timed like the other scan inputs, with 5 ns outside the block against each clock, so its network is timed to every scan-enable and test-enable pin. At the top a flop of either clock takes it within the 10 ns shift period of the other. Capture runs at the functional clock and is timed as ``func``. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), in both modes, with 5% derate on cells and nets and 10% on the typical-only macros.
 
 Clock tree
 ----------
@@ -906,7 +906,7 @@ Layout changes
 ~~~~~~~~~~~~~~
 
 * The hold repair at the clock tree and at global routing keeps the setup margin. It had taken the slice's ``bcast_header`` input paths to 0 ps of setup with buffers that sign-off found 24 ps more than hold needed at FF. The slice's setup margin is 20 ps, which the hold repair keeps too.
-* The check before detailed placement at global routing reads the scan-enable network with ``scan_en`` free, since shift mode drives it and sign-off holds it to the slew limit in both modes. A net over a limit gets repeaters towards loads over 100 um away, and its driver four times its drive. Design repair over the whole top is not run there, since it buffered every long net against crosstalk.
+* The check before detailed placement at global routing reads the scan-enable network with ``scan_en`` free, since shift mode times it and sign-off holds it to the slew limit in both modes. A net over a limit gets repeaters towards loads over 100 um away, and its driver four times its drive. Design repair over the whole top is not run there, since it buffered every long net against crosstalk.
 * The top's ingress column has M5 at 2.7 um, a second M7 pair and a VDD M9 strap of its own, and its clock buffers stand within 25 um in y of a VDD bump of the column at x = 25 um (Design review, B-2). The rows under each RAM's halo edge, whose rails had no via up, are cut. The top reads 1.182% on VDD and 1.084% on VSS at virus power in rel20-1, against the target of 1.45% (HOLLOW-MGB power-virus IR report, Release 2.0).
 * The slice keeps a soft placement blockage 10 to 26 um west of the template RAM's lower corner, where its only overflowed global-route edge lay.
 * At the top, the spine band's rows within 6.48 um of the slices are cut over the slice columns, so the bus repeaters and pipeline flops stand in its middle, and the rows under each RAM's halo edge are cut. The die is 544.320 x 259.200 um (141,088 um2 against the goal of 141,150), 5.184 um wider than release 1.1's, and the width goes to the compare column east of the key RAMs.
@@ -1068,16 +1068,17 @@ The changes follow the breakdown. Every header stage loads in every cycle of the
 * The slice's clock tree is built from LVT BUFx4f, BUFx6f and BUFx12f sized by load, in place of BUFx12f alone. The top keeps BUFx12f alone, because a mixed tree moved the ingress registers' clock against their reference and cost 14 ps of port setup.
 * The top's trunk delay is set on the mean of the slow and fast gaps between the slices' registers and the top's. The two trees scale apart between corners, and on the slow gap alone the slices stood 23 ps early at FF, where the copy ports then needed hold buffers.
 * The scan inputs at both levels and the slices' ``copy_ready`` at the top hold still in the virus, so their ends get larger hold margins of their own at global routing: 20 ps in the slice, and at the top 40 ps on the scan inputs and 25 ps on ``copy_ready``. Routing the trunk took up to 30 ps of hold from the slices' scan inputs at the slow corner, and ``copy_ready`` lost 2 ps.
+* At global routing ``scan_en`` is timed as shift mode drives it, and each net of its tree whose ends keep less than the scan inputs' margin (20 ps in the slice, 40 ps at the top) gets one buffer ahead of those ends. On rel30-5's layouts a scan flop beside the slice's port, driven by the port buffer and clocked 24 ps after the mean arrival, missed hold on it by 24 ps at FF, and the top's register interface flops by 12 ps.
 * The top's ingress header and meta inputs keep 24 ps of hold at global routing, one BUFx2 at a time beside the pin, unless the buffer takes setup under the repair margin. From global to detailed routing they lost up to 14 ps of hold on the flow's parasitics, and sign-off's extraction read up to 4 ps less again.
 * The tree puts each clock gate at the root of its branch, 184 to 199 ps ahead of the registers' mean arrival, against which the ports' budgets count. With ideal clocks at placement, a gate's enable path from an input port looked easy, and placement once took the logic of ``in_valid`` into the ingress skid buffer's gate 60 um away. At the top the gates' clock pins take a latency of -180 ps during global placement, so that timing-driven placement sees those paths as the tree will make them.
-* Hold buffers are balanced by threshold voltage. A hold buffer is a step of about 13 ps at FF and 28 ps at SS, so an end that needed part of its last step paid the whole of it in setup. At global routing, and again on the routed parasitics, a hold buffer on an end under a setup target takes a faster Vt of the same footprint while the hold through it keeps a floor, and one on an end under the floor takes a slower one back while setup keeps the target (slice: 26 ps and 10 ps at global routing, 24 ps and 7 ps after routing; top: 45 ps and 10 ps after routing). A landing register under the floor with setup to spare takes an LVT flop, whose hold time at FF is shorter, since the buffers before a pair's two registers are shared. The cells keep their footprint, so the routed wires stay.
+* Hold buffers are balanced by threshold voltage. A hold buffer is a step of about 13 ps at FF and 28 ps at SS, so an end that needed part of its last step paid the whole of it in setup. At global routing, and again on the routed parasitics, a hold buffer on an end under a setup target takes a faster Vt of the same footprint while the hold through it keeps a floor, and one on an end under the floor takes a slower one back while setup keeps the target (slice: 26 ps and 10 ps at global routing, 24 ps and 7 ps after routing; top: 45 ps and 10 ps after routing). A landing register under the floor with setup to spare takes an LVT flop, whose hold time at FF is shorter, since the buffers before a pair's two registers are shared. The paths that the register starts, among them the scan path to its twin, keep the floor or stay above the end's hold before the swap. The cells keep their footprint, so the routed wires stay.
 
 The landing registers' hold buffers on the ``bcast_*`` inputs stay (Design review, D-1). Power recovery by sizing after the last repair gave back nothing at either level and is not in the flow. The run record Release 3.0 power gives the trials.
 
 Results
 ~~~~~~~
 
-Release run rel30-5 (``make signoff`` on a clean checkout of commit acd40ff) gave these figures, with SIGNOFF PASS at both levels and every own check passing. The slice's layout is rel30-4's (commit 5e58b05). Power is sign-off's at the virus, at TT.
+Release run rel30-6 (``make signoff`` on a clean checkout of commit 63bd3ee, with ``scan_en`` timed in shift mode) gave these figures, with SIGNOFF PASS at both levels and every own check passing. Power is sign-off's at the virus, at TT.
 
 .. list-table::
    :header-rows: 1
@@ -1089,9 +1090,9 @@ Release run rel30-5 (``make signoff`` on a clean checkout of commit acd40ff) gav
      - top, release 3.0
    * - standard cells
      - 19.142 mW
-     - 16.538 mW (13.6% less)
+     - 16.534 mW (13.6% less)
      - 38.134 mW
-     - 33.529 mW (12.1% less)
+     - 33.398 mW (12.4% less)
    * - registers' clock pins
      - 5.07 mW
      - 3.71 mW
@@ -1101,26 +1102,26 @@ Release run rel30-5 (``make signoff`` on a clean checkout of commit acd40ff) gav
      - 3.175 mW
      - 2.088 mW
      - 3.322 mW
-     - 3.488 mW
+     - 3.456 mW
    * - hold buffers
      - 4,117
-     - 3,807
+     - 3,811
      - 10,803
-     - 4,987
+     - 4,983
    * - setup at SS
      - +19.8 ps
      - +23.2 ps
      - +38.9 ps
-     - +49.1 ps
+     - +51.6 ps
    * - hold
      - +3.6 ps (FF)
-     - +3.8 ps (FF)
+     - +3.9 ps (FF)
      - +4.9 ps (SS)
-     - +10.2 ps (FF)
+     - +8.3 ps (FF)
    * - IR drop, worst rail
      - 0.510%
-     - 0.585%
+     - 0.586%
      - 1.182%
-     - 1.137%
+     - 1.223%
 
-Both levels meet their goals. In the slice the header pairs took the registers' clock pins, their data and the tree down by 3.2 mW together, and the pairs' read selects added 1.2 mW in buffers. The slice's IR drop is 0.075 points over release 2.1's, within its 0.8% share, at a buffer of the head pair's read select in the landing rows beside the south edge; denser M5 straps in the slice met release 2.1's figure, but their timing views moved the slice's copy outputs and the top then needed 8,007 hold buffers on its copy ports. A top flow that takes them was found in trial after the release run had started and has had no whole sign-off, so the release keeps the kit's 5.4 um (run record Release 3.0 power). At the top the own flat timing reads +37.8 ps of setup and +7.5 ps of hold, against release 2.1's +17.9 and +6.7 ps. Release run rel30-4 (commit 5e58b05) gave the top 33.472 mW with the same slice, but its spare cells took 3.14% of the top's placed standard cells, over the cap. Release run rel30-1, before the header pairs, gave the slice 18.664 mW and the top 33.928 mW.
+Both levels meet their goals. In the slice the header pairs took the registers' clock pins, their data and the tree down by 3.2 mW together, and the pairs' read selects added 1.2 mW in buffers. The slice's IR drop is 0.076 points over release 2.1's, within its 0.8% share, at a buffer of the head pair's read select in the landing rows beside the south edge; denser M5 straps in the slice met release 2.1's figure, but their timing views moved the slice's copy outputs and the top then needed 8,007 hold buffers on its copy ports. A top flow that takes them was found in trial and has had no whole sign-off, so the release keeps the kit's 5.4 um (run record Release 3.0 power). The top's IR drop is 0.041 points over release 2.1's, within its 1.6% share, beside the key table's compare column. It came with the top layout that followed the slice's views once they carried ``scan_en``'s arcs (run record Scan enable in shift mode); release run rel30-5, before that change, read 1.137%. At the top the own flat timing reads +45.3 ps of setup and +5.0 ps of hold, against release 2.1's +17.9 and +6.7 ps, on a scan path from a head pair register to its twin that the register swap rule lets fall under the floor. Release run rel30-4 (commit 5e58b05) gave the top 33.472 mW, but its spare cells took 3.14% of the top's placed standard cells, over the cap. Release run rel30-1, before the header pairs, gave the slice 18.664 mW and the top 33.928 mW.

@@ -377,3 +377,8 @@ check-head-access-case``) it fails::
 
 Both targets run in CI, and ``check-head-access`` is one of ``make checks``. Sign-off's draw runs
 the locked bench only, so mutant 0 stays a survivor there.
+
+In release run rel30-6 (commit 63bd3ee, the same RTL) the slice's draw was the same, and sign-off
+set top mutant 0 aside by its rule and drew another in its place (``all: set aside by rule,
+without proof, and redrawn: 0, 22``), so the top caught 29 of 30 and 20 of 20 with survivor 26.
+The mutant itself is unchanged, and ``make check-head-access-case`` still fails on it.

@@ -97,3 +97,7 @@ rel30-5-slice,mgb_slice,routed,synthesis of commit acd40ff (header pairs),releas
 rel30-5-top,hollow_mgb,routed,synthesis of commit acd40ff,release run rel30-5 with the slice's views,544.320 x 259.200,,34.56,46.9,0.0,12.1,20,0,,41795,10.4,,release_3_0.rst
 top-r3-9e,hollow_mgb,routed,synthesis of commit acd40ff,top-r3-9d with the trunk held to 12 ps of slice lead at FF,544.320 x 259.200,,34.56,49.8,0.0,12.3,7,0,,45578,7.6,,release_3_0_power.rst
 top-r3-9f,hollow_mgb,routed,synthesis of commit acd40ff,top-r3-9e with the copy ports out of the hold repair at global routing,544.320 x 259.200,,34.56,46.0,0.0,12.0,7,0,,41311,8.4,,release_3_0_power.rst
+slice-se-1,mgb_slice,routed,synthesis of commit 7911084,rel30-5's flow with scan_en timed at global routing and the slice views carrying its arcs,105.408 x 108.000,56.8,,23.3,0.0,4.4,0,0,,23514,1.0,,scan_enable.rst
+top-se-1,hollow_mgb,routed,synthesis of commit 7911084,rel30-5's flow with scan_en timed at global routing and slice-se-1's views,544.320 x 259.200,,34.56,31.5,0.0,3.0,10,0,,44724,8.7,,scan_enable.rst
+rel30-6-slice,mgb_slice,routed,synthesis of commit 63bd3ee,release run rel30-6 (slice-se-1 with the register swap rule),105.408 x 108.000,56.8,,23.3,0.0,4.4,0,0,,23514,1.0,,scan_enable.rst
+rel30-6-top,hollow_mgb,routed,synthesis of commit 63bd3ee,release run rel30-6 with the slice's views,544.320 x 259.200,,34.56,45.3,0.0,9.7,32,0,,42108,10.5,,scan_enable.rst
