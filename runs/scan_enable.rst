@@ -250,6 +250,30 @@ settle at the pin 2.95 ns before the first capture edge. The report reads the fl
 sign-off's ``slack`` judged the same paths on its own extraction and passed them at SS and FF.
 CI (``.ci/run``, clean clone, empty ``HOME``) passed in 650 s on commit 63bd3ee.
 
+Release bars
+------------
+
+``signoff run --release`` on rel30-6's build, each level with its own output folder
+(``build/signoff/LEVEL.release``), ran the whole sign-off again with the release bars, under which
+nothing may stay open, and compared its figures with the ``runs/signoff.csv`` that the recording
+run had written. Both started after the recording runs and ran side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - record
+     - time
+   * - ``mgb_slice``
+     - SIGNOFF PASS, 30 passed
+     - 23 of 23 figures within 2% of ``runs/signoff.csv``
+     - 30 minutes
+   * - ``hollow_mgb``
+     - SIGNOFF PASS, 31 passed
+     - 24 of 24
+     - 74 minutes
+
 What was not run
 ----------------
 
