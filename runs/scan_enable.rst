@@ -272,7 +272,7 @@ run had written. Both started after the recording runs and ran side by side.
    * - ``hollow_mgb``
      - SIGNOFF PASS, 31 passed
      - 24 of 24
-     - 74 minutes
+     - 64 minutes
 
 What was not run
 ----------------
