@@ -38,7 +38,7 @@ Figures come from release run rel30-6 (commit 63bd3ee) unless the last column na
 
 ## Open items
 
-* **Slice IR drop over release 2.1's.** The slice's worst drop is 0.586% on VDD at the virus, within its 0.8% share but 0.076 points over release 2.1's 0.510%, although its power fell. The worst spot is a BUFx8 in the tree of the head pair's read select, which toggles in every cycle of the virus, in the landing rows beside the south edge, with the pair's clock buffers next to it (`doc/ir_report.rst`). Three attempts were made. With the slice's M5 straps at 2.7 um in place of 5.4 um, the slice read 0.448% (trial slice-r3-8), but its timing views moved its copy outputs 5 ps earlier at FF, and the top then put 8,007 hold buffers on the copy ports and failed its flat hold (trial top-r3-9d, `runs/release_3_0_power.rst`). Two more trials changed the top's flow for that slice: a floor on the slices' lead at FF in the trunk still left 4,283 hold buffers on the copy ports (top-r3-9e, 35.282 mW), and with the copy ports also out of the hold repair at global routing, whose estimate had them under the margin while routing gives them 24 ps and more, the top drew 33.185 mW with setup +52.3 ps, hold +11.7 ps and flat timing +42.7/+7.6 ps (top-r3-9f). That combination was found after release run rel30-5 had started and has had no whole sign-off, so release 3.0 keeps 5.4 um and its slice IR drop stays over release 2.1's; the three changes are written in the run record and are not in the flow of rel30-6, which timed `scan_en` and changed nothing else.
+* **Slice IR drop over release 2.1's.** The slice's worst drop is 0.586% on VDD at the virus, within its 0.8% share but 0.076 points over release 2.1's 0.510%, although its power fell. The worst spot is a BUFx8 in the tree of the head pair's read select, which toggles in every cycle of the virus, in the landing rows beside the south edge, with the pair's clock buffers next to it (`doc/ir_report.rst`). Three attempts were made. With the slice's M5 straps at 2.7 um in place of 5.4 um, the slice read 0.448% (trial slice-r3-8), but its timing views moved its copy outputs 5 ps earlier at FF, and the top then put 8,007 hold buffers on the copy ports and failed its flat hold (trial top-r3-9d, `runs/release_3_0_power.rst`). Two more trials changed the top's flow for that slice: a floor on the slices' lead at FF in the trunk still left 4,283 hold buffers on the copy ports (top-r3-9e, 35.282 mW), and with the copy ports also out of the hold repair at global routing, whose estimate had them under the margin while routing gives them 24 ps and more, the top drew 33.185 mW with setup +52.3 ps, hold +11.7 ps and flat timing +42.7/+7.6 ps (top-r3-9f). That combination was found after release run rel30-5 had started and has had no whole sign-off, so release 3.0 keeps 5.4 um and its slice IR drop stays over release 2.1's; the three changes are written in the run record and are not in the committed flow.
 * **Top IR drop over release 2.1's.** The top's worst drop is 1.223% on VDD at the virus, within its 1.6% share and 1.81% with the slice's, but 0.041 points over release 2.1's 1.182% (rel30-5: 1.137%). The worst spot is a repeater beside the key table's compare column at x = 92 um, where rel30-5's third spot was (`doc/ir_report.rst`). It came with the top's new layout, which followed the slice's views once they carried `scan_en`'s arcs, and no attempt at it was made in this round (`runs/scan_enable.rst`).
 * **Flat hold under release 2.1's.** The own flat timing reads +5.0 ps of hold at FF against release 2.1's +6.7 ps (rel30-5: +7.5 ps), on the scan path from a head pair register to its twin inside each slice. After routing, a landing register under the hold floor may now take an LVT flop even where the scan path that it starts falls under the floor, as long as that path stays above the end's own hold; this kept the slice's sign-off hold over release 2.1's (+3.862 ps against +3.588 ps without it) and costs the flat check that margin (`runs/scan_enable.rst`).
 * **Top global-route overflow.** The top reaches detailed routing with 32 gcell edges one track over the adjusted capacity after repair (20 in rel30-5, 6 in rel30-4, 16 in release 2.0), all with free tracks, 16 beside the key RAMs' pin edges and 16 in the spine band, and detailed routing ends with no violation. Release 2.0's three attempts at the cause cleared the band but not the key RAMs' corners (`runs/top_global_route.rst`). It stays in `signoff/pending` as the project's own row.
