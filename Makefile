@@ -106,4 +106,4 @@ views: $(SIGNOFF_INPUTS)
 # CI
 .PHONY: test
 test: bench-slice bench-top workloads synth-top early-top place-slice check-place-slice cells-slice equiv-slice early-slice \
-  check-head-access-case
+  check-head-access-case check-scan-out-case

@@ -27,7 +27,8 @@ endef
 # RESET X CHECK
 # The top RTL, and the netlists of CHECK_STAGE, from power-up through both
 # resets at their minimum lengths. The RTL also runs from random starts. The
-# clock gate cell in the RTL runs on the kit's own model.
+# clock gate cell in the RTL runs on the kit's own model. On the RTL every
+# scan output must also stay low (+scan_out_low), as the RTL drives them.
 RESET_RTL_LIST := $(CHECKS)/reset/rtl.f
 RESET_NETLIST_LIST := $(CHECKS)/reset/netlist.f
 
@@ -37,11 +38,11 @@ check-reset-x:
 	@mkdir -p $(CHECKS)/reset
 	@printf '%s\n' $(TOP_RTL) $(wildcard rtl/macro_models/*.sv) \
 	  $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/reset_xcheck_tb.sv > $(RESET_RTL_LIST)
-	$(call run_bench,$(call check_sim,reset_xcheck_tb,$(RESET_RTL_LIST)),$(CHECKS)/reset/rtl.log,RESET X CHECK PASS)
+	$(call run_bench,$(call check_sim,reset_xcheck_tb,$(RESET_RTL_LIST)) +scan_out_low,$(CHECKS)/reset/rtl.log,RESET X CHECK PASS)
 	@for seed in $(RESET_SEEDS); do \
 	  log=$(CHECKS)/reset/rtl_seed$$seed.log; \
 	  echo "simulation rtl_seed$$seed"; \
-	  $(call check_sim_random,reset_xcheck_tb,$(RESET_RTL_LIST),$$seed,hollow_mgb) > $$log 2>&1 \
+	  $(call check_sim_random,reset_xcheck_tb,$(RESET_RTL_LIST),$$seed,hollow_mgb) +scan_out_low > $$log 2>&1 \
 	    && grep -q '^RESET X CHECK PASS' $$log \
 	    || { grep -v '^ *Time:' $$log | tail -25; echo "FAIL: see $$log"; exit 1; }; \
 	  grep '^RESET X CHECK' $$log; \
@@ -56,6 +57,22 @@ check-reset-x-netlist:
 	  build/hollow_mgb/$(CHECK_STAGE).v build/mgb_slice/$(CHECK_STAGE).v tests/reset_xcheck_tb.sv; } \
 	  > $(RESET_NETLIST_LIST)
 	$(call run_bench,$(call check_sim,reset_xcheck_tb,$(RESET_NETLIST_LIST)),$(CHECKS)/reset/netlist_$(CHECK_STAGE).log,RESET X CHECK PASS)
+
+# SCAN OUTPUTS IN THE RTL
+# The reset X check of the RTL on a copy in which the slice leaves scan_out
+# undriven must fail on scan_out.
+SCAN_OUT_CASE := $(CHECKS)/cases/scan_out_undriven
+
+.PHONY: check-scan-out-case
+check-scan-out-case: check-reset-x
+	$(call require,tests/cases/scan_out_undriven.patch,the case patch)
+	@rm -rf $(SCAN_OUT_CASE)
+	@mkdir -p $(SCAN_OUT_CASE)
+	@cp -r rtl $(SCAN_OUT_CASE)/
+	@patch -s -p1 -d $(SCAN_OUT_CASE) < tests/cases/scan_out_undriven.patch \
+	  || { echo "FAIL: tests/cases/scan_out_undriven.patch does not apply"; exit 1; }
+	@sed 's#^rtl/#$(SCAN_OUT_CASE)/rtl/#' $(RESET_RTL_LIST) > $(SCAN_OUT_CASE)/rtl.f
+	$(call expect_failure,$(call check_sim,reset_xcheck_tb,$(SCAN_OUT_CASE)/rtl.f) +scan_out_low,slice scan_out left undriven in the RTL,scan_out_undriven,scan_out is not low in the RTL)
 
 # SPARES USED
 # An ECO layout lists the spare cells that it took, which the chain list and
@@ -191,7 +208,7 @@ define expect_failure
 endef
 
 .PHONY: check-cases
-check-cases: check-reset-x check-scan-shift-mgb_slice check-head-access-case
+check-cases: check-reset-x check-scan-shift-mgb_slice check-head-access-case check-scan-out-case
 	@mkdir -p $(CHECKS)/cases
 	$(call expect_failure,$(call check_sim,reset_xcheck_tb,$(RESET_RTL_LIST)) +valid_unknown,in_valid driven X against the specification,reset_valid_unknown,in_ready is unknown)
 	$(call expect_failure,$(call check_sim,reset_xcheck_tb,$(RESET_RTL_LIST)) +reg_reset_cycles=0,reg_rst_n seen low at one edge only,reset_no_reg_reset,not asserted at power-up)

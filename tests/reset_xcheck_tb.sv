@@ -13,6 +13,7 @@ module reset_xcheck_tb;
   int reg_reset_cycles = RESET_CYCLES;
   int window = 200;                         // reg_clk cycles watched after each step
   bit valid_unknown = 0;                    // drive in_valid X, against the specification
+  bit scan_out_low = 0;                     // judge scan_out low throughout (the RTL)
   int errors = 0;
 
   // CLOCKS
@@ -172,9 +173,36 @@ module reset_xcheck_tb;
     end
   end
 
+  // The bits of a vector that are not 0, as a list of ranges.
+  function automatic string bits_not_low(logic [209:0] value);
+    string list = "";
+    int first = -1;
+    for (int bit_index = 0; bit_index <= $bits(value); bit_index++) begin
+      if (bit_index < $bits(value) && value[bit_index] !== 1'b0) begin
+        if (first < 0) first = bit_index;
+      end else if (first >= 0) begin
+        list = {list, (first == bit_index - 1) ? $sformatf(" %0d", first)
+                                               : $sformatf(" %0d-%0d", first, bit_index - 1)};
+        first = -1;
+      end
+    end
+    return list;
+  endfunction
+
+  // SCAN OUTPUTS
+  // The RTL drives every scan output low (HOLLOW-MGB interface, Ports), so with
+  // +scan_out_low each bit must be a known 0 at every falling core_clk edge,
+  // from time zero and whatever the resets do. In a netlist the chains are
+  // stitched and scan_out shows the last flop of each chain, often a data
+  // register with no reset, so there it is listed at the end but not judged.
+  always @(negedge core_clk) begin
+    if (scan_out_low && scan_out !== '0) begin
+      fail("scan_out", $sformatf("scan_out is not low in the RTL, bits%s (%0d of them unknown)",
+                                 bits_not_low(scan_out), $countbits(scan_out, 1'bx, 1'bz)));
+    end
+  end
+
   // CORE OUTPUTS
-  // scan_out is a test output that shows the last flop of each chain, often
-  // a data register with no reset, so it is listed at the end but not judged.
   always @(negedge core_clk) begin
     if (core_watched) begin
       if ($isunknown(in_ready)) begin
@@ -274,6 +302,7 @@ module reset_xcheck_tb;
     void'($value$plusargs("reg_reset_cycles=%d", reg_reset_cycles));
     void'($value$plusargs("window=%d", window));
     valid_unknown = $test$plusargs("valid_unknown");
+    scan_out_low = $test$plusargs("scan_out_low");
     $timeformat(-9, 3, " ns", 12);
     if (valid_unknown) begin
       in_valid = 1'bx;
