@@ -65,7 +65,7 @@ The project needs the installed `signoff` command, which is its sign-off, the AS
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the CI test: `make test` (the lock check, design and bench checks with coverage and mutants at both levels, the extra power workloads on the RTL, synthesis, the slice through placement with its spares and floorplan check, equivalence, early constraint checks, the chain head access test and its failing case) |
+| `.ci/run` | the CI test: `make test` (the lock check, design and bench checks with coverage and mutants at both levels, the extra power workloads on the RTL, synthesis, the slice through placement with its spares and floorplan check, equivalence, early constraint checks, the chain head access test and its failing case, the four-state reset check of the top RTL with every scan output judged low and its failing case) |
 | `make layout` | both levels through placement, spares included |
 | `make route` | clock trees, routing, fill and GDS of both levels |
 | `make signoff` | both levels laid out and signed off with `signoff run --record`, slice first, then the own checks on the final layouts |
