@@ -382,3 +382,31 @@ In release run rel30-6 (commit 63bd3ee, the same RTL) the slice's draw was the s
 set top mutant 0 aside by its rule and drew another in its place (``all: set aside by rule,
 without proof, and redrawn: 0, 22``), so the top caught 29 of 30 and 20 of 20 with survivor 26.
 The mutant itself is unchanged, and ``make check-head-access-case`` still fails on it.
+
+Undriven slice scan outputs
+---------------------------
+
+A one-line fault outside sign-off's draws passed every test in CI on commit 6a34c63: the line of
+``rtl/slice/mgb_slice.sv`` that ties ``scan_out`` low removed. In the RTL the slice's 24 scan
+outputs are then undriven, and bits 0 to 191 of the block's ``scan_out`` are Z. No test looked at
+them: the locked bench leaves ``scan_out`` unread, and the four-state reset check listed unknown
+scan outputs without judging them, and was not in CI.
+
+The reset X check now judges every ``scan_out`` bit a known 0 at every falling ``core_clk`` edge
+on the RTL (``+scan_out_low``), as the interface specification's Ports section has the RTL drive
+them, and lists them unjudged on netlists as before. ``make check-scan-out-case`` runs it on the
+RTL (from X and from three random starts, all passing) and on a copy with the fault
+(``tests/cases/scan_out_undriven.patch``), where it must fail::
+
+   0.833 ns: scan_out is not low in the RTL, bits 0-191 (192 of them unknown)
+
+The same check on a copy with the top's line that ties ``scan_out[209:192]`` low removed, run by
+hand and not kept as a case, fails with ``bits 192-209 (18 of them unknown)``.
+
+No netlist or layout output can show the slice's fault. The slice synthesized with the line
+removed (``make synth-slice`` in a copy) is byte-identical to that of 6a34c63, since synthesis ties
+the undriven outputs low there too, and the scan stitch takes a tied or undriven scan output as a
+chain's end in either case.
+
+``.ci/run`` on a clean clone of e6c6723 with an empty ``HOME`` passed in 689 s. The same run on a
+clone with the fault applied failed in 680 s, at ``check-reset-x`` alone.
